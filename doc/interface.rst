@@ -1,0 +1,263 @@
+Zapateado-ZCE interface
+=======================
+
+The zone copy engine executes NVMe Simple Copy commands and host zone appends into zoned namespaces. You hand it copy descriptors on ``desc_`` and append packets on ``app_``. It reserves a contiguous destination range in the zone for each, reads copy data from the flash back end over ``rdreq_`` and the four read-return links ``rtn0_`` to ``rtn3_``, and sends every finished 4 KB block out on one of the two drain ports ``drain0_`` and ``drain1_`` in write-pointer order for its zone. Firmware loads the zone table and collects completion records over AXI4-Lite.
+
+This document gives everything that is visible at the ports and registers. A testbench written from it alone must be able to predict every output that it checks.
+
+Terms
+-----
+
+========================  =================================================================
+Term                      Meaning
+========================  =================================================================
+block                     One logical block of 4096 bytes plus 16 bytes of protection information. One LBA addresses one block.
+beat                      16 bytes on a 128-bit bus. Byte ``k`` of a beat is ``tdata[8k+7:8k]``.
+zone index                0 to 255, the open-zone slot in the zone table that a command names.
+write pointer (wp)        Zone-relative, 0 to capacity. The destination LBA of a block is ``{ZSLBA[59:20], wp}``.
+slot                      One of ``NUM_BANKS`` staging buffers of one block. Slot numbers are 0 to ``NUM_BANKS``-1.
+cycle                     One period of ``clk`` (941.6 ps).
+========================  =================================================================
+
+``NUM_BANKS`` is 16 in this build, so there are 16 slots.
+
+Clocks and resets
+-----------------
+
+=============  =====  ==========================================================================
+Port           Dir    Description
+=============  =====  ==========================================================================
+clk            in     Core clock, 941.6 ps
+lite_clk       in     AXI4-Lite clock, 1883.2 ps, ``clk`` divided by two, rising edges aligned
+rst_n          in     Core reset, active low, asynchronous assertion
+lite_rst_n     in     AXI4-Lite reset, active low, asynchronous assertion
+test_mode      in     0 in functional operation
+scan_en        in     0 in functional operation
+scan_in[15:0]  in     Scan chain inputs, ignored when ``scan_en`` is 0
+scan_out[15:0] out    Scan chain outputs, undefined when ``scan_en`` is 0
+=============  =====  ==========================================================================
+
+Every AXI4-Lite signal and ``irq`` are sampled and launched on the rising edge of ``lite_clk``. All other ports use ``clk``.
+
+Each reset is synchronized inside the block. It takes effect on the outputs at once and is released internally on the second rising edge of its own clock after the reset pin rises. Because every ``ready``, ``valid``, ``credit`` and ``active`` output is gated by the asserted reset, no port of a domain completes a transfer in the cycle in which that domain's reset asserts, even when the reset falls between two edges.
+
+Core reset (``rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~
+
+While the core is in reset:
+
+* ``desc_tready``, ``app_tready``, ``rdreq_valid``, ``rdreq_active``, ``drain0_tvalid``, ``drain1_tvalid`` and every ``rtnN_credit`` are low.
+* Register accesses to any register other than ``ID`` complete with SLVERR (reads return 0). ``ID`` reads normally.
+
+A core reset discards every command, extent, reservation, slot, queued completion record, counter and configuration register. The zone table macros keep their contents, but every zone is marked not valid and is rejected until firmware writes its entry again (see `Zone table`_). Firmware must therefore reload each zone's true write pointer after a core reset. The first transfer after release can be accepted in the first cycle after release. After ``rdreq_active`` rises, each read-return link is given its 8 credits, one per cycle, starting in the cycle in which ``rdreq_active`` is first high.
+
+An AXI4-Lite reset alone does not affect the core.
+
+AXI4-Lite reset (``lite_rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``lite_rst_n`` is low, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid``, ``s_axil_rvalid`` and ``irq`` are low. An access that was already passed to the core when the reset asserted is finished by the core and its response is discarded. After release the port accepts its first access no later than four ``lite_clk`` cycles after release, once the core side has finished any access from before the reset. Configuration, counters, completion records and traffic are unchanged by an AXI4-Lite reset.
+
+Copy descriptors (``desc_``)
+----------------------------
+
+==============  ====  =====================================================
+Port            Dir   Description
+==============  ====  =====================================================
+desc_tvalid     in
+desc_tdata      in    128 bits
+desc_tlast      in    Marks the last beat of a descriptor packet
+desc_tready     out
+==============  ====  =====================================================
+
+A descriptor packet is one header beat followed by one beat for each source range. ``desc_tlast`` is set on the last range beat.
+
+=========  =============  ==============================================
+Beat       Bits           Field
+=========  =============  ==============================================
+header     [15:0]         command tag
+header     [23:16]        destination zone index
+range      [59:0]         first source LBA
+range      [79:64]        block count, 1 to 65535
+=========  =============  ==============================================
+
+Other bits are ignored. Each range becomes one extent, and the extents of a command are reserved one after another in packet order, with no other reservation between them. Blocks of the first extent take the lowest destination LBAs. A packet whose header carries ``desc_tlast`` has no range. It makes no reservation and completes with status 4. A range with a block count of 0 is rejected with status 4 as if it failed its reservation. The extent queue holds 128 extents. ``desc_tready`` is low while the queue is full or while the completion queue has no place reserved for the next header (see `Completion records`_).
+
+Appends (``app_``)
+------------------
+
+==============  ====  =====================================================
+Port            Dir   Description
+==============  ====  =====================================================
+app_tvalid      in
+app_tdata       in    128 bits
+app_tlast       in    Marks the last beat of an append packet
+app_tready      out
+==============  ====  =====================================================
+
+An append packet is one header beat followed by 257 beats for each block: 256 data beats (block bytes in order, 16 to a beat) and one protection beat.
+
+=========  =============  ==============================================
+Beat       Bits           Field
+=========  =============  ==============================================
+header     [15:0]         command tag
+header     [23:16]        destination zone index
+header     [39:24]        block count, 1 to 65535
+protection [15:0]         guard (CRC-16 of the block's 4096 bytes)
+protection [31:16]        application tag
+protection [63:32]        reference tag (ignored, rewritten on the drain)
+=========  =============  ==============================================
+
+The header raises one reservation for the whole packet. ``app_tready`` stays low after the header until the reservation result is known. A rejected packet's remaining beats are accepted and discarded up to and including the beat with ``app_tlast``. A packet with a count of 0, or with ``app_tlast`` on its header, completes with status 4 and is discarded the same way.
+
+Each block gets a slot when its first beat arrives. ``app_tready`` is low while the intake waits for that slot or while a staging write is refused by the bank scheduler.
+
+Format errors set ``IRQ_STATUS.APPEND_FORMAT`` and increment ``FORMAT_ERRORS``:
+
+* An early ``app_tlast`` ends the packet at that beat. The block being received, and every later block of the reservation, are still given slots in order and drained with the error flag set. Their data beats are undefined, except for beats that were received.
+* A missing ``app_tlast`` on the last beat of the last block does not change the blocks, which drain normally. The following beats are discarded up to and including the next beat with ``app_tlast``.
+
+Reservations
+------------
+
+The zone serializer takes one reservation a cycle, in the order in which they reach it: zone table accesses from firmware first, then the next extent of a copy command that has started reserving, then copy extents and append headers in turn. A reservation of ``n`` blocks in zone ``z`` is granted when all of these hold:
+
+* zone ``z`` is valid, otherwise status 1,
+* its state is open, otherwise status 2,
+* ``wp + n`` is at most the capacity, otherwise status 3.
+
+A grant gives the range ``wp`` to ``wp + n - 1`` and moves the write pointer to ``wp + n``. The zone becomes full when the write pointer reaches the capacity. A rejection changes nothing. Once one extent of a copy command is rejected, every later extent of that command is rejected with the same status, even if it would fit. Reservations into one zone on consecutive cycles are granted back to back without a stall.
+
+Read requests (``rdreq_``)
+--------------------------
+
+==============  ====  =====================================================
+Port            Dir   Description
+==============  ====  =====================================================
+rdreq_valid     out
+rdreq_data      out   [63:60] slot, [59:0] source LBA
+rdreq_active    out   High while the core is out of reset
+rdreq_ready     in
+==============  ====  =====================================================
+
+The engine issues one read request for each copy block, after the block has a slot. Block ``j`` of an extent with first source LBA ``S`` reads LBA ``S + j``. Requests leave in grant order. The back end must answer each request with exactly 257 beats for that slot on any mix of links, in any order: indexes 0 to 255 carry the data and index 256 the protection information. While ``rdreq_active`` is low the back end holds no credits, sends no beats and drops every request that the engine issued before. A reset of the back end alone must be accompanied by a core reset of the engine.
+
+Read-return links (``rtn0_`` to ``rtn3_``)
+------------------------------------------
+
+==============  ====  =====================================================
+Port            Dir   Description
+==============  ====  =====================================================
+rtnN_valid      in    One beat
+rtnN_slot       in    [3:0] destination slot
+rtnN_index      in    [8:0] beat index, 0 to 256
+rtnN_error      in    The read of this beat failed
+rtnN_data       in    128 bits, the layout of an append's beats
+rtnN_credit     out   One credit returned when high, one per cycle
+==============  ====  =====================================================
+
+Each link has 8 credits. The back end sends a beat only while it holds a credit, and each beat uses one. The engine returns the credit after the beat leaves its input FIFO, whether the beat was stored or dropped. The credit loop is 5 to 7 cycles, so one link can carry one beat a cycle.
+
+A beat is stored in its slot when the slot is waiting for data and the index is at most 256. Otherwise the beat is dropped, ``STRAY_BEATS`` is incremented and ``IRQ_STATUS.STRAY`` is set. A slot is complete after it has taken 257 beats. A duplicated or missing beat is not detected directly. It shows as a guard mismatch when the block drains. A beat with ``rtnN_error`` set marks its block in error.
+
+Drain ports (``drain0_``, ``drain1_``)
+--------------------------------------
+
+==============  ====  =====================================================
+Port            Dir   Description
+==============  ====  =====================================================
+drainN_tvalid   out
+drainN_tdata    out   128 bits
+drainN_tlast    out   On the protection beat of each block
+drainN_tuser    out   [7:0] zone index, [8] error (on the ``tlast`` beat only, else 0)
+drainN_tready   in
+==============  ====  =====================================================
+
+Each block leaves as one packet of 257 beats on one port: its 256 data beats unchanged, then a protection beat with the stored guard in [15:0], the stored application tag in [31:16], the destination LBA bits [31:0] as the reference tag in [63:32] and zeros in [127:64]. ``tuser[7:0]`` carries the zone index on every beat.
+
+The error bit is set when the block's guard does not match the CRC of its 4096 data bytes, when any of its beats arrived with ``error``, or when it is an append block cut short by an early ``tlast``. The CRC is CRC-16 T10-DIF (polynomial 0x8BB7, initial value 0, no reflection, no final inversion, bytes in address order, most significant bit of each byte first). Its check value for the ASCII bytes ``123456789`` is 0xD0DB.
+
+Order
+~~~~~
+
+A block is eligible when it is complete and no older block of its zone is still waiting to start. Each drain takes the oldest eligible block. When both drains are free, drain 0 takes the oldest block. Which port carries a block is otherwise not specified, and you must not rely on it. The following orders are guaranteed:
+
+* Blocks of one zone start in write-pointer order.
+* Per zone, the ``tlast`` beats on the two ports together appear in write-pointer order. A drain holds a block's ``tlast`` until the other port has sent the ``tlast`` of the older block of the same zone.
+* Blocks of different zones have no order with respect to each other.
+
+Because of the second rule, the receiver must accept the two drain ports independently. It must never hold one port's ``tready`` low until it has seen a ``tlast`` on the other port, or both ports can stop for good.
+
+Throughput
+~~~~~~~~~~
+
+Each drain port sends one block of 257 beats in 257 cycles while its ``tready`` is high and eligible blocks are waiting.
+
+Latency
+~~~~~~~
+
+When the engine is idle, both drains are free and their outputs are empty, a copy block whose last read-return beat is valid and accepted at a link in cycle ``c`` has its drain issue its first staging read in cycle ``c + 6``. Its first beat is then valid at the drain port in cycle ``c + 6 + L``, where ``L`` is the drain read latency. ``L`` is the same for every bank and at most 8. Beat 0 of slot ``s`` lies in bank ``s``, so the first beat of a block in slot ``s`` measures the latency from bank ``s``.
+
+Interrupt
+---------
+
+``irq`` is high while any bit of ``IRQ_STATUS`` is set whose bit in ``IRQ_ENABLE`` is also set. It is registered on ``lite_clk``.
+
+Registers
+---------
+
+The register port is AXI4-Lite with 12-bit byte addresses and 32-bit data. The slave takes one access at a time. ``awready`` and ``wready`` are raised together when both ``awvalid`` and ``wvalid`` are high. When a read and a write are both waiting, the write is taken first. ``wstrb`` is ignored and every write writes the whole register. Reads of unmapped addresses return 0 with OKAY, and writes to them or to read-only registers are ignored with OKAY. During a core reset every access other than a read of ``ID`` completes with SLVERR.
+
+=======  ==================  ======  ===========================================================
+Offset   Name                Access  Fields
+=======  ==================  ======  ===========================================================
+0x000    ID                  RO      0x5A43_4501
+0x004    STATUS              RO      [4:0] free slots, [14:8] completion records waiting, [16] zone command busy
+0x008    IRQ_STATUS          RW1C    [0] COMPLETION (read only, set while a record waits), [1] STRAY, [2] APPEND_FORMAT, [3] GUARD (a block drained with a guard mismatch), [4] READ_ERROR (a beat arrived with error)
+0x00C    IRQ_ENABLE          RW      Same bits as IRQ_STATUS, reset 0
+0x010    STRAY_BEATS         RW      Count of dropped read-return beats, saturating; a write clears it
+0x014    FORMAT_ERRORS       RW      Count of append format errors, saturating; a write clears it
+0x018    GUARD_ERRORS        RW      Count of blocks drained with a guard mismatch, saturating; a write clears it
+0x020    ZONE_INDEX          RW      [7:0] zone index for ZONE_COMMAND
+0x024    ZONE_START_LO       RW      ZSLBA[51:20]
+0x028    ZONE_START_HI       RW      [7:0] ZSLBA[59:52]
+0x02C    ZONE_CAPACITY       RW      [20:0] capacity in blocks, at most 2^20
+0x030    ZONE_WP             RW      [20:0] write pointer
+0x034    ZONE_STATE          RW      [1:0] state (0 closed, 1 open, 2 full), [8] valid (read only)
+0x038    ZONE_COMMAND        WO      1 writes the entry, 2 reads it
+0x040    CPL_COUNT           RO      [6:0] records waiting
+0x044    CPL_HEAD            RO      [15:0] tag, [23:16] status, [31:24] sequence number of the oldest record
+0x048    CPL_LBA_LO          RO      First destination LBA [31:0] of the oldest record
+0x04C    CPL_LBA_HI          RO      [27:0] first destination LBA [59:32]
+0x050    CPL_POP             WO      [7:0] sequence number: removes the oldest record if it matches
+0x080    SLOT_STATUS[0..15]  RO      One word a slot at 0x080 + 4 x slot: [1:0] state (0 free, 1 waiting for data, 2 complete, 3 draining), [15:8] zone index, [31:16] age
+=======  ==================  ======  ===========================================================
+
+All registers reset to 0 on a core reset except ``ID``.
+
+Zone table
+~~~~~~~~~~
+
+Each zone entry holds ZSLBA[59:20], the capacity, the write pointer, the state and a valid bit. To write an entry, you set ``ZONE_INDEX``, ``ZONE_START_LO``, ``ZONE_START_HI``, ``ZONE_CAPACITY``, ``ZONE_WP`` and ``ZONE_STATE``, then write 1 to ``ZONE_COMMAND``. The write enters the reservation pipeline ahead of waiting reservations, sets the zone valid, and affects every reservation that reaches the serializer after it. To read an entry, you set ``ZONE_INDEX`` and write 2 to ``ZONE_COMMAND``. When ``STATUS[16]`` falls, ``ZONE_START_LO`` to ``ZONE_STATE`` hold the entry as it stands after every reservation taken before the read. A zone command written while ``STATUS[16]`` is high is ignored.
+
+Completion records
+~~~~~~~~~~~~~~~~~~
+
+Every copy command and every append packet gets exactly one completion record, written when the reservation of its last extent (or of the append) has a result. The record reports the destination range, so it can come before the blocks have drained.
+
+=======  ============================================================
+Status   Meaning
+=======  ============================================================
+0        Success. Every extent was granted.
+1        The zone is not valid.
+2        The zone is not open.
+3        The reservation would pass the zone capacity.
+4        Malformed packet: no range, or a block count of 0.
+=======  ============================================================
+
+The first LBA is the destination LBA of the command's first block, or 0 if its first extent was rejected. A copy whose middle extent was rejected reports the status of the first rejected extent, and its granted extents still drain. Sequence numbers start at 0 after a core reset and count up by one a record, modulo 256. Reading ``CPL_HEAD`` does not remove a record. You remove it by writing its sequence number to ``CPL_POP``, so a read whose response is lost can be repeated. The queue holds 64 records, and a command header is accepted only when a place is free for its record.
+
+Slot age
+~~~~~~~~
+
+``SLOT_STATUS`` reports the age of a slot in units of 256 cycles since it left the free state, saturating at 0xFFFF. The engine has no slot timeout. Firmware can read the ages to find a hung back end and recover with a core reset.

@@ -1,0 +1,45 @@
+# Zapateado-ZCE sign-off configuration
+include = "signoff/zce.limits.toml"
+design = "design.json"
+patience = 4
+
+# The two clocks share one source in the SoC clock generator
+related_clocks = [["core_clk", "lite_clk"]]
+
+[files]
+synth = "build/zce/synth.v"
+odb = "build/zce/final.odb"
+gds = "build/zce/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zce_func.sdc", "constraints/zce_scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zce_shift.sdc", "constraints/zce_scan.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by placement after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "lite_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through their own two-stage synchronizers"
+
+[power]
+mode = "func"
