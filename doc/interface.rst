@@ -14,7 +14,7 @@ Term                      Meaning
 block                     One logical block of 4096 bytes plus 16 bytes of protection information. One LBA addresses one block.
 beat                      16 bytes on a 128-bit bus. Byte ``k`` of a beat is ``tdata[8k+7:8k]``.
 zone index                0 to 255, the open-zone slot in the zone table that a command names.
-write pointer (wp)        Zone-relative, 0 to capacity. The destination LBA of a block is ``{ZSLBA[59:20], wp}``.
+write pointer (wp)        Zone-relative, 0 to capacity. The destination LBA of a block is ``{ZSLBA[59:20], wp[19:0]}``.
 slot                      One of ``NUM_BANKS`` staging buffers of one block. Slot numbers are 0 to ``NUM_BANKS``-1.
 cycle                     One period of ``clk`` (941.6 ps).
 ========================  =================================================================
@@ -24,18 +24,18 @@ cycle                     One period of ``clk`` (941.6 ps).
 Clocks and resets
 -----------------
 
-=============  =====  ==========================================================================
-Port           Dir    Description
-=============  =====  ==========================================================================
-clk            in     Core clock, 941.6 ps
-lite_clk       in     AXI4-Lite clock, 1883.2 ps, ``clk`` divided by two, rising edges aligned
-rst_n          in     Core reset, active low, asynchronous assertion
-lite_rst_n     in     AXI4-Lite reset, active low, asynchronous assertion
-test_mode      in     0 in functional operation
-scan_en        in     0 in functional operation
-scan_in[15:0]  in     Scan chain inputs, ignored when ``scan_en`` is 0
-scan_out[15:0] out    Scan chain outputs, undefined when ``scan_en`` is 0
-=============  =====  ==========================================================================
+==============  =====  ==========================================================================
+Port            Dir    Description
+==============  =====  ==========================================================================
+clk             in     Core clock, 941.6 ps
+lite_clk        in     AXI4-Lite clock, 1883.2 ps, ``clk`` divided by two, rising edges aligned
+rst_n           in     Core reset, active low, asynchronous assertion
+lite_rst_n      in     AXI4-Lite reset, active low, asynchronous assertion
+test_mode       in     0 in functional operation
+scan_en         in     0 in functional operation
+scan_in[15:0]   in     Scan chain inputs, ignored when ``scan_en`` is 0
+scan_out[15:0]  out    Scan chain outputs, undefined when ``scan_en`` is 0
+==============  =====  ==========================================================================
 
 Every AXI4-Lite signal and ``irq`` are sampled and launched on the rising edge of ``lite_clk``. All other ports use ``clk``.
 
@@ -72,16 +72,16 @@ desc_tready     out
 
 A descriptor packet is one header beat followed by one beat for each source range. ``desc_tlast`` is set on the last range beat.
 
-=========  =============  ==============================================
-Beat       Bits           Field
-=========  =============  ==============================================
-header     [15:0]         command tag
-header     [23:16]        destination zone index
-range      [59:0]         first source LBA
-range      [79:64]        block count, 1 to 65535
-=========  =============  ==============================================
+==========  =============  ==============================================
+Beat        Bits           Field
+==========  =============  ==============================================
+header      [15:0]         command tag
+header      [23:16]        destination zone index
+range       [59:0]         first source LBA
+range       [79:64]        block count, 1 to 65535
+==========  =============  ==============================================
 
-Other bits are ignored. Each range becomes one extent, and the extents of a command are reserved one after another in packet order, with no other reservation between them. Blocks of the first extent take the lowest destination LBAs. A packet whose header carries ``desc_tlast`` has no range. It makes no reservation and completes with status 4. A range with a block count of 0 is rejected with status 4 as if it failed its reservation. The extent queue holds 128 extents. ``desc_tready`` is low while the queue is full or while the completion queue has no place reserved for the next header (see `Completion records`_).
+Other bits are ignored. Each range becomes one extent, and the extents of a command are reserved one after another in packet order, with no other reservation between them. Blocks of the first extent take the lowest destination LBAs. A packet whose header carries ``desc_tlast`` has no range. It makes no reservation and its completion record, with status 4, is written when its header is taken. A range with a block count of 0 is rejected with status 4 as if it failed its reservation. The extent queue holds 128 extents. ``desc_tready`` is low while the queue is full or while the completion queue has no place reserved for the next header (see `Completion records`_).
 
 Appends (``app_``)
 ------------------
@@ -97,16 +97,16 @@ app_tready      out
 
 An append packet is one header beat followed by 257 beats for each block: 256 data beats (block bytes in order, 16 to a beat) and one protection beat.
 
-=========  =============  ==============================================
-Beat       Bits           Field
-=========  =============  ==============================================
-header     [15:0]         command tag
-header     [23:16]        destination zone index
-header     [39:24]        block count, 1 to 65535
-protection [15:0]         guard (CRC-16 of the block's 4096 bytes)
-protection [31:16]        application tag
-protection [63:32]        reference tag (ignored, rewritten on the drain)
-=========  =============  ==============================================
+==========  =============  ==============================================
+Beat        Bits           Field
+==========  =============  ==============================================
+header      [15:0]         command tag
+header      [23:16]        destination zone index
+header      [39:24]        block count, 1 to 65535
+protection  [15:0]         guard (CRC-16 of the block's 4096 bytes)
+protection  [31:16]        application tag
+protection  [63:32]        reference tag (ignored, rewritten on the drain)
+==========  =============  ==============================================
 
 The header raises one reservation for the whole packet. ``app_tready`` stays low after the header until the reservation result is known. A rejected packet's remaining beats are accepted and discarded up to and including the beat with ``app_tlast``. A packet with a count of 0, or with ``app_tlast`` on its header, completes with status 4 and is discarded the same way.
 
@@ -158,7 +158,7 @@ rtnN_credit     out   One credit returned when high, one per cycle
 
 Each link has 8 credits. The back end sends a beat only while it holds a credit, and each beat uses one. The engine returns the credit after the beat leaves its input FIFO, whether the beat was stored or dropped. The credit loop is 5 to 7 cycles, so one link can carry one beat a cycle.
 
-A beat is stored in its slot when the slot is waiting for data and the index is at most 256. Otherwise the beat is dropped, ``STRAY_BEATS`` is incremented and ``IRQ_STATUS.STRAY`` is set. A slot is complete after it has taken 257 beats. A duplicated or missing beat is not detected directly. It shows as a guard mismatch when the block drains. A beat with ``rtnN_error`` set marks its block in error.
+A beat is stored in its slot when the slot holds a copy block waiting for data and the index is at most 256. Otherwise the beat is dropped, ``STRAY_BEATS`` is incremented and ``IRQ_STATUS.STRAY`` is set. A slot is complete after it has taken 257 beats. A duplicated or missing beat is not detected directly. It shows as a guard mismatch when the block drains. A beat with ``rtnN_error`` set marks its block in error.
 
 Drain ports (``drain0_``, ``drain1_``)
 --------------------------------------

@@ -1,0 +1,323 @@
+Zapateado-ZCE specification
+===========================
+
+Zapateado-ZCE is the zone copy engine of a ZNS NVMe SSD controller. It executes NVMe Simple Copy commands and host zone appends into zoned namespaces. For each command it reserves a contiguous range in the destination zone, stages each 4 KB block in one of 16 slots, and sends the finished blocks out on two drain ports in write-pointer order for each zone. What you see at the ports and registers is given in *Zapateado-ZCE interface*.
+
+The block is built flat in the ASAP7 PDK as one level named ``zce`` with the top module ``zce_top``. It holds about 50,000 standard cells and 20 SRAM macros. The core clock is constrained at 941.6 ps, which meets the 943 ps (1.06 GHz) target at the SS corner (0.63 V, 100 C). Hold is also checked at the FF corner.
+
+Data flow
+---------
+
+Copy descriptors arrive on ``desc_`` and are split into extents, which wait in the extent queue. The zone serializer reserves a destination range for each extent and for each append header. The block sequencer then gives each reserved block a slot. The slot of a copy block goes out with a read request to the flash back end, and its 257 beats come back out of order on the four read-return links. An append block is written from the ``app_`` stream. When a slot holds all of its beats, a drain reads it out, checks the guard and rewrites the reference tag.
+
+The units are one module a file, named ``zce_*``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Function
+   * - ``zce_desc_parser``
+     - Accepts descriptor packets and pushes one extent for each range beat.
+   * - ``zce_extent_queue``
+     - FIFO of 128 extents of 128 bits in two ``fakeram7_128x64`` macros side by side. One access a cycle, pop before push, and a two-entry output buffer.
+   * - ``zce_append_intake``
+     - Accepts append packets, raises one reservation for each header and writes each block into a slot that it asks for when the block's first beat arrives. It holds at most two slots.
+   * - ``zce_zone_serializer``
+     - Reservation pipeline over the zone tables in two ``fakeram_256x64`` macros (see `Zone serializer`_).
+   * - ``zce_block_sequencer``
+     - Gives free slots to granted blocks. Copy blocks get slots in grant order, append blocks when the intake asks. Within one zone a block gets a slot only after every older block of that zone has one.
+   * - ``zce_read_requester``
+     - Issues one read request for each copy block on ``rdreq_``.
+   * - ``zce_link_ingress`` (4)
+     - Input register, credit FIFO of 8 beats and credit return for one read-return link.
+   * - ``zce_slot_table``
+     - For each slot: state, beat count, zone and LBA, age within the zone, error flags, the stored guard and application tag, and the age that firmware reads.
+   * - ``zce_bank_scheduler``
+     - Grants each bank to at most one access a cycle. Drain reads come first (drain 0 over drain 1), then the writers in round robin. A refused accessor keeps its request and retries.
+   * - ``zce_ingress_xbar``
+     - Broadcasts the beats of the five writers (four links and the append intake) along the bank row, with a write mux at the foot of each bank.
+   * - ``zce_staging_bank`` (16)
+     - Bank input register, one ``fakeram_256x128`` behind its wrapper, and the read capture into the egress.
+   * - ``zce_egress_xbar``
+     - For each drain, a 4:1 AND-OR at each group of four banks into a group register, then one 128-bit OR chain along the band to the drain. All banks pass the same stages.
+   * - ``zce_drain`` (2)
+     - Takes the next eligible block, issues one staging read a cycle, checks the CRC-16 guard, rewrites the reference tag and buffers its output for ``tready``.
+   * - ``zce_completion_queue``
+     - Completion records of copies and appends, in the core domain.
+   * - ``zce_config``
+     - Configuration, status and zone table requests in the core domain, reset by ``rst_n`` only.
+   * - ``zce_regs``
+     - AXI4-Lite slave in the ``lite_clk`` domain with the channel state, the read data register and the ``irq`` register.
+   * - ``zce_sram_*``, ``zce_clock_gate``, ``zce_clock_mux``, ``zce_reset_sync``
+     - Wrappers for the macros, the ICG cell, the test clock mux and the reset synchronizers.
+
+``NUM_BANKS`` is the parameter that sizes the design. It is planned at 16 and may be set from 12 to 16 after the first synthesis, to come nearest 50,000 cells. The slot count equals ``NUM_BANKS``, while the drain throughput does not depend on it.
+
+Staging
+-------
+
+The sixteen ``fakeram_256x128`` banks hold sixteen slots of 256 beats. The beats are interleaved, and beat ``i`` (0 to 255) of slot ``s`` is stored in bank ``(s + i) mod NUM_BANKS`` at address ``i``. Beat 0 of slot ``s`` is therefore in bank ``s``. Beat 256, the protection beat, is kept in the slot table and not in a bank.
+
+A drain that reads a slot in beat order moves to the next bank each cycle. Two drains that advance together stay out of phase and do not address the same bank. A drain that starts a block, or resumes after its output FIFO was full, waits one cycle when it would be in phase with the other drain. A collision that still occurs is refused to drain 1, which retries in the next cycle.
+
+Each bank takes one access a cycle. The demand is at most two drain reads and five writes a cycle, spread over 16 banks, and the scheduler resolves the remaining conflicts by retry.
+
+Drains
+------
+
+A drain sends a block as 256 data beats and the protection beat, so it needs 256 staging reads in 257 output cycles. The one cycle to spare in each block absorbs the phase wait or a refused read without costing an output cycle, and each port sustains one block every 257 cycles.
+
+A block is eligible when it is complete and no older block of its zone is still waiting to start. Each drain takes the oldest eligible block, and drain 0 takes it when both are free. A slow block therefore holds up only its own zone. A drain holds the ``tlast`` beat of a block until the other drain has sent the ``tlast`` of the older block of the same zone, so the ``tlast`` beats of one zone on the two ports together follow the write pointer even when one port is held off. As a consequence, the receiver must accept the two ports independently.
+
+The guard is CRC-16 T10-DIF (polynomial 0x8BB7) over the 4096 data bytes. It is computed on the fly, 128 bits a cycle, and compared with the stored guard when the protection beat leaves. The reference tag is replaced by bits [31:0] of the destination LBA.
+
+Zone serializer
+---------------
+
+Table A holds the zone start LBA bits [59:20] and the capacity of each of the 256 zones (61 of its 64 bits). Table B holds the write pointer (21 bits) and the state (2 bits). Zones are at most 2^20 blocks and aligned to 2^20, so the destination LBA is the zone start bits followed by the 20-bit write pointer, with no adder. A valid bit for each zone is kept in flops beside the tables. It is cleared by a core reset and set by a firmware table write, and a reservation into a zone whose bit is clear is rejected with status 1. The macro contents survive a core reset, but a zone that was written before the reset can have a write pointer past its last drained block, so firmware must load its true write pointer again.
+
+Firmware table writes and reads enter the same pipeline as reservations and are ordered with them.
+
+=======  =====================================================================================
+Stage    Work
+=======  =====================================================================================
+R0       One request is chosen: a firmware table access, then the next extent of a copy that has started reserving, then copy extents and append headers in turn. Both tables are read, unless R1 holds the same zone.
+R1       The macros are read.
+R2       The entry is taken from the youngest older request for the same zone that is in W or retired in the previous cycle (the last-write register), else from the macro read. ``wp + length`` is formed and checked against the valid bit, the state and the capacity, and the grant or rejection is registered.
+W        The new write pointer and state are written to table B.
+=======  =====================================================================================
+
+The R2 result register feeds its own adder input. Reservations into one zone on consecutive cycles therefore pass through one 20-bit add and one bypass mux in a cycle, and a stream into one zone does not stall. A table read cannot issue in a cycle in which W writes, so requests to different zones can wait behind the writes.
+
+The extents of a copy are reserved one after another with no other reservation between them, so the destination of a copy stays contiguous. When an extent is rejected, an abort flag carried with the R2 result rejects every later extent of that command with the same status. Without it, a zone with capacity 1000 and write pointer 990 would take extents of 5, 8 and 3 blocks as [990, 995), a rejection and [995, 998), which no longer lays the copy out as its ranges.
+
+The pipeline and the message-level protocol (reservations, slot allocation, credit links with out-of-order beats, per-zone drain order with the ``tlast`` rule, slot release, and a core reset with ``rdreq_active``) are model-checked in Murphi at the smallest sizes at which requests collide. You run both models with ``make model``.
+
+Reference model
+---------------
+
+``model/zce_model.py`` models the block at the level of transfers, in the order in which they happen rather than cycle by cycle. It covers the zone table with its valid bits, the reservation and abort rules, descriptor and append parsing with malformed packets, slot allocation order, the read returns, the drain packets and their order, the completion records and the register map. An event that the design refuses or never produces raises ``ModelError``, and a value that the interface leaves undefined is returned with a mask of its known bits. You run its tests with ``python3 -m unittest discover -s model -v``.
+
+The interface leaves a few cases open. The design and the model decide them as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Decision
+   * - A read-return beat for a slot that holds an append block
+     - Dropped and counted as a stray beat.
+   * - A stray beat with ``error`` set
+     - Sets ``IRQ_STATUS.READ_ERROR`` like a stored one.
+   * - An early ``app_tlast`` on the protection beat of a block that is not the last
+     - That block counts as cut short and drains with the error flag.
+   * - The guard check of a block cut short
+     - Not defined, so ``GUARD`` and ``GUARD_ERRORS`` are not predicted after it.
+   * - ``app_tlast`` on an append header
+     - Status 4, not counted as a format error.
+   * - ``app_tready`` after an early ``tlast``
+     - Low until every later block of the packet has its slot.
+   * - Counter saturation
+     - At 0xFFFF_FFFF.
+   * - ``CPL_HEAD`` and ``CPL_LBA_*`` with no record, zone and age of a free slot, reads of write-only registers
+     - Not defined (write-only registers read 0 in the model).
+
+Clocks
+------
+
+============  ============  ===========  ======================================
+Clock         Port          Period       Domain
+============  ============  ===========  ======================================
+``core_clk``  ``clk``       941.6 ps     Everything except ``zce_regs``
+``lite_clk``  ``lite_clk``  1883.2 ps    ``zce_regs`` and the AXI4-Lite port
+============  ============  ===========  ======================================
+
+``lite_clk`` is the core clock divided by two in the SoC. It arrives edge-aligned and synchronous, and the two clocks are timed together as related clocks, so the crossing between them needs no synchronizer. The AXI4-Lite side runs at 531 MHz, whose period is 1883.2 ps. Half of that is 941.6 ps, which meets the 943 ps target. A core period of 943 ps would give 1886 ps (530.2 MHz) for the divided clock, which is not 531 MHz. ``irq`` is registered on ``lite_clk`` in ``zce_regs``, because a flop on ``core_clk`` would leave it only half a ``lite_clk`` period against its 950 ps budget.
+
+The two clock pins may differ by up to 50 ps. The ``func`` constraints add inter-clock uncertainty for that skew in both directions, for setup and for hold, on top of the 28 ps setup and 8 ps hold uncertainty of each clock.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``lite_rst_n`` the AXI4-Lite interface. Each is asserted asynchronously and released through a ``zce_reset_sync`` synchronizer in its own domain. All other flops take a synchronous reset, because the ASAP7 scan flops have no asynchronous reset. Every ready, valid, credit and active output is ANDed with the asynchronously asserted synchronizer output of its domain, so it drops in the cycle in which the reset asserts and no transfer completes at the next edge.
+
+The configuration lives in ``zce_config`` in the core domain, so an AXI4-Lite reset leaves the core and its traffic untouched. Completion records are read without side effects and removed by sequence number, so a response lost to an AXI4-Lite reset can be read again. After an AXI4-Lite reset the port stays closed until the core side has finished any access from before the reset.
+
+Modes and scan
+--------------
+
+=======  =============  ===========  ====================================================
+Mode     ``test_mode``  ``scan_en``  Clocks
+=======  =============  ===========  ====================================================
+func     0              0            Both clocks at speed
+shift    1              free         ``clk`` at 100 MHz (10 ns) clocks all flops
+=======  =============  ===========  ====================================================
+
+In ``shift`` mode ``zce_clock_mux`` clocks the ``lite_clk`` flops from ``clk``, so one scan clock serves all chains. The constraints of that mode leave ``scan_en`` free, so both the shift paths and the capture paths through the muxed clock are timed.
+
+Scan is full except for the reset synchronizers. After synthesis each ``DFFHQNx1`` flop is swapped for ``SDFHx1``, and the chains are stitched in placement order. There are 16 chains from ``scan_in[k]`` to ``scan_out[k]``, of balanced length, and the ``lite_clk`` flops form a chain of their own. No chain ends on the first stage of a synchronizer. The clock gates are ``ICGx*_ASAP7_75t_R`` cells behind ``zce_clock_gate``, with SE tied to ``scan_en``. Note that the ``SDFHx1`` cell has only a QN output, so the data are inverted at each stage of a chain.
+
+Floorplan
+---------
+
+The die is a rectangle with an aspect ratio of 1.6:1 and the long edge south, where the fabric router abuts. The starting utilization is 52%, counted as the synthesized standard-cell area plus the macro area over the core area, for the netlist as it enters placement.
+
+=====================  =====  ==============  ==============
+Macro                  Count  Size (um)       Area (um2)
+=====================  =====  ==============  ==============
+``fakeram_256x128``    16     16.72 x 84.0    22,471.7
+``fakeram_256x64``     2      16.72 x 42.0    1,404.5
+``fakeram7_128x64``    2      16.72 x 21.6    722.3
+Total                  20                     24,598.5
+=====================  =====  ==============  ==============
+
+About 50,000 cells at an average of 0.13 um2 give an estimated 6,500 um2 of standard cells. The core area is then (24,598 + 6,500) / 0.52 = 59,800 um2. The width is the square root of 1.6 x 59,800, which is 309 um, and the height is 309 / 1.6 = 193 um.
+
+=====================  =============================================================
+Die and core outline   Set at RTL freeze from the first synthesis; see runs/.
+=====================  =============================================================
+
+Bank row
+~~~~~~~~
+
+The staging banks stand in one row along the north edge in index order, bank 0 at the west end, as eight mirrored pairs. In each pair the west bank is placed MY and the east bank R0, so their pin edges face a shared channel of 4 um, which is blocked for placement. The row is 16 x 16.72 + 8 x 4 = 299.5 um long, which leaves 9.8 um at the estimated width. At 52% the row alone fits only with at least 4,560 um2 of cells (a core width of 299.5 um). If the first synthesis gives a die that is too narrow, the floorplan is redesigned before placement, for example by moving the westmost pair below the row at its west end.
+
+The macros obstruct M1 to M4 only, so their nets leave over the banks on M5 to M7. The read data pins of a bank are at its south end and its write data pins in the middle. The fakeram inputs need about 50 ps of hold at every corner, which takes about five buffers for each input, and these are placed in the band below the row.
+
+Band
+~~~~
+
+Below the row lies a band of bank-local logic: the bank input registers, the write muxes, the egress chain registers and the hold buffers. It is sized from the nets that run east to west through it.
+
+========================================  ==========
+Net group                                 Nets
+========================================  ==========
+Write broadcast (5 writers x about 138)   690
+Egress OR chains (2 x 128)                256
+Control and grants                        about 100
+Total                                     about 1,050
+========================================  ==========
+
+The horizontal layers in the band are M4 (48 nm pitch, 20.8 tracks a micron) and M6 (64 nm pitch, 15.6 tracks a micron). At a routing adjustment of 0.25 they carry 0.75 x 36.5 = 27.3 nets a micron, so the band needs 1,050 / 27.3 = 38 um, and it is planned at 40 um. Running the write broadcast on M6 over the south part of the bank row, which the macros leave free, lowers this figure.
+
+Logic and pins
+~~~~~~~~~~~~~~
+
+The south edge carries 1,185 pins and the west edge 145 (see *Zapateado-ZCE integration notes*, section Pin order). Spread evenly over the estimated 309 um, the south pins are 0.26 um apart, about five M5 tracks, and each unit is placed above its own pins.
+
+===================  =====  ================  ===============================================
+Group                Pins   From west (um)    Units placed above
+===================  =====  ================  ===============================================
+``rtn0_`` to 3       576    0 to 150          ``zce_link_ingress`` (4)
+``app_``             131    150 to 185        ``zce_append_intake``
+``desc_``            131    185 to 219        ``zce_desc_parser``, ``zce_extent_queue``
+``rdreq_``           67     219 to 236        ``zce_read_requester``, ``zce_block_sequencer``
+``drain0_``          140    236 to 273        ``zce_drain`` 0
+``drain1_``          140    273 to 309        ``zce_drain`` 1
+===================  =====  ================  ===============================================
+
+The zone tables and the extent queue halves stand as a group in the middle, between the band and the pins, with their pin edges facing the logic. This leaves 193 - 84 - 40 = 69 um between the band and the south edge for the group (42 um tall) and the logic. ``zce_regs`` sits by the west edge near the AXI4-Lite pins (1.33 um apart). Macro placement, pin placement and blockages are scripts that find their objects by query.
+
+Pipeline and latency
+--------------------
+
+The drain read latency ``L`` counts from the cycle in which a drain issues a staging read to the cycle in which that beat is valid at the drain port. It must be at most 8 and the same for every bank, because the drain has no reorder logic. The plan is ``L = 6``.
+
+=====  ==============================================================================
+Cycle  Step
+=====  ==============================================================================
+0      The drain issues the read and the bank scheduler grants it.
+1      The request travels to the bank input register.
+2      The macro is addressed.
+3      The macro output passes its group's AND-OR into the group register.
+4      The OR chain carries the beat along the band into the input register of the drain.
+5      The CRC and tag logic fill the output register.
+6      The beat is valid at the drain port.
+=====  ==============================================================================
+
+The interface also fixes ``K = 6`` cycles from the last read-return beat of a block to the drain's first read. It covers the link input register, the credit FIFO, the scheduler grant, the bank write, the completion of the slot and the choice of block. With both figures the first beat of a block leaves 12 cycles after its last beat arrived, and the latency run measures this at the ports for each bank.
+
+The farthest bank is about 300 um across and 110 um up from the drain pins (the south end of the row is at 193 - 84 = 109 um), so a wire stage must carry up to about 420 um. Buffered on M5 to M7 at the SS corner this is estimated at 300 ps, about a third of the 913.6 ps that remain after the setup uncertainty. The two spare cycles allow one more wire stage in each direction if placement shows the need. Every accessor must see the same delay from grant to bank input register, so such a stage goes on the scheduler's common output, for writes too, and is counted in the credit loop.
+
+The credit loop of a link is 5 to 7 cycles. A link that carries one beat a cycle needs at least 7 credits, and one more covers a write that the scheduler refuses, so each link has 8 credits and an 8-beat FIFO.
+
+The long paths are the bank row in both directions, the scheduler's grant fan-out and the 128-bit CRC. Timing is judged at placement at the slow corner, with scan flops, clock gates, 5% OCV, a 10% derate on the macros and 28 ps of setup uncertainty. The macros have typical views only, so their clock-to-output and setup times, and the figures of this section that depend on them, are estimates.
+
+Clock tree
+----------
+
+``core_clk`` enters on the west edge and is buffered to the center of the die. The macro clock pins join the register tree instead of a separate macro tree, to keep the macros' arrivals near those of their flops and to save hold buffers. Clock nets route on M5 to M7 with double spacing. The registers on port paths must lie as near the mean clock arrival as the sign-off clock check requires (for ASAP7, 5% of the period or 30 ps). Flops and clock buffers are LVT, and SLVT is allowed for at most 25% of the cells.
+
+Power grid and layers
+---------------------
+
+========  ===========  ============================================
+Layers    Direction    Use
+========  ===========  ============================================
+M1, M2    rails        Followpin supply rails
+M2 to M7  alternating  Signals and clocks
+M8        horizontal   Supply straps
+M9        vertical     Supply straps, which are the block's supply pins
+========  ===========  ============================================
+
+The straps on M8 and M9 are joined by via stacks. The M4 supply pins of each macro are joined to M9 by stacks over the macro, and one VDD and one VSS M9 strap cross each macro at a fixed offset, so that no macro falls between two straps. Only the pitch between the macros is set by the IR analysis.
+
+The static drop must stay within 3% of the supply on each rail, taking 3.5 mW for each staging macro and 1.5 mW for each other macro. At the typical 0.7 V supply that is 21 mV. The macros draw 16 x 3.5 + 4 x 1.5 = 62 mW, or 89 mA, of which each staging macro takes 5 mA through its own strap pair. The logic adds the power of the workload run, which the power check measures. Because the macro powers are assumed and their views are typical only, the drop figures are estimates.
+
+Checks
+------
+
+The sign-off is the installed ``signoff`` command, configured in ``signoff/zce.toml`` with the locked limits.
+
+=========  ===================================================================================
+Group      Checks
+=========  ===================================================================================
+Function   The bench on the RTL and the netlists, coverage and mutants
+Logic      Cell count, equivalence, netlist structure and clock-domain crossings
+Timing     Setup and hold in each mode at the slow and fast corners with extracted parasitics and 5% OCV, port budgets, clock arrival at port registers, slew, capacitance, fanout and the constraints themselves
+Layout     Placement, macros, power grid, routing, antennas, power and static IR drop
+Decks      DRC and LVS
+Project    Locked limits, goals, rebuilt views and the run record
+=========  ===================================================================================
+
+The goals hold the bench figures to at most 257 cycles a block on a drain (workload run) and to a drain latency of at most 8 cycles that is equal for all banks (latency run).
+
+Scripts of the project measure the rest.
+
+=================================================  ==================================================
+Figure                                             Target
+=================================================  ==================================================
+Starting utilization                               52%
+Outline                                            1.6:1, long edge south, fixed at RTL freeze
+SLVT share                                         At most 25% of cells
+Pin order and sides                                As in the integration notes
+Skew and insertion delay at port registers         Reported for each run
+Slack per bank on the request and return paths     Not negative, flat and extracted
+Scan shift simulation                              Each chain shifts a pattern through
+Four-state simulation (Icarus)                     No control output unknown after reset
+=================================================  ==================================================
+
+The design is flat, so there is no flat timing across a hierarchy to run.
+
+The testbench has these runs.
+
+================  ================================================================
+Run               Exercises
+================  ================================================================
+smoke             One copy and one append end to end
+workload          Sustained traffic, drain throughput and the activity for power
+latency           Drain latency from each bank
+same_zone         Back-to-back reservations into one zone
+core_reset        A core reset in mid-traffic, then a transfer in the first cycle
+lite_reset        An AXI4-Lite reset in mid-traffic, then an access in the first cycle
+errors            Rejections, malformed packets, stray and error beats, guard errors
+backpressure      Random ``tready`` on both drains
+two_links         All copy data through two links
+slow_zone         One slow zone beside a streaming zone
+registers         The register map
+================  ================================================================
+
+CI runs ``signoff run signoff/zce.toml --only lock,design,bench`` and the flow through global placement, followed by ``signoff run --early`` on the placed database and the floorplan check script. ``make signoff`` rebuilds the design from a clean checkout to GDS and runs the full sign-off and the scripts above.
