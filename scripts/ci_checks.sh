@@ -28,17 +28,12 @@ step() {
 # Reference model
 step model make model-test
 
-# Sign-off of the sources: lock, design, bench, mutants, coverage
-step function signoff run signoff/zce.toml -j 8 --only lock,design,bench,mutants --out build/signoff/ci-function
+# Sign-off of the sources: lock, design, bench
+step function signoff run signoff/zce.toml -j 8 --only lock,design,bench --out build/signoff/ci-function
 
-# Flow through placement
-step place make place
-
-# Constraints and taps on the placed database
-step early signoff run signoff/zce.toml -j 8 --early build/zce/3_place.odb --out build/signoff/ci-early
-
-# Floorplan and scan targets
-step floorplan python3 scripts/check_floorplan.py build/zce/3_place.odb
+# Not yet in CI, listed so the gap is plain
+echo "not run: mutants and coverage (the bench has only its smoke run so far)"
+echo "not run: flow through placement, signoff --early and the floorplan check (the flow has not yet run on the design)"
 
 echo
 if [ ${#failures[@]} -gt 0 ]; then

@@ -1,0 +1,55 @@
+# ZCE physical flow
+
+DESIGN_JSON ?= design.json
+NUM_BANKS ?= 16
+ZCE_BUILD ?= build/zce
+FLOW_DIR := flow
+OPENROAD ?= openroad
+YOSYS ?= yosys
+PYTHON ?= python3
+
+export ZCE_BUILD NUM_BANKS FLOW_HOME
+
+design_field = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]] or []))' $(DESIGN_JSON) $(1))
+DESIGN_FILES = $(call design_field,files)
+SDC_FILES := constraints/zce_func.sdc constraints/zce_shift.sdc constraints/zce_scan.sdc
+
+# Run-time copies of the slow Liberty, unpacked once
+LIB_SOURCES := $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
+  $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(group)_$(vt)_SS_nldm_*.lib*))))
+LIB_COPIES := $(patsubst %.gz,%,$(addprefix $(ZCE_BUILD)/lib/,$(notdir $(LIB_SOURCES))))
+
+.PHONY: synth floorplan scan pdn place clean-zce
+
+synth: $(ZCE_BUILD)/synth.v
+floorplan: $(ZCE_BUILD)/2_floorplan.odb
+scan: $(ZCE_BUILD)/3_scan.odb
+pdn: $(ZCE_BUILD)/4_pdn.odb
+place: $(ZCE_BUILD)/5_place.odb
+
+$(ZCE_BUILD)/lib/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(ZCE_BUILD)/lib/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ZCE_BUILD)/synth.v: $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/config.tcl $(DESIGN_JSON) $(DESIGN_FILES) $(LIB_COPIES)
+	@if [ -z "$(DESIGN_FILES)" ]; then echo "no RTL files in $(DESIGN_JSON)"; exit 1; fi
+	DESIGN_FILES="$(DESIGN_FILES)" $(YOSYS) -q -l $(ZCE_BUILD)/1_synth.log -c $<
+
+$(ZCE_BUILD)/2_floorplan.odb: $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/synth.v $(SDC_FILES)
+	$(OPENROAD) -no_init -exit -threads 8 -log $(ZCE_BUILD)/2_floorplan.log $<
+
+$(ZCE_BUILD)/3_scan.odb: $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/2_floorplan.odb
+	$(OPENROAD) -no_init -exit -threads 8 -log $(ZCE_BUILD)/3_scan.log $<
+
+$(ZCE_BUILD)/4_pdn.odb: $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/3_scan.odb
+	$(OPENROAD) -no_init -exit -threads 8 -log $(ZCE_BUILD)/4_pdn.log $<
+
+$(ZCE_BUILD)/5_place.odb: $(FLOW_DIR)/place.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/4_pdn.odb $(SDC_FILES)
+	$(OPENROAD) -no_init -exit -threads 8 -log $(ZCE_BUILD)/5_place.log $<
+
+clean-zce:
+	rm -rf $(ZCE_BUILD)
