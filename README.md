@@ -8,7 +8,7 @@ No layout picture yet: the design has not been placed.
 
 ## Status
 
-The design is not signed off. The RTL, testbench and flow are being brought up, and every miss is listed in `signoff/pending` and `tb/pending`.
+The design is not signed off. The RTL and testbench are in place, but the bench does not build under the sign-off Verilator flags yet (listed in `tb/pending`), and the flow has not yet taken the design through placement, so no layout, timing or power figure exists.
 
 ## Targets and measured results
 
