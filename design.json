@@ -60,7 +60,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke"
+      "+test=smoke",
+      "+test=workload",
+      "+test=latency",
+      "+test=same_zone",
+      "+test=core_reset",
+      "+test=lite_reset",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=two_links",
+      "+test=slow_zone",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",

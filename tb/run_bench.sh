@@ -7,6 +7,9 @@ cd "$(dirname "$0")/.."
 OUT=build/bench
 PERIOD_NS=0.9416
 RUNS=(smoke workload latency same_zone core_reset lite_reset errors backpressure two_links slow_zone registers)
+if [ $# -gt 0 ]; then
+  RUNS=("$@")
+fi
 KIT_VERILOG=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog
 
 mkdir -p "$OUT/models" "$OUT/logs"
@@ -25,19 +28,50 @@ for ram in fakeram_256x128 fakeram_256x64; do
   fi
 done
 
+# Model the kit cells that the RTL instantiates, from their Liberty functions
+cat > "$OUT/models/asap7_cells.v" <<'EOF'
+module DFFASRHQNx1_ASAP7_75t_L (output reg QN, input D, input RESETN, input SETN, input CLK);
+  always @(posedge CLK or negedge RESETN or negedge SETN)
+    if (!SETN) QN <= 1'b0;
+    else if (!RESETN) QN <= 1'b1;
+    else QN <= !D;
+endmodule
+
+module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
+  reg enable_latch;
+  always_latch if (!CLK) enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+
+module INVx1_ASAP7_75t_L (output Y, input A);
+  assign Y = !A;
+endmodule
+
+module AO22x1_ASAP7_75t_L (output Y, input A1, input A2, input B1, input B2);
+  assign Y = (A1 & A2) | (B1 & B2);
+endmodule
+EOF
+cells=$(grep -ho '[A-Za-z0-9]*_ASAP7_75t_[A-Z]*' rtl/*.sv | sort -u)
+for cell in $cells; do
+  if ! grep -q "^module $cell " "$OUT/models/asap7_cells.v"; then
+    echo "run_bench: the RTL uses $cell, which has no simulation model here"
+    exit 1
+  fi
+done
+
 # Build
 echo "run_bench: building with Verilator"
 if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
     --top-module zce_tb -Mdir "$OUT/obj" -o zce_tb \
     tb/zce_tb_pkg.sv rtl/*.sv tb/models/fakeram7_128x64.sv \
-    "$OUT/models/fakeram_256x128.v" "$OUT/models/fakeram_256x64.v" tb/zce_tb.sv \
+    "$OUT/models/fakeram_256x128.v" "$OUT/models/fakeram_256x64.v" "$OUT/models/asap7_cells.v" tb/zce_tb.sv \
     > "$OUT/logs/build.log" 2>&1; then
   tail -30 "$OUT/logs/build.log"
   echo "run_bench: build failed, see $OUT/logs/build.log"
   exit 1
 fi
 
-# Run every test; Verilator's own closing report lines start with "- "
+# Run every test, judging its last line before Verilator's closing report, whose lines start with "- "
 failed=0
 total_start=$(date +%s.%N)
 for run in "${RUNS[@]}"; do

@@ -101,9 +101,10 @@ module zce_tb;
   int cycle = 0;
   int lite_cycle = 0;
   int watchdog_cycles = 200000;
+  bit bench_started = 1'b0;
+  bit verbose = 1'b0;
 
   function automatic void fail(string message);
-    /* verilator no_inline_task */
     fail_count++;
     if (fail_count <= 80)
       $display("BENCH FAIL cycle %0d: %s", cycle, message);
@@ -112,7 +113,6 @@ module zce_tb;
   endfunction
 
   function automatic void note(string message);
-    /* verilator no_inline_task */
     $display("[%0d] %s", cycle, message);
   endfunction
 
@@ -134,9 +134,7 @@ module zce_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
   // Scoreboard types and state
-  // ---------------------------------------------------------------------------
 
   typedef struct {
     bit          valid;
@@ -156,6 +154,7 @@ module zce_tb;
     int          blocks;
     logic [59:0] key_base;
     bit          header_last;
+    int          shape;
     int          cut_block;
     int          cut_beat;
     bit          resolved;
@@ -180,6 +179,12 @@ module zce_tb;
     int           corrupt_index;
     logic [127:0] corrupt_mask;
   } block_t;
+
+  typedef struct {
+    int          command;
+    int          status;
+    logic [59:0] lba;
+  } record_t;
 
   typedef struct {
     int port;
@@ -208,6 +213,9 @@ module zce_tb;
   logic [15:0] next_tag = 16'h0100;
   logic [31:0] append_serial = 0;
   logic [15:0] append_app_tag [logic [59:0]];
+  int          submitted [$];
+  record_t     records_read [$];
+  bit          scoreboard_dirty = 1'b0;
 
   // Expected register side effects
   int          expected_seq = 0;
@@ -224,9 +232,7 @@ module zce_tb;
   logic [127:0] inject_corrupt_mask [logic [59:0]];
   int           inject_error_beat [logic [59:0]];
 
-  // ---------------------------------------------------------------------------
   // Host model
-  // ---------------------------------------------------------------------------
 
   logic [128:0] desc_queue [$];
   logic [128:0] app_queue [$];
@@ -243,7 +249,6 @@ module zce_tb;
   logic [128:0] n_app_beat = '0;
 
   function automatic void host_edge();
-    /* verilator no_inline_task */
     bit desc_taken = desc_tvalid && desc_tready;
     bit app_taken = app_tvalid && app_tready;
 
@@ -277,9 +282,7 @@ module zce_tb;
       n_app_beat = app_queue[0];
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Flash back end
-  // ---------------------------------------------------------------------------
 
   typedef struct packed {
     logic         raw;
@@ -310,24 +313,31 @@ module zce_tb;
   int  blocks_returned = 0;
   int  requests_seen = 0;
   int  credit_window_start = 0;
+  bit  backend_keep_last = 1'b0;
+  link_beat_t kept_beats [$];
+  int  link_beats [NUM_LINKS] = '{0, 0, 0, 0};
+  int  link_starved [NUM_LINKS] = '{0, 0, 0, 0};
+  int  link_sent_cycle [NUM_LINKS][$];
+  int  credit_loop_max = 0;
+  int  credit_loop_long = 0;
 
   bit          n_rdreq_ready = 1'b0;
   bit  [3:0]   n_rtn_valid = '0;
   link_beat_t  n_rtn_beat [NUM_LINKS];
 
   function automatic bit is_slow(logic [59:0] lba);
-    /* verilator no_inline_task */
     return lba >= slow_lba_low && lba <= slow_lba_high;
   endfunction
 
   function automatic void backend_clear();
-    /* verilator no_inline_task */
     for (int link = 0; link < NUM_LINKS; link++) begin
       link_queue[link].delete();
+      link_sent_cycle[link].delete();
       credits[link] = 0;
     end
     slow_queue.delete();
     held_slots.delete();
+    kept_beats.delete();
     for (int slot = 0; slot < NUM_SLOTS; slot++) begin
       slot_beats_left[slot] = 0;
       slot_requested[slot] = 1'b0;
@@ -336,7 +346,6 @@ module zce_tb;
 
   // Queue the 257 beats of a request in a random order over the enabled links
   function automatic void backend_answer(int slot);
-    /* verilator no_inline_task */
     logic [59:0] lba = slot_lba[slot];
     int order [BLOCK_BEATS];
     int links [$];
@@ -369,7 +378,9 @@ module zce_tb;
       end else begin
         beat.data = {$urandom(), $urandom(), $urandom(), source_app_tag(lba), block_guard(lba)};
       end
-      if (slow)
+      if (position == BLOCK_BEATS - 1 && backend_keep_last)
+        kept_beats.push_back(beat);
+      else if (slow)
         slow_queue.push_back(beat);
       else
         link_queue[links[(position + offset) % links.size()]].push_back(beat);
@@ -378,7 +389,6 @@ module zce_tb;
   endfunction
 
   function automatic void backend_release(int slot);
-    /* verilator no_inline_task */
     foreach (held_slots[position])
       if (held_slots[position] == slot) begin
         held_slots.delete(position);
@@ -389,7 +399,6 @@ module zce_tb;
   endfunction
 
   function automatic void match_reads();
-    /* verilator no_inline_task */
     while (reads_seen.size() > 0) begin
       int id;
       if (copy_read_pointer >= copy_sequence.size()) begin
@@ -420,7 +429,6 @@ module zce_tb;
   endfunction
 
   function automatic void backend_edge();
-    /* verilator no_inline_task */
     if (!rdreq_active) begin
       if (backend_up)
         backend_clear();
@@ -439,6 +447,11 @@ module zce_tb;
     for (int link = 0; link < NUM_LINKS; link++)
       if (rtn_credit[link]) begin
         credits[link]++;
+        if (cycle - credit_window_start >= LINK_CREDITS && link_sent_cycle[link].size() > 0) begin
+          int loop = cycle - link_sent_cycle[link].pop_front();
+          if (loop > credit_loop_max) credit_loop_max = loop;
+          if (loop > 7) credit_loop_long++;
+        end
         if (credits[link] > LINK_CREDITS)
           fail($sformatf("link %0d returned a credit beyond its %0d", link, LINK_CREDITS));
       end
@@ -458,7 +471,7 @@ module zce_tb;
       slot_lba[slot] = lba;
       slot_request_cycle[slot] = cycle;
       reads_seen.push_back(lba);
-      match_reads();
+      scoreboard_dirty = 1'b1;
       if (backend_hold)
         held_slots.push_back(slot);
       else
@@ -470,6 +483,8 @@ module zce_tb;
       link_beat_t beat;
       bit found = 1'b0;
       n_rtn_valid[link] = 1'b0;
+      if (credits[link] == 0 && link_queue[link].size() > 0)
+        link_starved[link]++;
       if (credits[link] == 0 || link_pause[link])
         continue;
       if (link_queue[link].size() > 0 && link_queue[link][0].raw) begin
@@ -486,6 +501,8 @@ module zce_tb;
       if (!found)
         continue;
       credits[link]--;
+      link_beats[link]++;
+      link_sent_cycle[link].push_back(cycle + 1);
       n_rtn_valid[link] = 1'b1;
       n_rtn_beat[link] = beat;
       if (!beat.raw) begin
@@ -501,16 +518,13 @@ module zce_tb;
   endfunction
 
   function automatic int backend_pending();
-    /* verilator no_inline_task */
-    int total = slow_queue.size() + held_slots.size();
+    int total = slow_queue.size() + held_slots.size() + kept_beats.size();
     for (int link = 0; link < NUM_LINKS; link++)
       total += link_queue[link].size();
     return total;
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Drain receiver and block checks
-  // ---------------------------------------------------------------------------
 
   int  drain_ready_percent [2] = '{100, 100};
   bit  [1:0] packet_open = '0;
@@ -528,7 +542,6 @@ module zce_tb;
   bit  [1:0] n_drain_ready = '0;
 
   function automatic logic [127:0] expected_beat(block_t block, int index);
-    /* verilator no_inline_task */
     logic [127:0] value = beat_data(block.key, index);
     if (index == block.corrupt_index)
       value ^= block.corrupt_mask;
@@ -536,7 +549,6 @@ module zce_tb;
   endfunction
 
   function automatic void check_packet(packet_t packet, block_t block);
-    /* verilator no_inline_task */
     int mismatches = 0;
     int first_bad = -1;
     logic [127:0] protection = beat_store[packet.base + 256];
@@ -564,8 +576,8 @@ module zce_tb;
       fail($sformatf("drain application tag %s: expected 0x%04h, seen 0x%04h", where, block.app_tag,
                      protection[31:16]));
     if (protection[63:32] !== block.dest[31:0])
-      fail($sformatf("drain reference tag %s: expected 0x%08h, seen 0x%08h", where, block.dest[31:0],
-                     protection[63:32]));
+      fail($sformatf("drain reference tag %s: expected 0x%08h, seen 0x%08h (tlast beats of a zone must come in write-pointer order)",
+                     where, block.dest[31:0], protection[63:32]));
     if (protection[127:64] !== 64'h0)
       fail($sformatf("drain protection beat %s: bits [127:64] expected 0, seen 0x%016h", where,
                      protection[127:64]));
@@ -595,7 +607,6 @@ module zce_tb;
   endfunction
 
   function automatic void check_packets();
-    /* verilator no_inline_task */
     for (int position = 0; position < unchecked.size(); position++) begin
       packet_t packet = unchecked[position];
       if (zone_blocks[packet.zone].size() > packet.order) begin
@@ -608,35 +619,37 @@ module zce_tb;
   endfunction
 
   function automatic void drain_close(int port, bit error, bit short_packet);
-    /* verilator no_inline_task */
     packet_t packet;
     int zone = packet_zone[port];
     packet.port = port;
     packet.zone = zone;
-    packet.order = packet_order[port];
+    packet.order = zone_finished[zone];
     packet.base = packet_base[port];
     packet.error = error;
     packet.short_packet = short_packet;
     packet.first_cycle = packet_first_cycle[port];
     packet.last_cycle = cycle;
     packet_open[port] = 1'b0;
+    if (verbose)
+      note($sformatf("drain %0d ends zone %0d block %0d, reference tag 0x%08h", port, zone, packet.order,
+                     beat_store[packet.base + 256][63:32]));
 
-    // Per-zone tlast order over both ports
-    if (packet.order != zone_finished[zone])
-      fail($sformatf("drain %0d: tlast of zone %0d block %0d in write-pointer order came before block %0d's",
-                     port, zone, packet.order, zone_finished[zone]));
+    // The k-th tlast of a zone carries its k-th block, which must also have been the k-th to start
+    if (packet_order[port] != packet.order)
+      fail($sformatf("drain %0d: zone %0d block %0d in write-pointer order started in position %0d (first beat valid in cycle %0d)",
+                     port, zone, packet.order, packet_order[port], packet.first_cycle));
     zone_finished[zone]++;
     tlast_cycle[port].push_back(cycle);
     tlast_zone[port].push_back(zone);
     blocks_drained++;
     unchecked.push_back(packet);
-    check_packets();
+    scoreboard_dirty = 1'b1;
   endfunction
 
+  // A block starts on the first cycle its first beat is valid, taken or not
   function automatic void drain_edge();
-    /* verilator no_inline_task */
     for (int port = 0; port < 2; port++) begin
-      if (drain_tready[port] && drain_tvalid[port]) begin
+      if (drain_tvalid[port]) begin
         int zone = drain_tuser[port][7:0];
         if (!packet_open[port]) begin
           packet_open[port] = 1'b1;
@@ -647,10 +660,16 @@ module zce_tb;
           packet_base[port] = beat_store_next;
           beat_store_next += BLOCK_BEATS;
           packet_first_cycle[port] = cycle;
+          if (verbose)
+            note($sformatf("drain %0d starts zone %0d block %0d, beat 0 0x%032h%s", port, zone, packet_order[port],
+                           drain_tdata[port], drain_tready[port] ? "" : " (not ready)"));
         end else if (zone != packet_zone[port]) begin
           fail($sformatf("drain %0d: tuser zone changed from %0d to %0d inside a block", port,
                          packet_zone[port], zone));
         end
+      end
+      if (drain_tready[port] && drain_tvalid[port]) begin
+        int zone = drain_tuser[port][7:0];
         if (packet_beat[port] < 256 && drain_tuser[port][8])
           fail($sformatf("drain %0d: tuser error set on beat %0d, not the tlast beat", port, packet_beat[port]));
         beat_store[packet_base[port] + packet_beat[port]] = drain_tdata[port];
@@ -668,16 +687,13 @@ module zce_tb;
     end
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Core reset handling and the core-domain loop
-  // ---------------------------------------------------------------------------
 
   int  core_up_edges = 0;
   int  core_resets = 0;
   event core_tick;
 
   function automatic void check_core_outputs_low(string when);
-    /* verilator no_inline_task */
     if (desc_tready || app_tready || rdreq_valid || rdreq_active || drain_tvalid != 2'b00 || rtn_credit != 4'h0)
       fail($sformatf("%s: outputs not low (desc_tready %0d app_tready %0d rdreq_valid %0d rdreq_active %0d drain_tvalid %b credit %b)",
                      when, desc_tready, app_tready, rdreq_valid, rdreq_active, drain_tvalid, rtn_credit));
@@ -685,7 +701,6 @@ module zce_tb;
 
   // Discard every model of core state, as the engine discards its own
   function automatic void core_reset_actions();
-    /* verilator no_inline_task */
     core_resets++;
     desc_queue.delete();
     app_queue.delete();
@@ -709,6 +724,7 @@ module zce_tb;
       if (!commands[id].recorded)
         commands[id].lost = 1'b1;
     reads_seen.delete();
+    records_read.delete();
     copy_read_pointer = copy_sequence.size();
     expected_seq = 0;
     last_recorded = '{-1, -1};
@@ -721,7 +737,6 @@ module zce_tb;
   endfunction
 
   function automatic void core_edge();
-    /* verilator no_inline_task */
     if (!rst_n) begin
       if (core_up_edges != 0 || core_resets == 0)
         core_reset_actions();
@@ -750,10 +765,10 @@ module zce_tb;
     host_edge();
     backend_edge();
     drain_edge();
+    scoreboard_step();
   endfunction
 
   function automatic void core_drive();
-    /* verilator no_inline_task */
     desc_tvalid = n_desc_valid;
     if (n_desc_valid) {desc_tlast, desc_tdata} = n_desc_beat;
     app_tvalid = n_app_valid;
@@ -809,13 +824,10 @@ module zce_tb;
   end
 
   task automatic wait_cycles(int count);
-    /* verilator no_inline_task */
     repeat (count) @(core_tick);
   endtask
 
-  // ---------------------------------------------------------------------------
   // AXI4-Lite side: monitor and firmware master
-  // ---------------------------------------------------------------------------
 
   int lite_up_edges = 0;
   int axil_timeout = 400;
@@ -836,118 +848,114 @@ module zce_tb;
   end
 
   task automatic lite_align();
-    /* verilator no_inline_task */
     @(posedge lite_clk);
     #(drive_ns * 1ns);
   endtask
 
-  task automatic axil_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response,
-                            input logic [3:0] strobe = 4'hF);
-    /* verilator no_inline_task */
-    int waited = 0;
-    lite_align();
-    s_axil_awvalid = 1'b1;
-    s_axil_awaddr = address;
-    s_axil_wvalid = 1'b1;
-    s_axil_wdata = data;
-    s_axil_wstrb = strobe;
-    s_axil_bready = 1'b0;
+  // Run every firmware access in this one process. Verilator inlines a task at each of its calls, and
+  // with the handshake inlined at every register access the bench takes too long to compile.
+  bit          access_pending = 1'b0;
+  bit          access_write = 1'b0;
+  logic [11:0] access_address = '0;
+  logic [31:0] access_data = '0;
+  logic [3:0]  access_strobe = 4'hF;
+  logic [1:0]  access_expected = RESP_OKAY;
+  logic [31:0] access_read_data = '0;
+  logic [1:0]  access_response = '0;
 
-    // Address and data handshake
+  initial begin : axil_master
+    int waited;
     forever begin
-      @(posedge lite_clk);
-      if (s_axil_awready !== s_axil_wready)
-        fail($sformatf("write 0x%03h: awready %0d and wready %0d not raised together", address, s_axil_awready,
-                       s_axil_wready));
-      if (s_axil_awready && s_axil_wready)
-        break;
-      if (++waited > axil_timeout) begin
-        fail($sformatf("write 0x%03h: not accepted in %0d lite_clk cycles", address, axil_timeout));
-        break;
-      end
-    end
-    #(drive_ns * 1ns);
-    s_axil_awvalid = 1'b0;
-    s_axil_wvalid = 1'b0;
-    s_axil_bready = 1'b1;
+      wait (access_pending);
+      lite_align();
 
-    // Response
-    waited = 0;
-    response = 2'bxx;
-    forever begin
-      @(posedge lite_clk);
-      if (s_axil_bvalid) begin
-        response = s_axil_bresp;
-        break;
+      // Address and data handshake
+      if (access_write) begin
+        s_axil_awvalid = 1'b1;
+        s_axil_awaddr = access_address;
+        s_axil_wvalid = 1'b1;
+        s_axil_wdata = access_data;
+        s_axil_wstrb = access_strobe;
+      end else begin
+        s_axil_arvalid = 1'b1;
+        s_axil_araddr = access_address;
       end
-      if (++waited > axil_timeout) begin
-        fail($sformatf("write 0x%03h: no response in %0d lite_clk cycles", address, axil_timeout));
-        break;
+      waited = 0;
+      forever begin
+        @(posedge lite_clk);
+        if (access_write && s_axil_awready !== s_axil_wready)
+          fail($sformatf("write 0x%03h: awready %0d and wready %0d not raised together", access_address,
+                         s_axil_awready, s_axil_wready));
+        if (access_write ? (s_axil_awready && s_axil_wready) : s_axil_arready)
+          break;
+        if (++waited > axil_timeout) begin
+          fail($sformatf("%s 0x%03h: not accepted in %0d lite_clk cycles", access_write ? "write" : "read",
+                         access_address, axil_timeout));
+          break;
+        end
       end
-    end
-    #(drive_ns * 1ns);
-    s_axil_bready = 1'b0;
-  endtask
+      #(drive_ns * 1ns);
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      s_axil_arvalid = 1'b0;
+      s_axil_bready = access_write;
+      s_axil_rready = !access_write;
 
-  task automatic axil_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
-    /* verilator no_inline_task */
-    int waited = 0;
-    lite_align();
-    s_axil_arvalid = 1'b1;
-    s_axil_araddr = address;
-    s_axil_rready = 1'b0;
-    forever begin
-      @(posedge lite_clk);
-      if (s_axil_arready)
-        break;
-      if (++waited > axil_timeout) begin
-        fail($sformatf("read 0x%03h: not accepted in %0d lite_clk cycles", address, axil_timeout));
-        break;
+      // Response
+      waited = 0;
+      access_response = 2'bxx;
+      access_read_data = 'x;
+      forever begin
+        @(posedge lite_clk);
+        if (access_write && s_axil_bvalid) begin
+          access_response = s_axil_bresp;
+          break;
+        end
+        if (!access_write && s_axil_rvalid) begin
+          access_response = s_axil_rresp;
+          access_read_data = s_axil_rdata;
+          break;
+        end
+        if (++waited > axil_timeout) begin
+          fail($sformatf("%s 0x%03h: no response in %0d lite_clk cycles", access_write ? "write" : "read",
+                         access_address, axil_timeout));
+          break;
+        end
       end
+      #(drive_ns * 1ns);
+      s_axil_bready = 1'b0;
+      s_axil_rready = 1'b0;
+      if (access_response !== access_expected)
+        fail($sformatf("%s 0x%03h: expected response %0d, seen %0d", access_write ? "write" : "read",
+                       access_address, access_expected, access_response));
+      access_pending = 1'b0;
     end
-    #(drive_ns * 1ns);
-    s_axil_arvalid = 1'b0;
-    s_axil_rready = 1'b1;
-    waited = 0;
-    data = 'x;
-    response = 2'bxx;
-    forever begin
-      @(posedge lite_clk);
-      if (s_axil_rvalid) begin
-        data = s_axil_rdata;
-        response = s_axil_rresp;
-        break;
-      end
-      if (++waited > axil_timeout) begin
-        fail($sformatf("read 0x%03h: no response in %0d lite_clk cycles", address, axil_timeout));
-        break;
-      end
-    end
-    #(drive_ns * 1ns);
-    s_axil_rready = 1'b0;
+  end
+
+  task automatic fw_access(bit write, logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
+                           logic [1:0] expected_response);
+    access_write = write;
+    access_address = address;
+    access_data = data;
+    access_strobe = strobe;
+    access_expected = expected_response;
+    access_pending = 1'b1;
+    wait (!access_pending);
   endtask
 
   task automatic fw_write(input logic [11:0] address, input logic [31:0] data,
-                          input logic [1:0] expected_response = RESP_OKAY);
-    /* verilator no_inline_task */
-    logic [1:0] response;
-    axil_write(address, data, response);
-    if (response !== expected_response)
-      fail($sformatf("write 0x%03h: expected response %0d, seen %0d", address, expected_response, response));
+                          input logic [1:0] expected_response = RESP_OKAY, input logic [3:0] strobe = 4'hF);
+    fw_access(1'b1, address, data, strobe, expected_response);
   endtask
 
   task automatic fw_read(input logic [11:0] address, output logic [31:0] data,
                          input logic [1:0] expected_response = RESP_OKAY);
-    /* verilator no_inline_task */
-    logic [1:0] response;
-    axil_read(address, data, response);
-    if (response !== expected_response)
-      fail($sformatf("read 0x%03h: expected response %0d, seen %0d", address, expected_response, response));
+    fw_access(1'b0, address, '0, 4'hF, expected_response);
+    data = access_read_data;
   endtask
 
   task automatic fw_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
                            input string what);
-    /* verilator no_inline_task */
     logic [31:0] data;
     fw_read(address, data);
     if ((data & mask) !== (expected & mask))
@@ -957,7 +965,6 @@ module zce_tb;
 
   // Zone table access
   task automatic fw_wait_zone_idle();
-    /* verilator no_inline_task */
     logic [31:0] status;
     for (int attempt = 0; attempt < 200; attempt++) begin
       fw_read(REG_STATUS, status);
@@ -968,7 +975,6 @@ module zce_tb;
   endtask
 
   task automatic fw_load_zone(int zone, logic [59:0] start, int capacity, int wp, int state, bit shared = 1'b0);
-    /* verilator no_inline_task */
     fw_wait_zone_idle();
     fw_write(REG_ZONE_INDEX, 32'(zone));
     fw_write(REG_ZONE_START_LO, start[51:20]);
@@ -983,7 +989,6 @@ module zce_tb;
   endtask
 
   task automatic fw_read_zone(input int zone, output logic [31:0] fields [5]);
-    /* verilator no_inline_task */
     fw_wait_zone_idle();
     fw_write(REG_ZONE_INDEX, 32'(zone));
     fw_write(REG_ZONE_COMMAND, 32'd2);
@@ -996,10 +1001,10 @@ module zce_tb;
   endtask
 
   task automatic fw_check_zone(int zone);
-    /* verilator no_inline_task */
     logic [31:0] fields [5];
-    zone_t model = zones[zone];
+    zone_t model;
     fw_read_zone(zone, fields);
+    model = zones[zone];
     if (fields[0] !== model.start[51:20] || fields[1][7:0] !== model.start[59:52] ||
         fields[2][20:0] !== 21'(model.capacity) || fields[3][20:0] !== 21'(model.wp) ||
         fields[4][1:0] !== 2'(model.state) || fields[4][8] !== model.valid)
@@ -1009,12 +1014,9 @@ module zce_tb;
                      fields[4][8]));
   endtask
 
-  // ---------------------------------------------------------------------------
   // Commands and their predicted outcome
-  // ---------------------------------------------------------------------------
 
   function automatic int reserve_verdict(int zone, int count);
-    /* verilator no_inline_task */
     if (count == 0) return CPL_MALFORMED;
     if (!zones[zone].valid) return CPL_INVALID;
     if (zones[zone].state != ZONE_OPEN) return CPL_NOT_OPEN;
@@ -1023,7 +1025,6 @@ module zce_tb;
   endfunction
 
   function automatic void add_block(int id, logic [59:0] key, int block_number);
-    /* verilator no_inline_task */
     block_t block;
     int zone = commands[id].zone;
     command_t command = commands[id];
@@ -1049,7 +1050,6 @@ module zce_tb;
   endfunction
 
   function automatic void resolve(int id);
-    /* verilator no_inline_task */
     int zone = commands[id].zone;
     int status = CPL_OK;
     logic [59:0] first = '0;
@@ -1087,12 +1087,10 @@ module zce_tb;
     commands[id].status = status;
     commands[id].first_lba = first;
     commands[id].resolved = 1'b1;
-    match_reads();
-    check_packets();
+    scoreboard_dirty = 1'b1;
   endfunction
 
   function automatic command_t new_command(bit is_copy, int zone);
-    /* verilator no_inline_task */
     command_t command;
     command.is_copy = is_copy;
     command.tag = next_tag;
@@ -1103,6 +1101,7 @@ module zce_tb;
     command.blocks = 0;
     command.key_base = '0;
     command.header_last = 1'b0;
+    command.shape = 0;
     command.cut_block = -1;
     command.cut_beat = 0;
     command.resolved = 1'b0;
@@ -1117,34 +1116,37 @@ module zce_tb;
   endfunction
 
   function automatic logic [127:0] junk128();
-    /* verilator no_inline_task */
     return {$urandom(), $urandom(), $urandom(), $urandom()};
   endfunction
 
+  // Queue a command, which the core loop turns into beats on its next edge
   function automatic int submit_copy(int zone, logic [59:0] lbas [$], int counts [$]);
-    /* verilator no_inline_task */
     command_t command = new_command(1'b1, zone);
-    logic [127:0] header = junk128();
     int id = commands.size();
 
-    header[23:0] = {8'(zone), command.tag};
     command.range_count = lbas.size();
     command.header_last = lbas.size() == 0;
-    desc_queue.push_back({lbas.size() == 0, header});
     foreach (lbas[range]) begin
-      logic [127:0] beat = junk128();
-      beat[59:0] = lbas[range];
-      beat[79:64] = 16'(counts[range]);
       range_lba.push_back(lbas[range]);
       range_blocks.push_back(counts[range]);
-      desc_queue.push_back({range == lbas.size() - 1, beat});
     end
     commands.push_back(command);
     tag_command[int'(command.tag)] = id;
     copy_sequence.push_back(id);
-    if (!zones[zone].shared)
-      resolve(id);
+    submitted.push_back(id);
     return id;
+  endfunction
+
+  function automatic void build_descriptor(int id);
+    logic [127:0] header = junk128();
+    header[23:0] = {8'(commands[id].zone), commands[id].tag};
+    desc_queue.push_back({commands[id].header_last, header});
+    for (int range = 0; range < commands[id].range_count; range++) begin
+      logic [127:0] beat = junk128();
+      beat[59:0] = range_lba[commands[id].range_base + range];
+      beat[79:64] = 16'(range_blocks[commands[id].range_base + range]);
+      desc_queue.push_back({range == commands[id].range_count - 1, beat});
+    end
   endfunction
 
   // Append packet shapes
@@ -1155,26 +1157,38 @@ module zce_tb;
 
   function automatic int submit_append(int zone, int blocks, int shape = APPEND_NORMAL, int cut_block = 0,
                                        int cut_beat = 0);
-    /* verilator no_inline_task */
     command_t command = new_command(1'b0, zone);
-    logic [127:0] header = junk128();
     int id = commands.size();
 
     command.blocks = blocks;
     command.key_base = APPEND_KEY_BASE | {append_serial[27:0], 32'h0};
     append_serial++;
     command.header_last = shape == APPEND_HEADER_LAST;
+    command.shape = shape;
     if (shape == APPEND_EARLY_LAST) begin
       command.cut_block = cut_block;
       command.cut_beat = cut_beat;
     end
-    header[39:0] = {16'(blocks), 8'(zone), command.tag};
-    app_queue.push_back({command.header_last, header});
+    commands.push_back(command);
+    tag_command[int'(command.tag)] = id;
+    submitted.push_back(id);
+    return id;
+  endfunction
+
+  function automatic void build_append(int id);
+    logic [127:0] header = junk128();
+    int blocks = commands[id].blocks;
+    int shape = commands[id].shape;
+    int cut_block = commands[id].cut_block;
+    int cut_beat = commands[id].cut_beat;
+
+    header[39:0] = {16'(blocks), 8'(commands[id].zone), commands[id].tag};
+    app_queue.push_back({commands[id].header_last, header});
 
     // Blocks: 256 data beats and a protection beat each
-    if (!command.header_last) begin
+    if (!commands[id].header_last) begin
       for (int block = 0; block < blocks; block++) begin
-        logic [59:0] key = command.key_base + 60'(block);
+        logic [59:0] key = commands[id].key_base + 60'(block);
         logic [15:0] app_tag = 16'($urandom());
         append_app_tag[key] = app_tag;
         for (int index = 0; index < BLOCK_BEATS; index++) begin
@@ -1202,16 +1216,9 @@ module zce_tb;
         app_queue.push_back({1'b1, junk128()});
       end
     end
-
-    commands.push_back(command);
-    tag_command[int'(command.tag)] = id;
-    if (!zones[zone].shared)
-      resolve(id);
-    return id;
   endfunction
 
   function automatic bit reserves(int id);
-    /* verilator no_inline_task */
     if (commands[id].is_copy)
       return commands[id].range_count > 0;
     return !commands[id].header_last && commands[id].blocks > 0;
@@ -1219,7 +1226,6 @@ module zce_tb;
 
   // Completion records
   task automatic check_record(logic [31:0] head, logic [31:0] lba_low, logic [31:0] lba_high);
-    /* verilator no_inline_task */
     int tag = head[15:0];
     int status = head[23:16];
     int seq = head[31:24];
@@ -1247,17 +1253,47 @@ module zce_tb;
       else
         last_recorded[kind] = id;
     end
-    if (!commands[id].resolved)
-      resolve(id);
     commands[id].recorded = 1'b1;
-    if (status != commands[id].status || lba !== commands[id].first_lba)
-      fail($sformatf("completion record of %s tag 0x%04h zone %0d: expected status %0d LBA 0x%0h, seen status %0d LBA 0x%0h",
-                     commands[id].is_copy ? "copy" : "append", tag, commands[id].zone, commands[id].status,
-                     commands[id].first_lba, status, lba));
+    records_read.push_back('{command: id, status: status, lba: lba});
   endtask
 
+  function automatic void judge_record(record_t record);
+    int id = record.command;
+    if (record.status != commands[id].status || record.lba !== commands[id].first_lba)
+      fail($sformatf("completion record of %s tag 0x%04h zone %0d: expected status %0d LBA 0x%0h, seen status %0d LBA 0x%0h",
+                     commands[id].is_copy ? "copy" : "append", commands[id].tag, commands[id].zone,
+                     commands[id].status, commands[id].first_lba, record.status, record.lba));
+  endfunction
+
+  // Do all scoreboard work here, once an edge, so that its code is inlined only once
+  function automatic void scoreboard_step();
+    int resolve_list [$];
+    while (submitted.size() > 0) begin
+      int id = submitted.pop_front();
+      if (commands[id].lost)
+        continue;
+      if (commands[id].is_copy)
+        build_descriptor(id);
+      else
+        build_append(id);
+      if (!zones[commands[id].zone].shared)
+        resolve_list.push_back(id);
+    end
+    foreach (records_read[position])
+      if (!commands[records_read[position].command].resolved)
+        resolve_list.push_back(records_read[position].command);
+    foreach (resolve_list[position])
+      resolve(resolve_list[position]);
+    while (records_read.size() > 0)
+      judge_record(records_read.pop_front());
+    if (scoreboard_dirty) begin
+      scoreboard_dirty = 1'b0;
+      match_reads();
+      check_packets();
+    end
+  endfunction
+
   task automatic fw_take_record();
-    /* verilator no_inline_task */
     logic [31:0] head;
     logic [31:0] lba_low;
     logic [31:0] lba_high;
@@ -1269,7 +1305,6 @@ module zce_tb;
   endtask
 
   task automatic fw_service();
-    /* verilator no_inline_task */
     logic [31:0] count;
     fw_read(REG_CPL_COUNT, count);
     if (count[6:0] > 64)
@@ -1277,12 +1312,11 @@ module zce_tb;
     repeat (count[6:0]) fw_take_record();
   endtask
 
-  // ---------------------------------------------------------------------------
   // Waiting and end-of-test checks
-  // ---------------------------------------------------------------------------
 
   function automatic bit traffic_quiet();
-    /* verilator no_inline_task */
+    if (submitted.size() > 0 || records_read.size() > 0)
+      return 1'b0;
     if (desc_queue.size() > 0 || app_queue.size() > 0 || desc_tvalid || app_tvalid)
       return 1'b0;
     if (backend_pending() > 0 || rtn_valid != 4'h0)
@@ -1297,14 +1331,12 @@ module zce_tb;
   endfunction
 
   function automatic bit records_done();
-    /* verilator no_inline_task */
     foreach (commands[id])
       if (!commands[id].recorded && !commands[id].lost) return 1'b0;
     return 1'b1;
   endfunction
 
   function automatic string quiet_report();
-    /* verilator no_inline_task */
     int waiting_blocks = 0;
     int open_commands = 0;
     for (int zone = 0; zone < 256; zone++)
@@ -1317,7 +1349,6 @@ module zce_tb;
   endfunction
 
   task automatic wait_drained(int limit);
-    /* verilator no_inline_task */
     int start = cycle;
     while (!traffic_quiet()) begin
       if (cycle - start > limit) begin
@@ -1329,7 +1360,6 @@ module zce_tb;
   endtask
 
   task automatic wait_quiet(int limit);
-    /* verilator no_inline_task */
     int start = cycle;
     forever begin
       fw_service();
@@ -1344,14 +1374,12 @@ module zce_tb;
   endtask
 
   task automatic clear_irq_status();
-    /* verilator no_inline_task */
     fw_write(REG_IRQ_STATUS, 32'h1F);
     expected_irq_bits = '0;
     irq_unknown_bits = '0;
   endtask
 
   task automatic check_irq_status(string when);
-    /* verilator no_inline_task */
     logic [31:0] status;
     logic [4:0] mask = ~irq_unknown_bits;
     fw_read(REG_IRQ_STATUS, status);
@@ -1362,7 +1390,6 @@ module zce_tb;
   endtask
 
   task automatic check_irq_pin(bit expected, string when);
-    /* verilator no_inline_task */
     repeat (3) @(posedge lite_clk);
     @(posedge lite_clk);
     if (irq !== expected)
@@ -1370,7 +1397,6 @@ module zce_tb;
   endtask
 
   task automatic check_counters(string when);
-    /* verilator no_inline_task */
     fw_expect(REG_STRAY_BEATS, 32'hFFFF_FFFF, 32'(expected_stray), {when, ": STRAY_BEATS"});
     fw_expect(REG_FORMAT_ERRORS, 32'hFFFF_FFFF, 32'(expected_format), {when, ": FORMAT_ERRORS"});
     if (guard_count_known)
@@ -1378,7 +1404,6 @@ module zce_tb;
   endtask
 
   task automatic final_checks();
-    /* verilator no_inline_task */
     note("final checks");
     wait_quiet(60000);
     wait_cycles(200);
@@ -1397,12 +1422,9 @@ module zce_tb;
     check_irq_status("end of test");
   endtask
 
-  // ---------------------------------------------------------------------------
   // Resets
-  // ---------------------------------------------------------------------------
 
   task automatic core_reset_assert();
-    /* verilator no_inline_task */
     @(core_tick);
     #(period_ns * 0.25 * 1ns);
     rst_n = 1'b0;
@@ -1412,7 +1434,6 @@ module zce_tb;
   endtask
 
   task automatic core_reset_release();
-    /* verilator no_inline_task */
     @(core_tick);
     #(period_ns * 0.25 * 1ns);
     rst_n = 1'b1;
@@ -1420,7 +1441,6 @@ module zce_tb;
 
   // Called just after a lite_clk edge, so the reset falls between edges
   task automatic lite_reset_assert();
-    /* verilator no_inline_task */
     #(period_ns * 0.25 * 1ns);
     lite_rst_n = 1'b0;
     #(period_ns * 0.05 * 1ns);
@@ -1434,7 +1454,6 @@ module zce_tb;
   endtask
 
   task automatic bench_start();
-    /* verilator no_inline_task */
     wait_cycles(8);
     @(posedge lite_clk);
     #(period_ns * 0.45 * 1ns);
@@ -1445,32 +1464,26 @@ module zce_tb;
       fail("rdreq_active did not rise after the first core reset");
   endtask
 
-  // ---------------------------------------------------------------------------
   // Traffic generation
-  // ---------------------------------------------------------------------------
 
   logic [59:0] source_next = 60'h0_1234_5000;
   bit traffic_done = 1'b0;
   bit traffic_stop = 1'b0;
 
   function automatic logic [59:0] take_source(int count);
-    /* verilator no_inline_task */
     logic [59:0] lba = source_next;
     source_next += 60'(count + $urandom_range(3) * 64);
     return lba;
   endfunction
 
   function automatic logic [59:0] zone_start(int zone);
-    /* verilator no_inline_task */
     logic [63:0] value = mix64(64'(zone) ^ 64'h5A43_4501);
     return {value[39:0], 20'h0};
   endfunction
 
   task automatic generate_traffic(int total_blocks, int copy_percent, int copy_zones [$], int append_zones [$],
                                   int max_ranges, int max_count, int max_gap);
-    /* verilator no_inline_task */
     int sent = 0;
-    traffic_done = 1'b0;
     while (sent < total_blocks && !traffic_stop) begin
       while ((desc_queue.size() > 24 || app_queue.size() > 1100) && !traffic_stop)
         wait_cycles(8);
@@ -1492,14 +1505,12 @@ module zce_tb;
         void'(submit_append(append_zones[$urandom_range(append_zones.size() - 1)], count));
         sent += count;
       end
-      if (max_gap > 0)
-        wait_cycles($urandom_range(max_gap));
+      wait_cycles(1 + $urandom_range(max_gap));
     end
     traffic_done = 1'b1;
   endtask
 
   task automatic service_until_done(int limit);
-    /* verilator no_inline_task */
     int start = cycle;
     while (!traffic_done) begin
       fw_service();
@@ -1513,7 +1524,6 @@ module zce_tb;
 
   // Steady-state cycles per block on one port, skipping the ramp at each end
   function automatic real port_cycles_per_block(int port, int skip_start, int skip_end, output int blocks);
-    /* verilator no_inline_task */
     int first = skip_start;
     int last = tlast_cycle[port].size() - 1 - skip_end;
     blocks = last - first;
@@ -1523,19 +1533,15 @@ module zce_tb;
   endfunction
 
   function automatic void clear_drain_log();
-    /* verilator no_inline_task */
     for (int port = 0; port < 2; port++) begin
       tlast_cycle[port].delete();
       tlast_zone[port].delete();
     end
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Tests
-  // ---------------------------------------------------------------------------
 
   task automatic test_smoke();
-    /* verilator no_inline_task */
     logic [59:0] lbas [$];
     int counts [$];
     logic [31:0] data;
@@ -1582,7 +1588,6 @@ module zce_tb;
   endtask
 
   task automatic test_workload();
-    /* verilator no_inline_task */
     int copy_zones [$] = '{10, 11};
     int append_zones [$] = '{20, 21};
     real worst = 0.0;
@@ -1595,6 +1600,7 @@ module zce_tb;
 
     note("workload: 72 blocks of copies and appends over four zones");
     clear_drain_log();
+    traffic_done = 1'b0;
     fork
       generate_traffic(72, 75, copy_zones, append_zones, 3, 4, 40);
     join_none
@@ -1614,7 +1620,6 @@ module zce_tb;
   endtask
 
   task automatic test_latency();
-    /* verilator no_inline_task */
     bit measured [NUM_SLOTS];
     int latency [NUM_SLOTS];
     int remaining = NUM_SLOTS;
@@ -1665,8 +1670,16 @@ module zce_tb;
       if (drain_tvalid != 2'b00)
         fail("latency: drains not idle before a measurement");
 
+      // Send the final beat alone, once the other 256 have been taken in
       clear_drain_log();
+      backend_keep_last = 1'b1;
       backend_release(slot);
+      backend_keep_last = 1'b0;
+      start = cycle;
+      while (slot_beats_left[slot] > 1 && cycle - start < 2000)
+        wait_cycles(1);
+      wait_cycles(32);
+      link_queue[$urandom_range(NUM_LINKS - 1)].push_back(kept_beats.pop_front());
       start = cycle;
       while (tlast_cycle[0].size() + tlast_cycle[1].size() == 0 && !packet_open && cycle - start < 4000)
         wait_cycles(1);
@@ -1708,7 +1721,6 @@ module zce_tb;
   endtask
 
   task automatic test_same_zone();
-    /* verilator no_inline_task */
     int shared_zone = 5;
 
     fw_write(REG_IRQ_ENABLE, 32'h1);
@@ -1755,7 +1767,6 @@ module zce_tb;
   endtask
 
   task automatic test_core_reset();
-    /* verilator no_inline_task */
     int copy_zones [$] = '{12, 13};
     int append_zones [$] = '{22};
     logic [31:0] data;
@@ -1770,6 +1781,7 @@ module zce_tb;
 
     note("core_reset: traffic before the reset");
     traffic_stop = 1'b0;
+    traffic_done = 1'b0;
     fork
       generate_traffic(400, 70, copy_zones, append_zones, 3, 4, 0);
     join_none
@@ -1780,16 +1792,29 @@ module zce_tb;
     end
 
     // Leave a handshake pending on every port, links 0 and 1 holding credits
-    note("core_reset: stall drains and read requests, pause links 0 and 1");
-    drain_ready_percent = '{0, 0};
+    note("core_reset: stall read requests, pause links 0 and 1, then stall both drains");
     rdreq_ready_percent = 0;
     link_pause = 4'b0011;
-    wait_cycles(60);
+    start = cycle;
+    while (!rdreq_valid && cycle - start < 3000) begin
+      fw_service();
+      wait_cycles(8);
+    end
+    drain_ready_percent = '{0, 0};
+    wait_cycles(40);
     traffic_stop = 1'b1;
-    $display("core_reset: before reset desc_tvalid %0d app_tvalid %0d rdreq_valid %0d drain_tvalid %b credits %0d %0d %0d %0d",
-             desc_tvalid, app_tvalid, rdreq_valid, drain_tvalid, credits[0], credits[1], credits[2], credits[3]);
-    if (!desc_tvalid || !app_tvalid || !rdreq_valid || drain_tvalid != 2'b11 || credits[0] == 0)
-      note("core_reset: not every port has a handshake pending");
+    if (desc_queue.size() == 0) begin
+      logic [59:0] extra_lbas [$] = '{take_source(1)};
+      int extra_counts [$] = '{1};
+      void'(submit_copy(12, extra_lbas, extra_counts));
+    end
+    if (app_queue.size() == 0)
+      void'(submit_append(22, 1));
+    wait_cycles(3);
+    note($sformatf("core_reset: before reset desc_tvalid %0d app_tvalid %0d rdreq_valid %0d drain_tvalid %b credits %0d %0d %0d %0d",
+                   desc_tvalid, app_tvalid, rdreq_valid, drain_tvalid, credits[0], credits[1], credits[2], credits[3]));
+    if (!desc_tvalid || !app_tvalid || !rdreq_valid || drain_tvalid != 2'b11 || credits[0] == 0 || credits[1] == 0)
+      fail("core_reset: the bench could not leave a handshake pending on every port before the reset");
 
     // Raise every ready for the cycle in which the reset asserts
     drain_ready_percent = '{100, 100};
@@ -1837,10 +1862,12 @@ module zce_tb;
       fw_load_zone(copy_zones[position], zone_start(copy_zones[position] + 100), 1 << 20, 4000, ZONE_OPEN);
     fw_load_zone(22, zone_start(122), 1 << 20, 300, ZONE_OPEN);
     traffic_stop = 1'b0;
+    traffic_done = 1'b0;
     fork
       generate_traffic(24, 70, copy_zones, append_zones, 3, 4, 20);
     join_none
     service_until_done(40000);
+    wait_quiet(30000);
     foreach (copy_zones[position]) fw_check_zone(copy_zones[position]);
     final_checks();
   endtask
@@ -1848,7 +1875,6 @@ module zce_tb;
   // Present an access from the release of lite_rst_n and count lite_clk edges until it is taken
   task automatic lite_release_with_access(bit write, logic [11:0] address, logic [31:0] data,
                                           output logic [31:0] read_data);
-    /* verilator no_inline_task */
     int edges = 0;
     @(posedge lite_clk);
     #(period_ns * 0.45 * 1ns);
@@ -1885,11 +1911,11 @@ module zce_tb;
     for (int waited = 0; waited < 100; waited++) begin
       @(posedge lite_clk);
       if (write && s_axil_bvalid) begin
-        if (s_axil_bresp !== RESP_OKAY) fail("lite_reset: write after release not OKAY");
+        if (s_axil_bresp !== RESP_OKAY) fail($sformatf("lite_reset: write after release answered %0d, expected OKAY", s_axil_bresp));
         break;
       end
       if (!write && s_axil_rvalid) begin
-        if (s_axil_rresp !== RESP_OKAY) fail("lite_reset: read after release not OKAY");
+        if (s_axil_rresp !== RESP_OKAY) fail($sformatf("lite_reset: read after release answered %0d, expected OKAY", s_axil_rresp));
         read_data = s_axil_rdata;
         break;
       end
@@ -1900,7 +1926,6 @@ module zce_tb;
   endtask
 
   task automatic test_lite_reset();
-    /* verilator no_inline_task */
     int copy_zones [$] = '{14};
     int append_zones [$] = '{23};
     logic [31:0] data;
@@ -1918,6 +1943,7 @@ module zce_tb;
     expected_irq_bits[IRQ_STRAY] = 1'b1;
 
     note("lite_reset: traffic");
+    traffic_done = 1'b0;
     fork
       generate_traffic(36, 70, copy_zones, append_zones, 2, 4, 30);
     join_none
@@ -1979,13 +2005,13 @@ module zce_tb;
     check_irq_pin(1'b1, "STRAY with its enable set, after AXI4-Lite resets");
 
     service_until_done(40000);
+    wait_quiet(30000);
     fw_check_zone(14);
     fw_check_zone(23);
     final_checks();
   endtask
 
   task automatic test_errors();
-    /* verilator no_inline_task */
     logic [59:0] lbas [$];
     int counts [$];
     logic [59:0] lba;
@@ -2031,9 +2057,9 @@ module zce_tb;
     lbas = '{take_source(4), take_source(3), take_source(1)};
     counts = '{4, 3, 1};
     id = submit_copy(31, lbas, counts);
+    wait_quiet(8000);
     if (commands[id].status != CPL_CAPACITY)
       fail("bench: zone 31 was set up for a capacity overrun");
-    wait_quiet(8000);
     fw_check_zone(31);
     void'(submit_append(31, 2));
     lbas = '{take_source(1)};
@@ -2113,6 +2139,31 @@ module zce_tb;
       clear_irq_status();
     end
 
+    note("errors: stray beat to a slot that an append is filling");
+    begin
+      int append_slot = -1;
+      app_gap_percent = 90;
+      void'(submit_append(33, 1));
+      wait_cycles(300);
+      for (int slot = 0; slot < NUM_SLOTS && append_slot < 0; slot++) begin
+        fw_read(REG_SLOT_STATUS + 12'(4 * slot), data);
+        if (data[1:0] == 2'd1 && data[15:8] == 8'd33)
+          append_slot = slot;
+      end
+      if (append_slot < 0) begin
+        fail("errors: no slot of zone 33 waiting for data while an append block arrives");
+      end else begin
+        link_queue[0].push_front('{raw: 1'b1, slot: 4'(append_slot), index: 9'd5, error: 1'b0, data: junk128()});
+        expected_stray++;
+        expected_irq_bits[IRQ_STRAY] = 1'b1;
+      end
+      app_gap_percent = 0;
+      wait_quiet(8000);
+      check_counters("stray beat to an append slot");
+      check_irq_status("stray beat to an append slot");
+      clear_irq_status();
+    end
+
     note("errors: missing app_tlast");
     void'(submit_append(33, 2, APPEND_MISSING_LAST));
     void'(submit_append(33, 1));
@@ -2153,7 +2204,6 @@ module zce_tb;
   endtask
 
   task automatic test_backpressure();
-    /* verilator no_inline_task */
     int copy_zones [$] = '{15, 16};
     int append_zones [$] = '{24};
     int start;
@@ -2169,6 +2219,7 @@ module zce_tb;
     rdreq_ready_percent = 80;
     desc_gap_percent = 20;
     app_gap_percent = 20;
+    traffic_done = 1'b0;
     fork
       generate_traffic(56, 75, copy_zones, append_zones, 3, 4, 10);
     join_none
@@ -2199,7 +2250,6 @@ module zce_tb;
   endtask
 
   task automatic test_two_links();
-    /* verilator no_inline_task */
     int copy_zones [$] = '{17, 18};
     int start;
 
@@ -2212,6 +2262,7 @@ module zce_tb;
     note("two_links: copies over links 0 and 1, drains held until blocks are waiting");
     drain_ready_percent = '{0, 0};
     clear_drain_log();
+    traffic_done = 1'b0;
     fork
       generate_traffic(60, 100, copy_zones, '{}, 3, 4, 0);
     join_none
@@ -2221,7 +2272,16 @@ module zce_tb;
       wait_cycles(16);
     end
     drain_ready_percent = '{100, 100};
+    start = cycle;
+    link_beats = '{0, 0, 0, 0};
+    link_starved = '{0, 0, 0, 0};
     service_until_done(60000);
+    while (blocks_returned < 60 && cycle - start < 20000)
+      wait_cycles(16);
+    note($sformatf("two_links: over %0d cycles link 0 sent %0d beats (%0d cycles without a credit), link 1 %0d (%0d)",
+                   cycle - start, link_beats[0], link_starved[0], link_beats[1], link_starved[1]));
+    note($sformatf("two_links: credit loop up to %0d cycles, %0d credits came back after more than 7",
+                   credit_loop_max, credit_loop_long));
     wait_quiet(40000);
 
     for (int port = 0; port < 2; port++) begin
@@ -2238,7 +2298,6 @@ module zce_tb;
   endtask
 
   task automatic test_slow_zone();
-    /* verilator no_inline_task */
     int stream_zones [$] = '{25};
     int slow_zone = 19;
     int start;
@@ -2260,6 +2319,7 @@ module zce_tb;
       int counts [$] = '{1, 1};
       void'(submit_copy(slow_zone, lbas, counts));
     end
+    traffic_done = 1'b0;
     fork
       generate_traffic(64, 100, stream_zones, '{}, 3, 4, 0);
     join_none
@@ -2298,7 +2358,6 @@ module zce_tb;
   endtask
 
   task automatic test_registers();
-    /* verilator no_inline_task */
     logic [31:0] data;
     logic [31:0] head;
     logic [11:0] unmapped [$] = '{12'h01C, 12'h03C, 12'h054, 12'h060, 12'h07C, 12'h0C0, 12'h400, 12'hFFC};
@@ -2331,11 +2390,8 @@ module zce_tb;
     end
     fw_write(REG_ZONE_STATE, 32'h101);
     fw_expect(REG_ZONE_STATE, 32'h103, 32'h001, "ZONE_STATE valid bit is read only");
-    begin
-      logic [1:0] response;
-      axil_write(REG_IRQ_ENABLE, 32'h15, response, 4'h0);
-      fw_expect(REG_IRQ_ENABLE, 32'h1F, 32'h15, "IRQ_ENABLE written with wstrb 0");
-    end
+    fw_write(REG_IRQ_ENABLE, 32'h15, RESP_OKAY, 4'h0);
+    fw_expect(REG_IRQ_ENABLE, 32'h1F, 32'h15, "IRQ_ENABLE written with wstrb 0");
 
     note("registers: unmapped addresses and read-only registers");
     foreach (unmapped[position]) begin
@@ -2393,7 +2449,7 @@ module zce_tb;
 
     note("registers: zone table write and read-back after reservations");
     fw_write(REG_IRQ_ENABLE, 32'h1);
-    fw_load_zone(40, zone_start(40), 1000, 10, ZONE_OPEN);
+    fw_load_zone(40, zone_start(40), 1000, 10, ZONE_OPEN, 1'b1);
     fw_check_zone(40);
     fw_load_zone(41, 60'hFFF_FFFF_FFF0_0000, 12, 10, ZONE_OPEN);
     fw_check_zone(41);
@@ -2488,9 +2544,7 @@ module zce_tb;
     final_checks();
   endtask
 
-  // ---------------------------------------------------------------------------
   // Main sequence and watchdog
-  // ---------------------------------------------------------------------------
 
   initial begin : watchdog
     forever begin
@@ -2511,6 +2565,7 @@ module zce_tb;
     if ($value$plusargs("seed=%d", seed) == 0)
       seed = 1;
     void'($urandom(seed));
+    verbose = $test$plusargs("verbose");
     note($sformatf("test %s, seed %0d", test_name, seed));
 
     // Check the CRC against its published check value
@@ -2525,27 +2580,109 @@ module zce_tb;
 
     bench_start();
     note($sformatf("resets released, period %0.4f ns", period_ns));
-    case (test_name)
-      "smoke":        test_smoke();
-      "workload":     test_workload();
-      "latency":      test_latency();
-      "same_zone":    test_same_zone();
-      "core_reset":   test_core_reset();
-      "lite_reset":   test_lite_reset();
-      "errors":       test_errors();
-      "backpressure": test_backpressure();
-      "two_links":    test_two_links();
-      "slow_zone":    test_slow_zone();
-      "registers":    test_registers();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (!(test_name inside {"smoke", "workload", "latency", "same_zone", "core_reset", "lite_reset", "errors", "backpressure", "two_links", "slow_zone", "registers"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      end_test();
+    end
+    bench_started = 1'b1;
+  end
 
+  task automatic end_test();
     note($sformatf("test %s done after %0d cycles, %0d blocks drained", test_name, cycle, blocks_drained));
     if (fail_count == 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL %0d checks failed", fail_count);
     $finish;
+  endtask
+
+  // Give each test a process of its own, which keeps every generated C++ function small
+  initial begin : run_smoke
+    wait (bench_started);
+    if (test_name == "smoke") begin
+      test_smoke();
+      end_test();
+    end
+  end
+
+  initial begin : run_workload
+    wait (bench_started);
+    if (test_name == "workload") begin
+      test_workload();
+      end_test();
+    end
+  end
+
+  initial begin : run_latency
+    wait (bench_started);
+    if (test_name == "latency") begin
+      test_latency();
+      end_test();
+    end
+  end
+
+  initial begin : run_same_zone
+    wait (bench_started);
+    if (test_name == "same_zone") begin
+      test_same_zone();
+      end_test();
+    end
+  end
+
+  initial begin : run_core_reset
+    wait (bench_started);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      end_test();
+    end
+  end
+
+  initial begin : run_lite_reset
+    wait (bench_started);
+    if (test_name == "lite_reset") begin
+      test_lite_reset();
+      end_test();
+    end
+  end
+
+  initial begin : run_errors
+    wait (bench_started);
+    if (test_name == "errors") begin
+      test_errors();
+      end_test();
+    end
+  end
+
+  initial begin : run_backpressure
+    wait (bench_started);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      end_test();
+    end
+  end
+
+  initial begin : run_two_links
+    wait (bench_started);
+    if (test_name == "two_links") begin
+      test_two_links();
+      end_test();
+    end
+  end
+
+  initial begin : run_slow_zone
+    wait (bench_started);
+    if (test_name == "slow_zone") begin
+      test_slow_zone();
+      end_test();
+    end
+  end
+
+  initial begin : run_registers
+    wait (bench_started);
+    if (test_name == "registers") begin
+      test_registers();
+      end_test();
+    end
   end
 
 endmodule
