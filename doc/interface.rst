@@ -182,7 +182,7 @@ Order
 
 A block is eligible when it is complete and no older block of its zone is still waiting to start. Each drain takes the oldest eligible block. When both drains are free, drain 0 takes the oldest block. Which port carries a block is otherwise not specified, and you must not rely on it. The following orders are guaranteed:
 
-* Blocks of one zone start in write-pointer order.
+* Blocks of one zone start in write-pointer order. A drain does not raise ``tvalid`` for the first beat of a block until the other port has raised it for the first beat of the older block of the same zone.
 * Per zone, the ``tlast`` beats on the two ports together appear in write-pointer order. A drain holds a block's ``tlast`` until the other port has sent the ``tlast`` of the older block of the same zone.
 * Blocks of different zones have no order with respect to each other.
 

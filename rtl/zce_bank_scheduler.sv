@@ -7,6 +7,7 @@ module zce_bank_scheduler #(
   input  logic                   reset_n,
 
   input  logic [NUM_BANKS-1:0]   slot_waiting,
+  input  logic [NUM_BANKS-1:0]   slot_copy_waiting,
 
   input  logic [4:0]             write_valid,
   input  logic [19:0]            write_slot,
@@ -41,8 +42,10 @@ module zce_bank_scheduler #(
   logic [8:0] index [WRITERS];
   logic [3:0] bank  [WRITERS];
   logic [15:0] waiting_padded;
+  logic [15:0] copy_waiting_padded;
 
   assign waiting_padded = 16'(slot_waiting);
+  assign copy_waiting_padded = 16'(slot_copy_waiting);
 
   for (genvar writer = 0; writer < WRITERS; writer++) begin : gen_split
     assign slot[writer] = write_slot[4*writer +: 4];
@@ -55,12 +58,20 @@ module zce_bank_scheduler #(
   end
 
   // Drop stray beats
+  // A link beat is stored only in a copy slot, so a beat aimed at a slot
+  // that the append intake is filling is dropped too.
   logic [WRITERS-1:0] stray;
   logic [WRITERS-1:0] protection;
   logic [WRITERS-1:0] request;
+  logic [WRITERS-1:0] storable;
 
   for (genvar writer = 0; writer < WRITERS; writer++) begin : gen_request
-    assign stray[writer] = write_valid[writer] & (!waiting_padded[slot[writer]] | (index[writer] > 9'd256));
+    if (writer < 4) begin : gen_link
+      assign storable[writer] = copy_waiting_padded[slot[writer]];
+    end else begin : gen_append
+      assign storable[writer] = waiting_padded[slot[writer]];
+    end
+    assign stray[writer] = write_valid[writer] & (!storable[writer] | (index[writer] > 9'd256));
     assign protection[writer] = write_valid[writer] & !stray[writer] & index[writer][8];
     assign request[writer] = write_valid[writer] & !stray[writer] & !index[writer][8];
   end

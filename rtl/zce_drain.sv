@@ -28,6 +28,9 @@ module zce_drain #(
   input  logic [16*NUM_BANKS-1:0] slot_tag,
   input  logic [NUM_BANKS-1:0]    slot_error,
   input  logic [NUM_BANKS-1:0]    tlast_ready,
+  input  logic [NUM_BANKS-1:0]    start_ready,
+  output logic                    start_valid,
+  output logic [3:0]              start_slot,
 
   output logic                    release_valid,
   output logic [3:0]              release_slot,
@@ -43,7 +46,7 @@ module zce_drain #(
 
   localparam int DEPTH = 8;
   localparam int CAPACITY = DEPTH + 1;
-  localparam int WIDTH = 128 + 1 + 9 + 4;
+  localparam int WIDTH = 128 + 1 + 1 + 9 + 4;
   localparam logic [15:0] POLYNOMIAL = 16'h8BB7;
 
   // Build CRC matrix
@@ -257,9 +260,9 @@ module zce_drain #(
   end
 
   assign mismatch = crc != protection_guard;
-  assign beat_item = {input_data, 1'b0, 1'b0, beat_zone, tag_slot[5]};
+  assign beat_item = {input_data, tag_first[5], 1'b0, 1'b0, beat_zone, tag_slot[5]};
   assign protection_item = {64'd0, protection_lba, protection_tag, protection_guard,
-                            1'b1, protection_error | mismatch, protection_zone, protection_slot};
+                            1'b0, 1'b1, protection_error | mismatch, protection_zone, protection_slot};
   assign first_item = protection_pending ? protection_item : beat_item;
   assign item_count = 2'(protection_pending) + 2'(tag_valid[5]);
 
@@ -297,7 +300,9 @@ module zce_drain #(
   logic             port_take;
   logic             queue_empty;
 
-  assign port_ready = !port_item[13] | tlast_ready[port_item[3:0]];
+  // Hold a first beat or a tlast behind the older block of the zone
+  assign port_ready = (!port_item[14] | start_ready[port_item[3:0]])
+                    & (!port_item[13] | tlast_ready[port_item[3:0]]);
   assign pop = port_valid & port_ready & drain_tready;
   assign port_load = !port_valid | pop;
   assign queue_empty = queue_count == 4'd0;
@@ -376,5 +381,7 @@ module zce_drain #(
   assign drain_tuser = port_item[12:4];
   assign release_valid = pop & port_item[13];
   assign release_slot = port_item[3:0];
+  assign start_valid = port_valid & port_ready & port_item[14];
+  assign start_slot = port_item[3:0];
 
 endmodule

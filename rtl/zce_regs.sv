@@ -46,15 +46,14 @@ module zce_regs (
   localparam logic [2:0] SEND_READ    = 3'd5;
 
   // Synchronize the core reset
+  // The lite reset leaves these stages alone. Clearing them would report
+  // the running core as held in reset, and answer SLVERR, for two cycles
+  // after the lite reset ends.
   logic [1:0] core_seen;
   logic       core_running;
 
   always_ff @(posedge lite_clk) begin
-    if (!lite_reset_n) begin
-      core_seen <= '0;
-    end else begin
-      core_seen <= {core_seen[0], core_reset_n};
-    end
+    core_seen <= {core_seen[0], core_reset_n};
   end
 
   assign core_running = core_seen[1];

@@ -11,10 +11,11 @@ module zce_slot_table #(
   input  logic [7:0]              alloc_zone,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [59:0]             alloc_lba,
-  input  logic                    alloc_append,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                    alloc_append,
   output logic [NUM_BANKS-1:0]    slot_free,
   output logic [NUM_BANKS-1:0]    slot_waiting,
+  output logic [NUM_BANKS-1:0]    slot_copy_waiting,
 
   input  logic [4:0]              write_accepted,
   input  logic [3:0]              write_stray,
@@ -29,9 +30,12 @@ module zce_slot_table #(
   output logic [NUM_BANKS-1:0]    eligible,
   output logic [NUM_BANKS-1:0]    oldest,
   output logic [NUM_BANKS-1:0]    tlast_ready,
+  output logic [NUM_BANKS-1:0]    start_ready,
   input  logic                    take,
   input  logic [1:0]              release_valid,
   input  logic [7:0]              release_slot,
+  input  logic [1:0]              start_valid,
+  input  logic [7:0]              start_slot,
 
   output logic [8*NUM_BANKS-1:0]  slot_zone,
   output logic [32*NUM_BANKS-1:0] slot_lba,
@@ -60,16 +64,20 @@ module zce_slot_table #(
   logic [31:0]        event_fields [WRITERS];
   logic               event_close;
   logic [3:0]         event_close_slot;
+  logic [1:0]         event_start;
+  logic [7:0]         event_start_slot;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       event_accepted <= '0;
       event_stray <= 4'd0;
       event_close <= 1'b0;
+      event_start <= 2'd0;
     end else begin
       event_accepted <= write_accepted;
       event_stray <= write_stray;
       event_close <= app_close_valid;
+      event_start <= start_valid;
     end
   end
 
@@ -77,6 +85,7 @@ module zce_slot_table #(
     event_protection <= write_protection;
     event_error <= write_error;
     event_close_slot <= app_close_slot;
+    event_start_slot <= start_slot;
     for (int writer = 0; writer < WRITERS; writer++) begin
       event_slot[writer] <= write_slot[4*writer +: 4];
       event_fields[writer] <= write_fields[32*writer +: 32];
@@ -99,6 +108,7 @@ module zce_slot_table #(
   logic [NUM_BANKS-1:0] occupied;
   logic [NUM_BANKS-1:0] pending;
   logic [NUM_BANKS-1:0] complete;
+  logic [NUM_BANKS-1:0] slot_started;
   logic [7:0]           zone [NUM_BANKS];
 
   for (genvar s = 0; s < NUM_BANKS; s++) begin : gen_slot
@@ -108,8 +118,11 @@ module zce_slot_table #(
     logic [9:0]         count_sum;
     logic               close_hit;
     logic               release_hit;
+    logic               start_hit;
     logic               alloc_hit;
     logic               error;
+    logic               copy;
+    logic               started;
     logic [31:0]        lba;
     logic [31:0]        fields;
     logic [15:0]        age;
@@ -118,6 +131,8 @@ module zce_slot_table #(
     assign close_hit = event_close & (event_close_slot == 4'(s));
     assign release_hit = (release_valid[0] & (release_slot[3:0] == 4'(s)))
                        | (release_valid[1] & (release_slot[7:4] == 4'(s)));
+    assign start_hit = (event_start[0] & (event_start_slot[3:0] == 4'(s)))
+                     | (event_start[1] & (event_start_slot[7:4] == 4'(s)));
 
     always_comb begin
       increment = 3'd0;
@@ -165,6 +180,7 @@ module zce_slot_table #(
       if (alloc_hit) begin
         count_biased <= 9'd255;
         error <= 1'b0;
+        copy <= !alloc_append;
         zone[s] <= alloc_zone;
         lba <= alloc_lba[31:0];
       end else if (state[s] == WAITING) begin
@@ -187,6 +203,15 @@ module zce_slot_table #(
       end
     end
 
+    // Mark the first beat shown
+    always_ff @(posedge clk) begin
+      if (alloc_hit) begin
+        started <= 1'b0;
+      end else if (start_hit) begin
+        started <= 1'b1;
+      end
+    end
+
     // Count slot age
     always_ff @(posedge clk) begin
       if (!reset_n || state[s] == FREE) begin
@@ -199,9 +224,11 @@ module zce_slot_table #(
     assign occupied[s] = state[s] != FREE;
     assign pending[s] = (state[s] == WAITING) | (state[s] == COMPLETE);
     assign complete[s] = state[s] == COMPLETE;
+    assign slot_started[s] = started;
 
     assign slot_free[s] = state[s] == FREE;
     assign slot_waiting[s] = state[s] == WAITING;
+    assign slot_copy_waiting[s] = (state[s] == WAITING) & copy;
     assign slot_state[2*s +: 2] = state[s];
     assign slot_zone[8*s +: 8] = zone[s];
     assign slot_lba[32*s +: 32] = lba;
@@ -239,19 +266,24 @@ module zce_slot_table #(
   // Find eligible blocks
   logic [NUM_BANKS-1:0] eligible_next;
   logic [NUM_BANKS-1:0] tlast_ready_next;
+  logic [NUM_BANKS-1:0] start_ready_next;
 
   always_comb begin
     for (int i = 0; i < NUM_BANKS; i++) begin
       logic blocked;
       logic behind;
+      logic unstarted;
       blocked = 1'b0;
       behind = 1'b0;
+      unstarted = 1'b0;
       for (int j = 0; j < NUM_BANKS; j++) begin
         blocked = blocked | (zone_older[j][i] & pending[j]);
         behind = behind | (zone_older[j][i] & occupied[j]);
+        unstarted = unstarted | (zone_older[j][i] & occupied[j] & !slot_started[j]);
       end
       eligible_next[i] = complete[i] & !blocked & !(take & oldest[i]);
       tlast_ready_next[i] = !behind;
+      start_ready_next[i] = !unstarted;
     end
   end
 
@@ -271,9 +303,11 @@ module zce_slot_table #(
     if (!reset_n) begin
       eligible <= '0;
       tlast_ready <= '0;
+      start_ready <= '0;
     end else begin
       eligible <= eligible_next;
       tlast_ready <= tlast_ready_next;
+      start_ready <= start_ready_next;
     end
   end
 

@@ -519,9 +519,13 @@ module zce_top #(
   logic [15:0]            read_address;
   logic [7*NUM_BANKS-1:0] bank_select;
   logic [NUM_BANKS-1:0]   slot_waiting;
+  logic [NUM_BANKS-1:0]   slot_copy_waiting;
   logic [NUM_BANKS-1:0]   eligible;
   logic [NUM_BANKS-1:0]   oldest;
   logic [NUM_BANKS-1:0]   tlast_ready;
+  logic [NUM_BANKS-1:0]   start_ready;
+  logic [1:0]             start_valid;
+  logic [7:0]             start_slot;
   logic [NUM_BANKS-1:0]   slot_error;
   logic [32*NUM_BANKS-1:0] slot_lba;
   logic [16*NUM_BANKS-1:0] slot_guard;
@@ -538,6 +542,7 @@ module zce_top #(
     .clk(clk),
     .reset_n(core_reset_n),
     .slot_waiting(slot_waiting),
+    .slot_copy_waiting(slot_copy_waiting),
     .write_valid(write_valid),
     .write_slot(write_slot),
     .write_index(write_index),
@@ -564,6 +569,7 @@ module zce_top #(
     .alloc_append(alloc_append),
     .slot_free(slot_free),
     .slot_waiting(slot_waiting),
+    .slot_copy_waiting(slot_copy_waiting),
     .write_accepted(write_accepted),
     .write_stray(write_stray),
     .write_slot(write_slot),
@@ -575,9 +581,12 @@ module zce_top #(
     .eligible(eligible),
     .oldest(oldest),
     .tlast_ready(tlast_ready),
+    .start_ready(start_ready),
     .take(|take),
     .release_valid(release_valid),
     .release_slot(release_slot),
+    .start_valid(start_valid),
+    .start_slot(start_slot),
     .slot_zone(slot_zone),
     .slot_lba(slot_lba),
     .slot_guard(slot_guard),
@@ -674,6 +683,9 @@ module zce_top #(
       .slot_tag(slot_tag),
       .slot_error(slot_error),
       .tlast_ready(tlast_ready),
+      .start_ready(start_ready),
+      .start_valid(start_valid[drain]),
+      .start_slot(start_slot[4*drain +: 4]),
       .release_valid(release_valid[drain]),
       .release_slot(release_slot[4*drain +: 4]),
       .guard_blocked(drain == 1 ? drain_guard_error[0] : 1'b0),

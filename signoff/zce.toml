@@ -43,3 +43,12 @@ reason = "asynchronous reset pins, released through their own two-stage synchron
 
 [power]
 mode = "func"
+
+# Functional ports during scan
+# The tester drives and strobes them at the 10 ns shift period, so they take
+# a third of it each way, as constraints/zce_shift.sdc sets.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
