@@ -92,6 +92,3 @@ set_output_delay {*}$lite_outside -min 0 $register_outputs
 set_max_delay -ignore_clock_latency 941.6 -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 1883.2 -from [get_ports lite_rst_n]
 set_false_path -hold -from [get_ports {rst_n lite_rst_n}]
-
-# Scan
-source constraints/zce_scan.sdc

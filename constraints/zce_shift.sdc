@@ -45,6 +45,3 @@ set_output_delay {*}$shift_outside -min 0 $functional_outputs
 # synchronizer is bounded and hold is not checked.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n lite_rst_n}]
 set_false_path -hold -from [get_ports {rst_n lite_rst_n}]
-
-# Scan
-source constraints/zce_scan.sdc

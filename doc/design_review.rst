@@ -1,7 +1,7 @@
 Zapateado-ZCE design review
 ===========================
 
-Before design work the plan was checked against the requirements by working concrete cases through it and recomputing its budgets. Each row gives a failing case, its severity, the fix that *Zapateado-ZCE specification* now carries (or the reason for none), and the test or run that covers it. Rows 1 to 15 are the findings of that review, and rows 16 to 20 come from a second reading of the plan.
+Before design work the plan was checked against the requirements by working concrete cases through it and recomputing its budgets. Each row gives a failing case, its severity, the fix that *Zapateado-ZCE specification* now carries (or the reason for none), and the test or run that covers it. Rows 1 to 15 are the findings of that review, rows 16 to 20 come from a second reading of the plan, and rows 21 to 24 were found by the top-level testbench.
 
 The bench runs are named as in *Zapateado-ZCE specification*, section Checks. The Murphi models run with ``make model``, and sign-off checks are named as ``signoff`` names them.
 
@@ -114,3 +114,23 @@ The bench runs are named as in *Zapateado-ZCE specification*, section Checks. Th
      - Medium
      - The ``shift`` mode holds ``test_mode`` at 1 and leaves ``scan_en`` free, so shift and capture paths are both timed with the muxed clock.
      - ``signoff`` slack in ``shift`` at every corner
+   * - 21
+     - All copy data comes through two links, with the beats of each block in random order. A drain reads two of the 16 banks in every cycle, so the scheduler refuses about one link write in ten, and a link that can offer only one beat a cycle never makes up the lost cycle. The drains then take 258 to 269 cycles per block. Found by the two_links run at seeds other than its default.
+     - High
+     - Open. A write that a drain read blocks must wait at the bank instead of at the link, so that the link can go on.
+     - two_links run
+   * - 22
+     - A link beat aimed at a slot that holds an append block was stored in the slot. It overwrote the append data and completed the slot before the append's protection beat arrived. Found by the errors run.
+     - High
+     - The slot table records at allocation whether a slot holds a copy block, and only copy slots accept link beats. Others are dropped and counted in ``STRAY_BEATS``.
+     - errors run
+   * - 23
+     - With random ``tready``, a drain that took a younger block of a zone could show its first beat before the other drain showed the older block's first beat. Found by the backpressure run.
+     - Medium
+     - A drain holds the first beat of a block until the older block of its zone has shown its first beat on the other port, as for ``tlast``.
+     - backpressure run
+   * - 24
+     - An AXI4-Lite reset also cleared the ``lite_clk`` copy of the core reset, so the port answered the first accesses after the reset with SLVERR while the core was running. Found by the lite_reset run.
+     - Medium
+     - The copy follows the core reset alone.
+     - lite_reset run

@@ -41,10 +41,41 @@ set tap_distance 25
 set pin_layer_south M5
 set pin_layer_west M4
 
-# Power grid
-set strap_pitch 40.0
+# Constraints
+set func_sdc {constraints/zce_func.sdc constraints/zce_scan.sdc}
+set async_inputs {rst_n lite_rst_n}
+set flow_free_inputs {scan_en}
 
 # Placement
+# RVT stays out of the netlist, and SLVT is left to timing repair.
 set place_density 0.60
+set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* *_ASAP7_75t_R}
+set scan_chains 16
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# Clock tree
+set cts_buffer BUFx12f_ASAP7_75t_L
+set cts_wire_layer M5
+set cts_route_layers M5-M7
+set cts_macro_clock_pin clk
+set cts_hold_margin 10
+set cts_lite_root lite_domain_clk
+set cts_balance_tolerance 20
+
+# Routing
+set route_layer_adjustment 0.25
+set route_antenna_iterations 3
+
+# Finish
+set filler_masters {
+  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+}
+set rcx_rules $platform_dir/rcx_patterns.rules
+set supply_voltage 0.63
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds {}
+foreach flavour {L R SL} {
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds
+}

@@ -76,7 +76,8 @@ if {[array size banks] != 16 || [array size group] != 4} {
 
 # Plan the bank row
 # Each pair puts its pin edges on a shared channel, so the even bank is
-# mirrored (MY) and the odd bank is not. Pairs abut back to back.
+# mirrored (MY) and the odd bank is not. Pairs abut back to back, and the
+# supply straps repeat every half pair.
 set bank_width 16.72
 set bank_height 84.0
 set pair_width [expr {2 * $bank_width + $bank_channel}]
@@ -85,6 +86,7 @@ set core_right [expr {$core_margin + $core_width}]
 set core_top [expr {$core_margin + $core_height}]
 set row_needed [expr {8 * $pair_width}]
 set band_bottom [expr {0.048 * floor(($core_top - $bank_height) / 0.048)}]
+set strap_pitch [expr {$pair_width / 2}]
 set pairs {}
 if {$core_width >= $row_needed} {
   puts [format "Bank row fits: %.2f um of %.2f um" $row_needed $core_width]
@@ -99,7 +101,8 @@ if {$core_width >= $row_needed} {
   puts [format "Bank row does not fit (%.2f um of %.2f um), pair 0 goes below" $row_needed $core_width]
   set row_left [expr {$core_right - 7 * $pair_width}]
   set pair_bottom [expr {0.048 * floor(($band_bottom - $bank_height - 10.0) / 0.048)}]
-  lappend pairs [list 0 $core_left $pair_bottom]
+  set pair_left [expr {$row_left - $strap_pitch * floor(($row_left - $core_left) / $strap_pitch)}]
+  lappend pairs [list 0 $pair_left $pair_bottom]
   for {set pair 1} {$pair < 8} {incr pair} {
     lappend pairs [list $pair [expr {$row_left + ($pair - 1) * $pair_width}] $band_bottom]
   }
@@ -118,10 +121,13 @@ foreach entry $pairs {
 
 # Place the zone tables and extent queue
 # Each unit stands back to back, pins out, so every pin edge faces open logic.
-# The two units are split by a logic lane of 20 um.
+# The units are split by a 20 um logic lane and sit on the same strap lattice
+# as the banks, which puts a VDD and a VSS strap over every macro.
 set lane 20.0
+set lattice_origin [lindex $pairs end 1]
 set group_width [expr {4 * $bank_width + $lane}]
-set group_left [expr {0.054 * round(($core_left + $core_right - $group_width) / 2 / 0.054)}]
+set group_left [expr {($core_left + $core_right - $group_width) / 2}]
+set group_left [expr {$lattice_origin + $strap_pitch * round(($group_left - $lattice_origin) / $strap_pitch)}]
 set group_middle [expr {($core_margin + $band_bottom) / 2}]
 set table_y [expr {0.048 * round(($group_middle - 21.0) / 0.048)}]
 set half_y [expr {0.048 * round(($group_middle - 10.8) / 0.048)}]
@@ -130,6 +136,10 @@ place_macro -macro_name [$group(table_b) getName] -location [list [expr {$group_
 set half_left [expr {$group_left + 2 * $bank_width + $lane}]
 place_macro -macro_name [$group(half_lo) getName] -location [list $half_left $half_y] -orientation R0
 place_macro -macro_name [$group(half_hi) getName] -location [list [expr {$half_left + $bank_width}] $half_y] -orientation MY
+
+# Record the strap lattice for the power grid
+odb::dbDoubleProperty_create $block strap_lattice_origin [expr {fmod($lattice_origin - $core_left, $strap_pitch)}]
+odb::dbDoubleProperty_create $block strap_lattice_pitch $strap_pitch
 foreach inst $macros {
   $inst setPlacementStatus FIRM
 }

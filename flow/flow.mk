@@ -53,3 +53,24 @@ $(ZCE_BUILD)/5_place.odb: $(FLOW_DIR)/place.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUI
 
 clean-zce:
 	rm -rf $(ZCE_BUILD)
+
+# Clock tree, routing and finishing
+.PHONY: cts groute route final
+
+cts: $(ZCE_BUILD)/6_cts.odb
+groute: $(ZCE_BUILD)/7_groute.odb
+route: $(ZCE_BUILD)/8_route.odb
+final: $(ZCE_BUILD)/final.odb $(ZCE_BUILD)/final.gds
+
+$(ZCE_BUILD)/6_cts.odb: $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/5_place.odb $(SDC_FILES)
+	$(OPENROAD) -no_init -exit -threads 8 -log $(ZCE_BUILD)/6_cts.log $<
+
+$(ZCE_BUILD)/7_groute.odb: $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/6_cts.odb $(SDC_FILES)
+	$(OPENROAD) -no_init -exit -threads 8 -log $(ZCE_BUILD)/7_groute.log $<
+
+$(ZCE_BUILD)/8_route.odb: $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/7_groute.odb
+	$(OPENROAD) -no_init -exit -threads 8 -log $(ZCE_BUILD)/8_route.log $<
+
+# finish.tcl writes the database, the DEF and the GDS in one run
+$(ZCE_BUILD)/final.odb $(ZCE_BUILD)/final.gds &: $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/8_route.odb $(SDC_FILES)
+	$(OPENROAD) -no_init -exit -threads 8 -log $(ZCE_BUILD)/9_finish.log $<

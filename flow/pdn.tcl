@@ -4,6 +4,7 @@ source [file dirname [info script]]/config.tcl
 set_thread_count $thread_count
 
 read_db $build_dir/3_scan.odb
+set block [ord::get_db_block]
 
 # Connect supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -11,36 +12,38 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Read the strap lattice of the floorplan
+# Straps repeat every half bank pair (18.72 um), so one VDD and one VSS strap
+# cross each macro at a fixed place in the lattice. The rails then run at most
+# 9.4 um to a stack.
+set pitch [[odb::dbDoubleProperty_find $block strap_lattice_pitch] getValue]
+set offset [expr {[[odb::dbDoubleProperty_find $block strap_lattice_origin] getValue] + 4.8}]
+puts [format "Straps every %.2f um from %.2f um" $pitch $offset]
+
 # Build the core grid
-# The M9 straps are the supply pins of the block. Rails reach them through
-# stacks from M2, so M3 to M8 lose only the stack footprint under each strap.
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+# M9 carries the supply pins. Rails climb to M7 straps under the M9 straps,
+# because a stack straight to M9 would cross M8 straps of the other net.
+# The cut pitches keep V6 and V8 arrays at the spacing the rule deck wants.
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch $strap_pitch -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch $strap_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.056 -pitch $pitch -offset $offset
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch $pitch -offset 4.8
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch $pitch -offset $offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 4 -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Build the macro grids
-# Every macro gets its own VDD and VSS strap on M9 at a fixed offset, so no
-# macro falls between the core straps. The stacks land on each M4 pin of the
-# macro and stay two columns wide to leave M5 to M7 open above it.
-foreach orientation {R0 MY} offset {3.0 3.0} {
-  define_pdn_grid -name macros_$orientation -macro -voltage_domains CORE \
-    -cells $macro_masters -orient $orientation -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
-  add_pdn_stripe -grid macros_$orientation -layer M9 -width 1.6 -spacing 6.0 -pitch 16.0 -offset $offset -number_of_straps 1
-  add_pdn_connect -grid macros_$orientation -layers {M4 M9} -max_columns 2 -cut_pitch 0.078
-  add_pdn_connect -grid macros_$orientation -layers {M8 M9} -cut_pitch 0.114
-}
+# Join the macro pins to M9
+# Stacks stay two cuts wide to leave M5 to M7 open over the macros.
+define_pdn_grid -name macros -macro -voltage_domains CORE -cells $macro_masters \
+  -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2 -cut_pitch 0.078
 
+# Generate
+# check_power_grid runs in the placement stage, where it also sees the cells.
 pdngen
-
-# Check each supply
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
 
 write_db $build_dir/4_pdn.odb
 puts "Wrote $build_dir/4_pdn.odb"

@@ -8,13 +8,10 @@ passed=0
 failed=0
 failures=()
 
-# Run one named step and count its verdict
-step() {
-    local name=$1
-    shift
-    echo "=== $name: $*"
-    local start=$SECONDS
-    if "$@" > "build/ci/$name.log" 2>&1; then
+# Count one verdict
+record() {
+    local name=$1 status=$2 start=$3
+    if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
         echo "--- $name passed in $((SECONDS - start)) s"
     else
@@ -25,15 +22,60 @@ step() {
     fi
 }
 
+# Run one named step
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    "$@" > "build/ci/$name.log" 2>&1
+    record "$name" $? $start
+}
+
+# Run a step that must fail on its bad input
+step_fails() {
+    local name=$1 expect=$2
+    shift 2
+    echo "=== $name (must fail): $*"
+    local start=$SECONDS
+    "$@" > "build/ci/$name.log" 2>&1
+    local status=$?
+    if [ $status -ne 0 ] && grep -q -- "$expect" "build/ci/$name.log"; then
+        record "$name" 0 $start
+    else
+        echo "the check passed a bad input, or failed without '$expect'" >> "build/ci/$name.log"
+        record "$name" 1 $start
+    fi
+}
+
 # Reference model
 step model make model-test
 
-# Sign-off of the sources: lock, design, bench
-step function signoff run signoff/zce.toml -j 8 --only lock,design,bench --out build/signoff/ci-function
+# Start the flow through placement beside the source checks
+# Placement of the full design takes most of an hour, so it runs in the
+# background while sign-off judges the sources.
+echo "=== place: make place (background)"
+place_start=$SECONDS
+make place > build/ci/place.log 2>&1 &
+place_pid=$!
 
-# Not yet in CI, listed so the gap is plain
-echo "not run: mutants and coverage (the bench has only its smoke run so far)"
-echo "not run: flow through placement, signoff --early and the floorplan check (the flow has not yet run on the design)"
+# Sign-off of the sources
+step function signoff run signoff/zce.toml -j 6 --only lock,design,bench,mutants --out build/signoff/ci-function
+
+# Flow through placement and global route
+wait $place_pid
+record place $? $place_start
+
+# Floorplan and scan targets on the placed design
+step floorplan openroad -python -no_splash -exit scripts/check_floorplan.py
+step_fails floorplan-bad "FAIL  routing layers" openroad -python -no_splash -exit scripts/check_floorplan.py \
+    --placed build/zce/2_floorplan.odb --settings tests/cases/floorplan_bad_settings.tcl
+
+# Early sign-off of the placed constraints and taps
+step early signoff run signoff/zce.toml -j 8 --early build/zce/5_place.odb
+
+# Not yet in CI
+echo "not run: coverage, which joins CI at RTL freeze"
 
 echo
 if [ ${#failures[@]} -gt 0 ]; then

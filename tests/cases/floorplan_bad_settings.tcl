@@ -1,0 +1,78 @@
+# Flow settings with a wrong utilization and top layer
+
+set design_top zce_top
+set build_dir $::env(ZCE_BUILD)
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set thread_count 8
+
+# Libraries
+# Liberty is read from the copies that make unpacks into the build folder.
+set lib_dir $build_dir/lib
+foreach flavour {LVT RVT SLVT} {
+  set libs($flavour) [lsort [glob $lib_dir/asap7sc7p5t_*_${flavour}_SS_*.lib]]
+}
+set slow_libs [concat $libs(LVT) $libs(RVT) $libs(SLVT)]
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64}
+set macro_libs {}
+set macro_lefs {}
+foreach master $macro_masters {
+  lappend macro_libs $platform_dir/lib/NLDM/$master.lib
+  lappend macro_lefs $platform_dir/lef/$master.lef
+}
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach flavour {L R SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+
+# Synthesis
+set synth_target_ps 900
+set synth_dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQNx2* DFFHQNx3* DFFHQx4* DFFLQ* DFFASRHQN*
+}
+
+# Floorplan
+set start_utilization 0.60
+set core_aspect 1.6
+set core_margin 4.32
+set bank_channel 4.0
+set macro_halo 2.0
+set tap_distance 25
+set pin_layer_south M5
+set pin_layer_west M4
+
+# Constraints
+set func_sdc {constraints/zce_func.sdc constraints/zce_scan.sdc}
+set async_inputs {rst_n lite_rst_n}
+
+# Placement
+# RVT stays out of the netlist, and SLVT is left to timing repair.
+set place_density 0.60
+set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* *_ASAP7_75t_R}
+set scan_chains 16
+set signal_layers M2-M8
+set clock_layers M4-M7
+
+# Clock tree
+set cts_buffer BUFx12f_ASAP7_75t_L
+set cts_wire_layer M5
+set cts_route_layers M5-M7
+set cts_macro_clock_pin clk
+set cts_hold_margin 10
+
+# Routing
+set route_layer_adjustment 0.25
+set route_antenna_iterations 3
+
+# Finish
+set filler_masters {
+  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+}
+set rcx_rules $platform_dir/rcx_patterns.rules
+set supply_voltage 0.63
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds {}
+foreach flavour {L R SL} {
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds
+}
