@@ -117,8 +117,8 @@ The bench runs are named as in *Zapateado-ZCE specification*, section Checks. Th
    * - 21
      - All copy data comes through two links, with the beats of each block in random order. A drain reads two of the 16 banks in every cycle, so the scheduler refuses about one link write in ten, and a link that can offer only one beat a cycle never makes up the lost cycle. The drains then take 258 to 269 cycles per block. Found by the two_links run at seeds other than its default.
      - High
-     - Open. A write that a drain read blocks must wait at the bank instead of at the link, so that the link can go on.
-     - two_links run
+     - A write that a drain read blocks waits in the bank's hold register, and a link whose head beat is refused can write the beat behind it instead. An assertion in the scheduler checks that no drain reads a held beat.
+     - two_links run, measured over five phases of random beat order, and the scheduler assertion in every run
    * - 22
      - A link beat aimed at a slot that holds an append block was stored in the slot. It overwrote the append data and completed the slot before the append's protection beat arrived. Found by the errors run.
      - High

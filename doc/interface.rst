@@ -156,7 +156,7 @@ rtnN_data       in    128 bits, the layout of an append's beats
 rtnN_credit     out   One credit returned when high, one per cycle
 ==============  ====  =====================================================
 
-Each link has 8 credits. The back end sends a beat only while it holds a credit, and each beat uses one. The engine returns the credit after the beat leaves its input FIFO, whether the beat was stored or dropped. The credit loop is 5 to 7 cycles, so one link can carry one beat a cycle.
+Each link has 8 credits. The back end sends a beat only while it holds a credit, and each beat uses one. The engine returns the credit after the beat leaves its input FIFO, whether the beat was stored or dropped. The credit loop is 5 to 7 cycles while beats leave the FIFO at once, so one link can carry one beat a cycle. A beat that waits in the FIFO for a staging bank lengthens the loop by the cycles it waits. Under full load on two links the loop reaches about 12 cycles, and each link still carries one beat a cycle on average.
 
 A beat is stored in its slot when the slot holds a copy block waiting for data and the index is at most 256. Otherwise the beat is dropped, ``STRAY_BEATS`` is incremented and ``IRQ_STATUS.STRAY`` is set. A slot is complete after it has taken 257 beats. A duplicated or missing beat is not detected directly. It shows as a guard mismatch when the block drains. A beat with ``rtnN_error`` set marks its block in error.
 

@@ -31,15 +31,15 @@ The units are one module a file, named ``zce_*``.
    * - ``zce_read_requester``
      - Issues one read request for each copy block on ``rdreq_``.
    * - ``zce_link_ingress`` (4)
-     - Input register, credit FIFO of 8 beats and credit return for one read-return link.
+     - Input register, credit FIFO of 8 beats and credit return for one read-return link. It offers the scheduler its head beat and the beat behind it.
    * - ``zce_slot_table``
      - For each slot: state, beat count, zone and LBA, age within the zone, error flags, the stored guard and application tag, and the age that firmware reads.
    * - ``zce_bank_scheduler``
-     - Grants each bank to at most one access a cycle. Drain reads come first (drain 0 over drain 1), then the writers in round robin. A refused accessor keeps its request and retries.
+     - Grants each bank one drain read and one write a cycle and decides in which cycle each held write reaches its macro. Drain reads come first (drain 0 over drain 1), then the writers in round robin. A refused accessor keeps its request and retries.
    * - ``zce_ingress_xbar``
      - Broadcasts the beats of the five writers (four links and the append intake) along the bank row, with a write mux at the foot of each bank.
    * - ``zce_staging_bank`` (16)
-     - Bank input register, one ``fakeram_256x128`` behind its wrapper, and the read capture into the egress.
+     - Hold register for one write, read address register, one ``fakeram_256x128`` behind its wrapper, and the read capture into the egress.
    * - ``zce_egress_xbar``
      - For each drain, a 4:1 AND-OR at each group of four banks into a group register, then one 128-bit OR chain along the band to the drain. All banks pass the same stages.
    * - ``zce_drain`` (2)
@@ -62,7 +62,11 @@ The sixteen ``fakeram_256x128`` banks hold sixteen slots of 256 beats. The beats
 
 A drain that reads a slot in beat order moves to the next bank each cycle. Two drains that advance together stay out of phase and do not address the same bank. A drain that starts a block, or resumes after its output FIFO was full, waits one cycle when it would be in phase with the other drain. A collision that still occurs is refused to drain 1, which retries in the next cycle.
 
-Each bank takes one access a cycle. The demand is at most two drain reads and five writes a cycle, spread over 16 banks, and the scheduler resolves the remaining conflicts by retry.
+Each macro takes one access a cycle, and a drain read always has it. A write does not wait for a free macro. Counting cycles from its grant as in `Pipeline and latency`_, it reaches the bank's hold register in cycle 1, as a read reaches the read address register, and it is written to the macro in the first cycle from cycle 2 on in which no drain reads that bank. The scheduler grants a write to a bank only when the hold register will be free by the time the write arrives, so each bank takes at most one write a cycle and holds at most one beat. The scheduler keeps the hold state and sends each bank its macro access, so the bank itself keeps none.
+
+Two writers that want the same bank in one cycle still collide, and so does a write to a bank whose held beat is still waiting. When a link's head beat is refused, the scheduler can take the data beat behind it instead, provided that its bank is free and no head beat and no earlier link asks for that bank. The beats of a link can therefore reach the banks in another order than on the link, which the interleave allows. When two links carry all copy data, each at one beat a cycle, nearly every cycle of each link writes a beat, and each drain keeps 257 cycles a block.
+
+A drain never reads a beat that is still held. Each drain reads a bank at most twice in any five cycles, once at the end of a block and once at the start of the next, so the two drains read one bank in at most four cycles in a row. A held write therefore waits through at most four reads. The slot table counts a beat when it is granted, so the first read of a completed slot addresses its macro in cycle 6 at the earliest, counted from the grant of the slot's last beat. If that bank had been read in each of cycles 2 to 5, this read would be the fifth in a row, so the held beat has always been written first. An assertion in the scheduler checks the four-cycle bound in every bench run.
 
 Drains
 ------
@@ -70,6 +74,8 @@ Drains
 A drain sends a block as 256 data beats and the protection beat, so it needs 256 staging reads in 257 output cycles. The one cycle to spare in each block absorbs the phase wait or a refused read without costing an output cycle, and each port sustains one block every 257 cycles.
 
 A block is eligible when it is complete and no older block of its zone is still waiting to start. Each drain takes the oldest eligible block, and drain 0 takes it when both are free. A slow block therefore holds up only its own zone. A drain holds the ``tlast`` beat of a block until the other drain has sent the ``tlast`` of the older block of the same zone, so the ``tlast`` beats of one zone on the two ports together follow the write pointer even when one port is held off. As a consequence, the receiver must accept the two ports independently.
+
+In the same way, a drain holds the first beat of a block until the other drain has shown the first beat of the older block of the same zone. Both holds end two cycles after the other drain's beat. Two busy drains that take alternate blocks of one zone settle two cycles apart under the ``tlast`` rule, and at that distance neither rule costs an output cycle.
 
 The guard is CRC-16 T10-DIF (polynomial 0x8BB7) over the 4096 data bytes. It is computed on the fly, 128 bits a cycle, and compared with the stored guard when the protection beat leaves. The reference tag is replaced by bits [31:0] of the destination LBA.
 
@@ -242,7 +248,7 @@ The interface also fixes ``K = 6`` cycles from the last read-return beat of a bl
 
 The farthest bank is about 300 um across and 110 um up from the drain pins (the south end of the row is at 193 - 84 = 109 um), so a wire stage must carry up to about 420 um. Buffered on M5 to M7 at the SS corner this is estimated at 300 ps, about a third of the 913.6 ps that remain after the setup uncertainty. The two spare cycles allow one more wire stage in each direction if placement shows the need. Every accessor must see the same delay from grant to bank input register, so such a stage goes on the scheduler's common output, for writes too, and is counted in the credit loop.
 
-The credit loop of a link is 5 to 7 cycles. A link that carries one beat a cycle needs at least 7 credits, and one more covers a write that the scheduler refuses, so each link has 8 credits and an 8-beat FIFO.
+The credit loop of a link is 5 to 7 cycles while its head beat is taken at once. A link that carries one beat a cycle needs at least 7 credits. With the eighth, a beat still waits behind the head once a head has been refused, and the scheduler can write that beat in place of the next refused head (see `Staging`_). A refused head then costs the link a cycle only when the beat behind it is refused as well. Each link therefore has 8 credits and an 8-beat FIFO.
 
 The long paths are the bank row in both directions, the scheduler's grant fan-out and the 128-bit CRC. Timing is judged at placement at the slow corner, with scan flops, clock gates, 5% OCV, a 10% derate on the macros and 28 ps of setup uncertainty. The macros have typical views only, so their clock-to-output and setup times, and the figures of this section that depend on them, are estimates.
 

@@ -13,11 +13,13 @@ module zce_ingress_xbar #(
   input  logic [1:0]               read_grant,
   input  logic [15:0]              read_address,
 
-  input  logic [7*NUM_BANKS-1:0]   bank_select,
+  input  logic [8*NUM_BANKS-1:0]   bank_select,
 
   output logic [NUM_BANKS-1:0]     bank_write,
+  output logic [NUM_BANKS-1:0]     bank_store,
   output logic [2*NUM_BANKS-1:0]   bank_read,
-  output logic [8*NUM_BANKS-1:0]   bank_address,
+  output logic [8*NUM_BANKS-1:0]   bank_read_address,
+  output logic [8*NUM_BANKS-1:0]   bank_write_address,
   output logic [128*NUM_BANKS-1:0] bank_data
 );
 
@@ -61,25 +63,31 @@ module zce_ingress_xbar #(
   end
 
   // Select each bank's access
+  // A read and a landing write can meet at one bank, so each has its own
+  // address.
   for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_bank
-    logic [6:0]   select;
-    logic [7:0]   address;
+    logic [7:0]   select;
+    logic [7:0]   selected_read_address;
+    logic [7:0]   selected_write_address;
     logic [127:0] data;
 
-    assign select = bank_select[7*b +: 7];
+    assign select = bank_select[8*b +: 8];
 
     always_comb begin
-      address = ({8{select[0]}} & reader_address[0]) | ({8{select[1]}} & reader_address[1]);
+      selected_read_address = ({8{select[0]}} & reader_address[0]) | ({8{select[1]}} & reader_address[1]);
+      selected_write_address = 8'd0;
       data = 128'd0;
       for (int writer = 0; writer < WRITERS; writer++) begin
-        address = address | ({8{select[2+writer]}} & writer_address[writer]);
+        selected_write_address = selected_write_address | ({8{select[2+writer]}} & writer_address[writer]);
         data = data | ({128{select[2+writer]}} & writer_data[writer]);
       end
     end
 
     assign bank_write[b] = |select[6:2];
+    assign bank_store[b] = select[7];
     assign bank_read[2*b +: 2] = select[1:0];
-    assign bank_address[8*b +: 8] = address;
+    assign bank_read_address[8*b +: 8] = selected_read_address;
+    assign bank_write_address[8*b +: 8] = selected_write_address;
     assign bank_data[128*b +: 128] = data;
   end
 

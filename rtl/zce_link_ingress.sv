@@ -14,13 +14,22 @@ module zce_link_ingress #(
   input  logic [127:0] rtn_data,
   output logic         rtn_credit,
 
-  output logic         beat_valid,
+  output logic         head_valid,
+  output logic [3:0]   head_slot,
+  output logic [8:0]   head_index,
+  output logic [3:0]   head_bank,
+
+  output logic         next_valid,
+  output logic [3:0]   next_slot,
+  output logic         next_high_index,
+  output logic [3:0]   next_bank,
+
+  input  logic         beat_taken,
+  input  logic         beat_next,
   output logic [3:0]   beat_slot,
   output logic [8:0]   beat_index,
-  output logic [3:0]   beat_bank,
   output logic         beat_error,
-  output logic [127:0] beat_data,
-  input  logic         beat_taken
+  output logic [127:0] beat_data
 );
 
   localparam int DEPTH = 7;
@@ -67,18 +76,26 @@ module zce_link_ingress #(
   logic [2:0]       read_pointer;
   logic [2:0]       stored_count;
 
-  logic             head_valid;
   logic [WIDTH-1:0] head_entry;
+  logic [WIDTH-1:0] next_entry;
   logic             pop;
+  logic             head_pop;
+  logic             next_pop;
   logic             head_load;
   logic             head_take;
+  logic             step;
 
   // Every beat is written to storage, also one that goes straight to the
   // head. The read pointer then steps past it. This keeps the late grant off
-  // the storage enables and the head select.
+  // the storage enables and the head select. The beat behind the head is the
+  // entry at the read pointer, and taking it steps the pointer without
+  // touching the head.
   assign pop = head_valid & beat_taken;
-  assign head_load = !head_valid | pop;
+  assign next_pop = pop & beat_next;
+  assign head_pop = pop & !beat_next;
+  assign head_load = !head_valid | head_pop;
   assign head_take = head_load & ((stored_count != 3'd0) | port_valid);
+  assign step = head_take | next_pop;
 
   function automatic logic [2:0] next_pointer(input logic [2:0] pointer);
     next_pointer = (pointer == 3'(DEPTH - 1)) ? 3'd0 : pointer + 3'd1;
@@ -94,10 +111,10 @@ module zce_link_ingress #(
       if (port_valid) begin
         write_pointer <= next_pointer(write_pointer);
       end
-      if (head_take) begin
+      if (step) begin
         read_pointer <= next_pointer(read_pointer);
       end
-      stored_count <= stored_count + 3'(port_valid) - 3'(head_take);
+      stored_count <= stored_count + 3'(port_valid) - 3'(step);
     end
   end
 
@@ -129,7 +146,7 @@ module zce_link_ingress #(
   );
 
   always_ff @(posedge head_clk) begin
-    head_entry <= (stored_count != 3'd0) ? storage[read_pointer] : port_entry;
+    head_entry <= (stored_count != 3'd0) ? next_entry : port_entry;
   end
 
   always_ff @(posedge clk) begin
@@ -140,8 +157,24 @@ module zce_link_ingress #(
     end
   end
 
-  assign beat_valid = head_valid;
-  assign {beat_slot, beat_index, beat_bank, beat_error, beat_data} = head_entry;
+  // Offer the head and the beat behind it
+  logic         head_error;
+  logic [127:0] head_data;
+  logic [8:0]   next_index;
+  logic         next_error;
+  logic [127:0] next_data;
+
+  assign next_entry = storage[read_pointer];
+  assign {head_slot, head_index, head_bank, head_error, head_data} = head_entry;
+  assign {next_slot, next_index, next_bank, next_error, next_data} = next_entry;
+  assign next_valid = head_valid & (stored_count != 3'd0);
+  assign next_high_index = next_index[8];
+
+  // Pass the taken beat on
+  assign beat_slot = beat_next ? next_slot : head_slot;
+  assign beat_index = beat_next ? next_index : head_index;
+  assign beat_error = beat_next ? next_error : head_error;
+  assign beat_data = beat_next ? next_data : head_data;
 
   // Return credits
   // Hold the count at eight in reset. The link then gets its eight credits

@@ -224,7 +224,10 @@ module zce_slot_table #(
     assign occupied[s] = state[s] != FREE;
     assign pending[s] = (state[s] == WAITING) | (state[s] == COMPLETE);
     assign complete[s] = state[s] == COMPLETE;
-    assign slot_started[s] = started;
+
+    // Count a start in the cycle its event arrives, so the younger block of
+    // a zone may start two cycles after the older one, as for tlast.
+    assign slot_started[s] = started | start_hit;
 
     assign slot_free[s] = state[s] == FREE;
     assign slot_waiting[s] = state[s] == WAITING;

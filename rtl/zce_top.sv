@@ -461,12 +461,21 @@ module zce_top #(
   assign {rtn3_credit, rtn2_credit, rtn1_credit, rtn0_credit} = rtn_credit;
 
   // Collect writer beats
-  // Writers 0 to 3 are the links and writer 4 is the append intake.
-  logic [4:0]   write_valid;
+  // Writers 0 to 3 are the links and writer 4 is the append intake. The
+  // scheduler sees each link's head beat and the beat behind it, and the
+  // write_ fields below carry the beat that it takes.
+  logic [4:0]   head_valid;
+  logic [19:0]  head_slot;
+  logic [44:0]  head_index;
+  logic [15:0]  link_bank;
+  logic [3:0]   next_valid;
+  logic [15:0]  next_slot;
+  logic [3:0]   next_high_index;
+  logic [15:0]  next_bank;
+  logic [3:0]   write_next;
   logic [19:0]  write_slot;
   logic [44:0]  write_index;
   logic [639:0] write_data;
-  logic [15:0]  link_bank;
   logic [3:0]   link_error;
   logic [4:0]   write_taken;
   logic [4:0]   write_accepted;
@@ -489,17 +498,26 @@ module zce_top #(
       .rtn_error(rtn_error[link]),
       .rtn_data(rtn_data[128*link +: 128]),
       .rtn_credit(rtn_credit[link]),
-      .beat_valid(write_valid[link]),
+      .head_valid(head_valid[link]),
+      .head_slot(head_slot[4*link +: 4]),
+      .head_index(head_index[9*link +: 9]),
+      .head_bank(link_bank[4*link +: 4]),
+      .next_valid(next_valid[link]),
+      .next_slot(next_slot[4*link +: 4]),
+      .next_high_index(next_high_index[link]),
+      .next_bank(next_bank[4*link +: 4]),
+      .beat_taken(write_taken[link]),
+      .beat_next(write_next[link]),
       .beat_slot(write_slot[4*link +: 4]),
       .beat_index(write_index[9*link +: 9]),
-      .beat_bank(link_bank[4*link +: 4]),
       .beat_error(link_error[link]),
-      .beat_data(write_data[128*link +: 128]),
-      .beat_taken(write_taken[link])
+      .beat_data(write_data[128*link +: 128])
     );
   end
 
-  assign write_valid[4] = app_write_valid;
+  assign head_valid[4] = app_write_valid;
+  assign head_slot[19:16] = app_write_slot;
+  assign head_index[44:36] = app_write_index;
   assign write_slot[19:16] = app_write_slot;
   assign write_index[44:36] = app_write_index;
   assign write_data[639:512] = app_write_data;
@@ -517,7 +535,7 @@ module zce_top #(
   logic [1:0]             read_grant;
   logic [7:0]             issue_bank;
   logic [15:0]            read_address;
-  logic [7*NUM_BANKS-1:0] bank_select;
+  logic [8*NUM_BANKS-1:0] bank_select;
   logic [NUM_BANKS-1:0]   slot_waiting;
   logic [NUM_BANKS-1:0]   slot_copy_waiting;
   logic [NUM_BANKS-1:0]   eligible;
@@ -543,10 +561,15 @@ module zce_top #(
     .reset_n(core_reset_n),
     .slot_waiting(slot_waiting),
     .slot_copy_waiting(slot_copy_waiting),
-    .write_valid(write_valid),
-    .write_slot(write_slot),
-    .write_index(write_index),
+    .write_valid(head_valid),
+    .write_slot(head_slot),
+    .write_index(head_index),
     .link_bank(link_bank),
+    .next_valid(next_valid),
+    .next_slot(next_slot),
+    .next_high_index(next_high_index),
+    .next_bank(next_bank),
+    .write_next(write_next),
     .write_taken(write_taken),
     .write_accepted(write_accepted),
     .write_stray(write_stray),
@@ -600,8 +623,10 @@ module zce_top #(
 
   // Staging banks
   logic [NUM_BANKS-1:0]     bank_write;
+  logic [NUM_BANKS-1:0]     bank_store;
   logic [2*NUM_BANKS-1:0]   bank_read;
-  logic [8*NUM_BANKS-1:0]   bank_address;
+  logic [8*NUM_BANKS-1:0]   bank_read_address;
+  logic [8*NUM_BANKS-1:0]   bank_write_address;
   logic [128*NUM_BANKS-1:0] bank_data;
   logic [2*NUM_BANKS-1:0]   bank_owner;
   logic [128*NUM_BANKS-1:0] bank_read_data;
@@ -619,8 +644,10 @@ module zce_top #(
     .read_address(read_address),
     .bank_select(bank_select),
     .bank_write(bank_write),
+    .bank_store(bank_store),
     .bank_read(bank_read),
-    .bank_address(bank_address),
+    .bank_read_address(bank_read_address),
+    .bank_write_address(bank_write_address),
     .bank_data(bank_data)
   );
 
@@ -630,8 +657,10 @@ module zce_top #(
       .reset_n(core_reset_n),
       .scan_en(scan_en),
       .access_write(bank_write[b]),
+      .access_store(bank_store[b]),
       .access_read(bank_read[2*b +: 2]),
-      .access_address(bank_address[8*b +: 8]),
+      .access_read_address(bank_read_address[8*b +: 8]),
+      .access_write_address(bank_write_address[8*b +: 8]),
       .access_data(bank_data[128*b +: 128]),
       .read_owner(bank_owner[2*b +: 2]),
       .read_data(bank_read_data[128*b +: 128])

@@ -12,6 +12,10 @@ module zce_tb;
   real period_ns = 0.9416;
   real drive_ns = 0.2;
 
+  // A held lite_clk stays high and resumes in its old phase
+  logic lite_phase = 1'b0;
+  bit   lite_clock_held = 1'b0;
+
   // Read-return links
   logic [3:0]   rtn_valid = '0;
   logic [3:0]   rtn_slot [NUM_LINKS];
@@ -128,7 +132,8 @@ module zce_tb;
     forever begin
       #(low_ns * 1ns);
       clk = 1'b1;
-      lite_clk = ~lite_clk;
+      lite_phase = ~lite_phase;
+      lite_clk = lite_phase || lite_clock_held;
       #(high_ns * 1ns);
       clk = 1'b0;
     end
@@ -1396,6 +1401,29 @@ module zce_tb;
       fail($sformatf("%s: irq expected %0d, seen %0d", when, expected, irq));
   endtask
 
+  function automatic bit register_mapped(logic [11:0] address);
+    return address <= REG_GUARD_ERRORS || (address >= REG_ZONE_INDEX && address <= REG_ZONE_COMMAND) ||
+           (address >= REG_CPL_COUNT && address <= REG_CPL_POP) ||
+           (address >= REG_SLOT_STATUS && address < REG_SLOT_STATUS + 12'(4 * NUM_SLOTS));
+  endfunction
+
+  // Read every unmapped address that differs from a register in one address bit
+  task automatic check_register_aliases(string when);
+    bit visited [logic [11:0]];
+    for (int offset = 0; offset < 12'h100; offset += 4) begin
+      if (!register_mapped(12'(offset)))
+        continue;
+      for (int bit_index = 2; bit_index < 12; bit_index++) begin
+        logic [11:0] address = 12'(offset) ^ (12'h1 << bit_index);
+        if (register_mapped(address) || visited.exists(address))
+          continue;
+        visited[address] = 1'b1;
+        fw_expect(address, 32'hFFFF_FFFF, 32'h0, $sformatf("%s: unmapped 0x%03h", when, address));
+      end
+    end
+    note($sformatf("%s: %0d unmapped addresses read as 0", when, visited.size()));
+  endtask
+
   task automatic check_counters(string when);
     fw_expect(REG_STRAY_BEATS, 32'hFFFF_FFFF, 32'(expected_stray), {when, ": STRAY_BEATS"});
     fw_expect(REG_FORMAT_ERRORS, 32'hFFFF_FFFF, 32'(expected_format), {when, ": FORMAT_ERRORS"});
@@ -2014,6 +2042,7 @@ module zce_tb;
   task automatic test_errors();
     logic [59:0] lbas [$];
     int counts [$];
+    int source_zone [logic [59:0]];
     logic [59:0] lba;
     logic [31:0] data;
     int id;
@@ -2139,28 +2168,38 @@ module zce_tb;
       clear_irq_status();
     end
 
-    note("errors: stray beat to a slot that an append is filling");
+    // Hold the drains so that the blocks of one append occupy every slot in turn
+    note("errors: stray beats to append blocks in every slot, drains held");
     begin
-      int append_slot = -1;
-      app_gap_percent = 90;
-      void'(submit_append(33, 1));
-      wait_cycles(300);
-      for (int slot = 0; slot < NUM_SLOTS && append_slot < 0; slot++) begin
-        fw_read(REG_SLOT_STATUS + 12'(4 * slot), data);
-        if (data[1:0] == 2'd1 && data[15:8] == 8'd33)
-          append_slot = slot;
+      bit [NUM_SLOTS-1:0] struck = '0;
+      int start;
+      drain_ready_percent = '{0, 0};
+      app_gap_percent = 60;
+      void'(submit_append(33, NUM_SLOTS));
+      start = cycle;
+      while (struck != '1 && cycle - start < 30000) begin
+        for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+          if (struck[slot])
+            continue;
+          fw_read(REG_SLOT_STATUS + 12'(4 * slot), data);
+          if (data[1:0] == 2'd1 && data[15:8] == 8'd33) begin
+            link_queue[slot % NUM_LINKS].push_front('{raw: 1'b1, slot: 4'(slot), index: 9'(16 * slot + 5),
+                                                      error: 1'b0, data: junk128()});
+            struck[slot] = 1'b1;
+            expected_stray++;
+            expected_irq_bits[IRQ_STRAY] = 1'b1;
+          end
+        end
       end
-      if (append_slot < 0) begin
-        fail("errors: no slot of zone 33 waiting for data while an append block arrives");
-      end else begin
-        link_queue[0].push_front('{raw: 1'b1, slot: 4'(append_slot), index: 9'd5, error: 1'b0, data: junk128()});
-        expected_stray++;
-        expected_irq_bits[IRQ_STRAY] = 1'b1;
-      end
+      note($sformatf("errors: stray beats sent to append blocks in %0d of %0d slots", $countones(struck), NUM_SLOTS));
+      if (struck != '1)
+        fail($sformatf("errors: append blocks waiting for data were seen in only %0d of %0d slots",
+                       $countones(struck), NUM_SLOTS));
       app_gap_percent = 0;
-      wait_quiet(8000);
-      check_counters("stray beat to an append slot");
-      check_irq_status("stray beat to an append slot");
+      drain_ready_percent = '{100, 100};
+      wait_quiet(20000);
+      check_counters("stray beats to append slots");
+      check_irq_status("stray beats to append slots");
       clear_irq_status();
     end
 
@@ -2183,6 +2222,79 @@ module zce_tb;
     check_counters("early app_tlast");
     check_irq_status("early app_tlast");
     check_irq_pin(1'b1, "early app_tlast");
+
+    for (int zone = 50; zone < 50 + NUM_SLOTS; zone++)
+      fw_load_zone(zone, zone_start(zone), 4096, 0, ZONE_OPEN);
+
+    // Split the slots on one bit of the slot number: one half keeps copy blocks waiting for data while
+    // cut append blocks close the other half, so that a close reaching the wrong slot shows in its state.
+    for (int round = 0; round < 8; round++) begin
+      int split_bit = round / 2;
+      int waiting_value = round % 2;
+      int drained_before;
+      int start;
+      note($sformatf("errors: cut append blocks in the slots with bit %0d = %0d, copy blocks waiting in the others",
+                     split_bit, 1 - waiting_value));
+
+      // Hold the reads of one-block copies into zones of their own, one for each slot
+      backend_hold = 1'b1;
+      for (int block = 0; block < NUM_SLOTS; block++) begin
+        lbas = '{take_source(1)};
+        counts = '{1};
+        source_zone[lbas[0]] = 50 + block;
+        void'(submit_copy(50 + block, lbas, counts));
+      end
+      start = cycle;
+      while (held_slots.size() < NUM_SLOTS && cycle - start < 4000)
+        wait_cycles(1);
+      if (held_slots.size() < NUM_SLOTS) begin
+        fail($sformatf("errors: %0d reads held, expected one for each of %0d slots", held_slots.size(), NUM_SLOTS));
+        break;
+      end
+
+      // Answer the reads of the slots to be closed and let them drain
+      drained_before = blocks_drained;
+      for (int slot = 0; slot < NUM_SLOTS; slot++)
+        if (((slot >> split_bit) & 1) != waiting_value)
+          backend_release(slot);
+      start = cycle;
+      while (blocks_drained < drained_before + NUM_SLOTS / 2 && cycle - start < 8000)
+        wait_cycles(16);
+      wait_cycles(40);
+
+      // Cut an append in its first block, drains held, so its blocks take the free half
+      drain_ready_percent = '{0, 0};
+      void'(submit_append(33, NUM_SLOTS / 2, APPEND_EARLY_LAST, 0, 40));
+      expected_format++;
+      expected_irq_bits[IRQ_APPEND_FORMAT] = 1'b1;
+      wait_cycles(600);
+      for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+        bit waiting = ((slot >> split_bit) & 1) == waiting_value;
+        int low = (cycle - slot_request_cycle[slot]) / 256 - 1;
+        int high;
+        fw_read(REG_SLOT_STATUS + 12'(4 * slot), data);
+        high = (cycle - slot_request_cycle[slot] + 64) / 256 + 1;
+        if (waiting && (data[1:0] != 2'd1 || data[15:8] != 8'(source_zone[slot_lba[slot]]) ||
+                        int'(data[31:16]) < low || int'(data[31:16]) > high))
+          fail($sformatf("SLOT_STATUS[%0d] of a copy block waiting beside cut blocks: expected state 1 zone %0d age %0d to %0d, seen state %0d zone %0d age %0d",
+                         slot, source_zone[slot_lba[slot]], low, high, data[1:0], data[15:8], data[31:16]));
+        if (!waiting && (data[1:0] < 2'd2 || data[15:8] != 8'd33))
+          fail($sformatf("SLOT_STATUS[%0d] of a cut append block: expected complete or draining in zone 33, seen state %0d zone %0d",
+                         slot, data[1:0], data[15:8]));
+      end
+
+      // Release the drains and the held reads
+      drain_ready_percent = '{100, 100};
+      backend_hold = 1'b0;
+      while (held_slots.size() > 0)
+        backend_release(held_slots[0]);
+      wait_quiet(12000);
+    end
+    check_counters("cut append blocks beside waiting copy blocks");
+    check_irq_status("cut append blocks beside waiting copy blocks");
+
+    note("errors: unmapped addresses one bit away from each register, with counters set");
+    check_register_aliases("errors");
 
     note("errors: counters clear on a write, irq follows IRQ_ENABLE");
     fw_write(REG_STRAY_BEATS, 32'h1);
@@ -2244,6 +2356,51 @@ module zce_tb;
     service_until_done(60000);
     wait_quiet(40000);
     drain_ready_percent = '{100, 100};
+
+    // Hold every read so that the slots, then the extent queue, fill up behind one-block extents
+    note("backpressure: back end holds every read until the extent queue is full");
+    begin
+      int commands_sent = 10;
+      int ranges = 16;
+      int accepted = desc_accepted;
+      int extents;
+      int last_accepted;
+      backend_hold = 1'b1;
+      for (int command = 0; command < commands_sent; command++) begin
+        logic [59:0] lbas [$];
+        int counts [$];
+        for (int range = 0; range < ranges; range++) begin
+          lbas.push_back(take_source(1));
+          counts.push_back(1);
+        end
+        void'(submit_copy(command % 2 == 0 ? 15 : 16, lbas, counts));
+      end
+
+      // Wait until descriptors stop moving
+      start = cycle;
+      last_accepted = -1;
+      while ((desc_accepted != last_accepted || held_slots.size() < NUM_SLOTS) && cycle - start < 4000) begin
+        last_accepted = desc_accepted;
+        wait_cycles(100);
+      end
+      extents = desc_accepted - accepted - (desc_accepted - accepted + ranges) / (ranges + 1);
+      note($sformatf("backpressure: %0d extents taken, %0d reads held, desc_tready %0d", extents, held_slots.size(),
+                     desc_tready));
+      if (held_slots.size() != NUM_SLOTS)
+        fail($sformatf("backpressure: %0d reads held with every slot waiting for data, expected %0d",
+                       held_slots.size(), NUM_SLOTS));
+      if (extents < NUM_SLOTS + 128)
+        fail($sformatf("backpressure: only %0d extents taken before desc_tready stayed low, expected at least %0d (one a slot and 128 in the extent queue)",
+                       extents, NUM_SLOTS + 128));
+      if (desc_queue.size() == 0)
+        fail("backpressure: every descriptor beat was taken, so the extent queue never filled");
+
+      note("backpressure: back end answers again");
+      backend_hold = 1'b0;
+      while (held_slots.size() > 0)
+        backend_release(held_slots[0]);
+      wait_quiet(40000);
+    end
     foreach (copy_zones[position]) fw_check_zone(copy_zones[position]);
     fw_check_zone(24);
     final_checks();
@@ -2251,6 +2408,8 @@ module zce_tb;
 
   task automatic test_two_links();
     int copy_zones [$] = '{17, 18};
+    int total_blocks = 264;
+    int phase_blocks = 24;
     int start;
 
     fw_write(REG_IRQ_ENABLE, 32'h1);
@@ -2258,40 +2417,58 @@ module zce_tb;
     fw_load_zone(18, zone_start(18), 1 << 20, 2000, ZONE_OPEN);
     link_enable = 4'b0011;
 
-    // Build a backlog of complete blocks before the drains start
-    note("two_links: copies over links 0 and 1, drains held until blocks are waiting");
+    // Fill every slot before the drains start. The two links carry exactly what the two drains take, so
+    // a backlog can only shrink, and a link loss shows once it runs out.
+    note($sformatf("two_links: %0d blocks of copies over links 0 and 1, drains held until every slot holds a block",
+                   total_blocks));
     drain_ready_percent = '{0, 0};
     clear_drain_log();
     traffic_done = 1'b0;
     fork
-      generate_traffic(60, 100, copy_zones, '{}, 3, 4, 0);
+      generate_traffic(total_blocks, 100, copy_zones, '{}, 3, 4, 0);
     join_none
     start = cycle;
-    while (blocks_returned < 10 && cycle - start < 20000) begin
+    while (blocks_returned < NUM_SLOTS && cycle - start < 20000) begin
       fw_service();
       wait_cycles(16);
     end
+    note($sformatf("two_links: %0d blocks complete, drains released", blocks_returned));
     drain_ready_percent = '{100, 100};
     start = cycle;
     link_beats = '{0, 0, 0, 0};
     link_starved = '{0, 0, 0, 0};
-    service_until_done(60000);
-    while (blocks_returned < 60 && cycle - start < 20000)
+    credit_loop_max = 0;
+    credit_loop_long = 0;
+    service_until_done(80000);
+    while (blocks_returned < total_blocks && cycle - start < 80000) begin
+      fw_service();
       wait_cycles(16);
+    end
     note($sformatf("two_links: over %0d cycles link 0 sent %0d beats (%0d cycles without a credit), link 1 %0d (%0d)",
                    cycle - start, link_beats[0], link_starved[0], link_beats[1], link_starved[1]));
     note($sformatf("two_links: credit loop up to %0d cycles, %0d credits came back after more than 7",
                    credit_loop_max, credit_loop_long));
     wait_quiet(40000);
 
+    // Judge each port in back-to-back phases, skipping the ramp at each end
     for (int port = 0; port < 2; port++) begin
       int blocks;
+      int phases = 0;
       real value = port_cycles_per_block(port, 2, 4, blocks);
       note($sformatf("two_links: drain %0d %0.2f cycles per block over %0d blocks", port, value, blocks));
-      if (blocks < 10)
-        fail($sformatf("two_links: drain %0d carried too few blocks (%0d) to measure", port, blocks));
-      else if (value > 257.0)
-        fail($sformatf("two_links: drain %0d takes %0.2f cycles per block, expected 257", port, value));
+      for (int first = 2; first + phase_blocks <= tlast_cycle[port].size() - 5; first += phase_blocks) begin
+        real phase_value = real'(tlast_cycle[port][first + phase_blocks] - tlast_cycle[port][first]) /
+                           real'(phase_blocks);
+        note($sformatf("two_links: drain %0d phase %0d, blocks %0d to %0d: %0.2f cycles per block", port, phases,
+                       first, first + phase_blocks, phase_value));
+        if (phase_value > 257.0)
+          fail($sformatf("two_links: drain %0d takes %0.2f cycles per block in phase %0d, expected 257", port,
+                         phase_value, phases));
+        phases++;
+      end
+      if (phases < 4)
+        fail($sformatf("two_links: drain %0d carried too few blocks (%0d) for four phases of %0d", port,
+                       tlast_cycle[port].size(), phase_blocks));
     end
     link_enable = 4'hF;
     final_checks();
@@ -2541,6 +2718,39 @@ module zce_tb;
     end
     fw_check_zone(40);
     fw_check_zone(42);
+
+    // Stop lite_clk, so that irq can only follow a stray beat once test_mode clocks its flop from clk
+    note("registers: irq with lite_clk stopped, then with test_mode 1");
+    fw_write(REG_IRQ_ENABLE, 32'h2);
+    clear_irq_status();
+    check_irq_pin(1'b0, "STRAY clear before lite_clk stops");
+    lite_align();
+    lite_clock_held = 1'b1;
+    link_queue[0].push_front('{raw: 1'b1, slot: 4'd3, index: 9'd300, error: 1'b0, data: junk128()});
+    expected_stray++;
+    expected_irq_bits[IRQ_STRAY] = 1'b1;
+    wait_cycles(40);
+    if (irq !== 1'b0)
+      fail("registers: irq rose while lite_clk was stopped and test_mode was 0");
+
+    // Raise test_mode while clk is low and drop it while clk is high, so the muxed clock gets no extra edge
+    @(negedge clk);
+    #(period_ns * 0.1 * 1ns);
+    test_mode = 1'b1;
+    wait_cycles(8);
+    if (irq !== 1'b1)
+      fail("registers: irq did not follow IRQ_STATUS.STRAY on clk with test_mode 1 and lite_clk stopped");
+    @(posedge clk);
+    #(period_ns * 0.1 * 1ns);
+    test_mode = 1'b0;
+    lite_clock_held = 1'b0;
+    wait_cycles(8);
+
+    note("registers: registers after test_mode");
+    check_counters("after test_mode");
+    check_irq_status("after test_mode");
+    clear_irq_status();
+    check_irq_pin(1'b0, "STRAY cleared after test_mode");
     final_checks();
   endtask
 

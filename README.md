@@ -4,27 +4,37 @@ Zapateado-ZCE is the zone copy engine of a ZNS NVMe SSD controller. It executes 
 
 The interface is specified in [doc/interface.rst](doc/interface.rst), the design in [doc/specification.rst](doc/specification.rst), and integration in [doc/integration.rst](doc/integration.rst).
 
-No layout picture yet: the design has not been placed.
+![Placed design](runs/place.png)
+
+The picture shows the placed design of run 3 in runs/: the 16 staging banks along the north edge in pairs around their pin channels, the two zone tables and the two extent queue halves in the middle, and standard-cell density in grey.
 
 ## Status
 
-The design is not signed off. The RTL and testbench are in place, but the bench does not build under the sign-off Verilator flags yet (listed in `tb/pending`), and the flow has not yet taken the design through placement, so no layout, timing or power figure exists.
+The design is not signed off. The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench and the mutation check under `signoff`, and the flow takes it through placement with timing met at the slow corner. Clock trees, routing, the GDS and a whole `signoff run` have not been done yet.
+
+Open items:
+
+| item | state |
+|---|---|
+| Cell count | 94,539 at synthesis against an estimate of about 50,000 (limit 100,000), see runs/r01_synthesis.rst |
+| Coverage | not run yet |
+| Clock tree, routing, GDS, whole sign-off | not run yet |
 
 ## Targets and measured results
 
 | target | specification | measured | commit and run |
 |---|---|---|---|
-| Core clock | 943 ps (1.06 GHz) at SS, 0.63 V, 100 C | not measured | |
-| Setup / hold uncertainty | 28 ps / 8 ps | in the constraints | |
-| Port budgets | as doc/integration.rst | not measured | |
-| Outline | 1.6:1, long edge south, 52% starting utilization | not measured | |
-| Signal layers | M1 to M7, power M8 and M9 | not measured | |
-| SLVT share | at most 25% of cells | not measured | |
+| Core clock | 943 ps (1.06 GHz) at SS | +1.2 ps WNS, 0 TNS at 941.6 ps after placement (ideal clocks, placement parasitics) | 368247f, runs/r02_placement.rst run 2 |
+| Setup / hold uncertainty | 28 ps / 8 ps | in the constraints, plus 50 ps between the clocks | |
+| Port budgets | as doc/integration.rst | constraints pass `signoff --early` (sdc, constrained, exceptions) | 368247f, early run on the power-grid database |
+| Outline | 1.6:1, long edge south, 52% starting utilization | core 341.28 x 213.84 um (1.596:1), 52.2% | 368247f, runs/r02_placement.rst |
+| Signal layers | M2 to M7, power to M9 | M2 to M7 in global route, 0 overflow | 368247f, runs/r02_placement.rst run 1 |
+| SLVT share | at most 25% of cells | 0.0% after placement | 368247f, run 2 |
 | Static IR drop | within 3% per rail | not measured | |
-| Drain read latency | at most 8 cycles, equal for every bank | not measured | |
-| Drain throughput | 257 cycles per block per port | not measured | |
-| Back-to-back same-zone reservations | consecutive cycles | not measured | |
-| Cells | about 50,000 (limit 100,000) | not measured | |
+| Drain read latency | at most 8 cycles, equal for every bank | 6 cycles from every bank | 368247f, bench latency run |
+| Drain throughput | 257 cycles per block per port | 257.00 on the workload run | 368247f, bench workload run |
+| Back-to-back same-zone reservations | consecutive cycles | same_zone run passes | 368247f, bench |
+| Cells | about 50,000 (limit 100,000) | 91,652 synthesized, 92,984 placed | 368247f, runs/r01_synthesis.rst, r02 |
 
 ## Tools
 
@@ -34,11 +44,12 @@ The project needs the machine's `signoff` command, which is the sign-off (only S
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests and `signoff run --only lock,design,bench`; mutants, coverage and the flow checks are not in CI yet |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants`, the flow through placement and global route, `scripts/check_floorplan.py` (and once on a bad input), and `signoff run --early` on the placed database; it takes about 70 minutes, most of it in placement |
 | `make model-test` | the reference model's unit tests |
 | `make bench` | every run of the top-level testbench in Verilator |
 | `make model` | the Murphi protocol and pipeline models (outside CI) |
-| `make place` | synthesis, floorplan, power grid and placement into `build/zce/` |
+| `make place` | synthesis, floorplan, scan flop swap, power grid, placement and global route into `build/zce/` |
+| `make final` | clock trees, routing, filler and the GDS into `build/zce/` |
 | `make signoff` | every stage to GDS, then `signoff run signoff/zce.toml` |
 
 `build/` holds every result and is never committed.
