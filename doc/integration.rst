@@ -143,7 +143,7 @@ Shift          ``test_mode`` = 1, ``scan_en`` = 1, ``clk`` at up to 100 MHz
 Capture        ``test_mode`` = 1, ``scan_en`` = 0, ``clk``
 =============  ==============================================================
 
-There are 16 chains, from ``scan_in[k]`` to ``scan_out[k]``, of balanced length. While ``test_mode`` is 1, the ``lite_clk`` flops are clocked from ``clk``, so ``lite_clk`` need not toggle. These flops form a chain of their own. The reset synchronizers are not scanned, so you must hold ``rst_n`` and ``lite_rst_n`` high during shift and capture. The scan flop has only an inverting output, so the data are inverted at each stage of a chain, and your pattern generator must take this from the netlist. The chain lengths are given with the netlist.
+There are 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the ``core_clk`` flops and differ in length by at most one flop. Chain 15 holds only the ``lite_clk`` flops and is much shorter. While ``test_mode`` is 1, the ``lite_clk`` flops are clocked from ``clk``, so ``lite_clk`` need not toggle. The reset synchronizers are not scanned, so you must hold ``rst_n`` and ``lite_rst_n`` high during shift and capture. The scan flop has only an inverting output, so the data are inverted at each stage of a chain, and your pattern generator must take this from the netlist. The chain lengths are given with the netlist.
 
 Power
 -----
@@ -155,7 +155,7 @@ The block holds its own static drop within 3% of the supply on each rail, measur
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final routed database and writes them to ``build/zce/handoff/``.
+The views below are delivered from the final routed database. The flow writes the GDS, the netlist and the database today. The LEF, the Liberty models and the delivered SPEF have no make target yet.
 
 =========  ======================================================================
 View       Content

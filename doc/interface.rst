@@ -49,7 +49,15 @@ While the core is in reset:
 * ``desc_tready``, ``app_tready``, ``rdreq_valid``, ``rdreq_active``, ``drain0_tvalid``, ``drain1_tvalid`` and every ``rtnN_credit`` are low.
 * Register accesses to any register other than ``ID`` complete with SLVERR (reads return 0). ``ID`` reads normally.
 
-A core reset discards every command, extent, reservation, slot, queued completion record, counter and configuration register. The zone table macros keep their contents, but every zone is marked not valid and is rejected until firmware writes its entry again (see `Zone table`_). Firmware must therefore reload each zone's true write pointer after a core reset. The first transfer after release can be accepted in the first cycle after release. After ``rdreq_active`` rises, each read-return link is given its 8 credits, one per cycle, starting in the cycle in which ``rdreq_active`` is first high.
+A core reset discards every command, extent, reservation, slot, queued completion record, counter and configuration register. The zone table macros keep their contents, but every zone is marked not valid and is rejected until firmware writes its entry again (see `Zone table`_). Firmware must therefore reload each zone's true write pointer after a core reset. The first transfer after release can be accepted in the first cycle after release.
+
+The read-return links restart later than the other ports, so that nothing from before the reset reaches the new traffic:
+
+* ``rdreq_active`` stays low for 16 cycles after the internal release and rises in the 17th.
+* The back end must drop its credits and its outstanding requests, and stop sending beats, within 12 cycles of ``rdreq_active`` falling at the block's pins. The flight time of its last beat is part of the 12 cycles.
+* Every beat that arrives while ``rdreq_active`` is low is discarded and counts in no register.
+* Each link is given its 8 credits, one per cycle, starting in the cycle after the one in which ``rdreq_active`` is first high. When ``rdreq_active`` and the credits reach the back end with equal delay, the back end has therefore seen the rise before the first credit arrives.
+* No read request leaves while ``rdreq_active`` is low.
 
 An AXI4-Lite reset alone does not affect the core.
 
@@ -136,7 +144,7 @@ Port            Dir   Description
 ==============  ====  =====================================================
 rdreq_valid     out
 rdreq_data      out   [63:60] slot, [59:0] source LBA
-rdreq_active    out   High while the core is out of reset
+rdreq_active    out   High while the core is out of reset and the links are open
 rdreq_ready     in
 ==============  ====  =====================================================
 
