@@ -9,6 +9,7 @@ export TMPDIR := /tmp
 all: place
 
 -include flow/flow.mk
+-include flow/checks.mk
 -include model/murphi/model.mk
 
 # Reference model tests

@@ -48,7 +48,7 @@ The bench runs are named as in *Zapateado-ZCE specification*, section Checks. Th
      - The back end holds two credits when ``rst_n`` falls. It spends them into a port with no ready, or keeps them and holds six credits against five places after four more are returned.
      - High
      - ``rdreq_active`` is low during a core reset, the back end then drops its credits and outstanding reads, and the engine returns 8 credits after it rises. A back-end reset needs a core reset.
-     - core_reset run (credits held, read request in the first cycle after release), protocol model with reset
+     - core_reset run (credits held, a one-cycle reset with beats and credits in flight, restart timing of ``rdreq_active`` and the credits), protocol model with reset
    * - 8
      - A ``lite_rst_n`` pulse in mid-traffic returns the interrupt enable and other configuration in the register file to their reset values under a running core.
      - High

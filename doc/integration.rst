@@ -22,7 +22,7 @@ Resets
 
 The stream ports follow the AXI rule that both ends of an interface share its reset. The router's ends of ``desc_``, ``app_``, ``drain0_`` and ``drain1_`` must therefore be reset with ``rst_n``, and the AXI4-Lite master with ``lite_rst_n``.
 
-The flash back end behind ``rdreq_`` and the read-return links is not reset with the engine. It must watch ``rdreq_active`` instead. While that signal is low, the back end must drop the credits it holds, send no beats and discard every read request that the engine issued before. After ``rdreq_active`` rises, each link is given its 8 credits again, one a cycle. A reset of the back end alone loses beats that the engine still waits for, so it must be accompanied by a core reset of the engine. Firmware must then reload the zone table, because every zone is marked not valid after a core reset.
+The flash back end behind ``rdreq_`` and the read-return links is not reset with the engine. It must watch ``rdreq_active`` instead. Within 12 cycles of that signal falling at the block's pins, the back end must drop the credits it holds, stop sending beats and discard every read request that the engine issued before. The engine keeps ``rdreq_active`` low for 16 cycles after its own reset ends, and gives each link its 8 credits again, one a cycle, from the cycle after the rise. Route ``rdreq_active`` and the credits with equal delay, so that the back end sees the rise before the first credit. A reset of the back end alone loses beats that the engine still waits for, so it must be accompanied by a core reset of the engine. Firmware must then reload the zone table, because every zone is marked not valid after a core reset.
 
 Pin order
 ---------

@@ -327,6 +327,8 @@ each gives a wrong grant. These are the last four rows of the table.
 Decisions for the specification
 -------------------------------
 
+*Zapateado-ZCE interface*, section Core reset, now fixes the timing decisions with numbers: ``rdreq_active`` stays low for 16 cycles after the release, the back end stops within 12 cycles of its fall, and the first credit comes in the cycle after the rise. The protocol model counts no cycles and was not run again with these numbers. The top-level testbench checks them in every run.
+
 .. list-table::
    :header-rows: 1
 
@@ -381,7 +383,11 @@ Counterexamples and bench tests
 -------------------------------
 
 Each counterexample below was produced by the named model with the rule
-broken as in the seeded faults table, and each should become a bench test.
+broken as in the seeded faults table. The first five are checks of the
+top-level testbench: the first three in the core_reset run, the fourth in
+same_zone and the fifth in errors. The fourth is placed one core cycle at a
+time against the firmware write, since the AXI4-Lite port gives no exact
+cycle. The last two are not bench tests yet.
 
 .. list-table::
    :header-rows: 1

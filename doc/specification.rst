@@ -150,6 +150,8 @@ Resets
 
 ``rst_n`` resets the core domain and ``lite_rst_n`` the AXI4-Lite interface. Each is asserted asynchronously and released through a ``zce_reset_sync`` synchronizer in its own domain. All other flops take a synchronous reset, because the ASAP7 scan flops have no asynchronous reset. Every ready, valid, credit and active output is ANDed with the asynchronously asserted synchronizer output of its domain, so it drops in the cycle in which the reset asserts and no transfer completes at the next edge.
 
+The read-return links restart later than the other ports. ``zce_read_requester`` counts 16 cycles after the core reset is released and raises ``rdreq_active`` in the 17th, so even the shortest reset leaves the back end more than the 12 cycles that it has to stop sending. While the links are closed, ``rdreq_valid`` stays low and each ``zce_link_ingress`` drops the beats at its input register, so they reach no counter. Each link holds its eight credits until it opens and returns them one a cycle from the cycle after the one in which ``rdreq_active`` rises.
+
 The configuration lives in ``zce_config`` in the core domain, so an AXI4-Lite reset leaves the core and its traffic untouched. Completion records are read without side effects and removed by sequence number, so a response lost to an AXI4-Lite reset can be read again. After an AXI4-Lite reset the port stays closed until the core side has finished any access from before the reset.
 
 Modes and scan

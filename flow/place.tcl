@@ -32,6 +32,14 @@ if {[regexp -line {^.*(Warning|Error|WARNING|ERROR).*$} $sdc_messages line]} {
 # as an ordinary input, and sign-off holds it again in each mode.
 unset_case_analysis [get_ports $flow_free_inputs]
 
+# Give the scan enable ten cycles
+# scan_en changes only in test mode, where the shift clock runs at 10 ns or
+# slower and sign-off times the same paths in shift mode. In func mode
+# sign-off holds it at 0. Timed at 941.6 ps, its tree of 23,000 pins would
+# fail every flop and swamp repair.
+set_multicycle_path -setup 10 -from [get_ports $flow_free_inputs]
+set_multicycle_path -hold 9 -from [get_ports $flow_free_inputs]
+
 # Set wire models and layers
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

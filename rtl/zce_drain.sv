@@ -378,7 +378,9 @@ module zce_drain #(
   assign drain_tvalid = reset_n & port_valid & port_ready;
   assign drain_tdata = port_item[WIDTH-1 -: 128];
   assign drain_tlast = port_item[13];
-  assign drain_tuser = port_item[12:4];
+
+  // Hold tuser at zero until a block arrives, since the item register has no reset
+  assign drain_tuser = port_valid ? port_item[12:4] : 9'd0;
   assign release_valid = pop & port_item[13];
   assign release_slot = port_item[3:0];
   assign start_valid = port_valid & port_ready & port_item[14];

@@ -6,6 +6,7 @@ module zce_link_ingress #(
   input  logic         clk,
   input  logic         reset_n,
   input  logic         scan_en,
+  input  logic         link_open,
 
   input  logic         rtn_valid,
   input  logic [3:0]   rtn_slot,
@@ -46,6 +47,8 @@ module zce_link_ingress #(
   endfunction
 
   // Port register
+  // A beat that arrives while the link is closed is dropped here, so it
+  // reaches no counter.
   logic         port_valid;
   logic [3:0]   port_slot;
   logic [8:0]   port_index;
@@ -56,7 +59,7 @@ module zce_link_ingress #(
     if (!reset_n) begin
       port_valid <= 1'b0;
     end else begin
-      port_valid <= rtn_valid;
+      port_valid <= rtn_valid & link_open;
     end
   end
 
@@ -177,8 +180,8 @@ module zce_link_ingress #(
   assign beat_data = beat_next ? next_data : head_data;
 
   // Return credits
-  // Hold the count at eight in reset. The link then gets its eight credits
-  // one a cycle from the first cycle after release.
+  // Hold the count at eight while the link is closed. The link then gets its
+  // eight credits one a cycle from the cycle after the one in which it opens.
   logic [3:0] credit_owed;
   logic       credit_pending;
   logic [3:0] credit_owed_next;
@@ -186,9 +189,9 @@ module zce_link_ingress #(
   assign credit_owed_next = credit_owed - 4'(credit_pending) + 4'(pop);
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n || !link_open) begin
       credit_owed <= 4'd8;
-      credit_pending <= 1'b1;
+      credit_pending <= 1'b0;
     end else begin
       credit_owed <= credit_owed_next;
       credit_pending <= credit_owed_next != 4'd0;

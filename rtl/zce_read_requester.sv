@@ -12,8 +12,26 @@ module zce_read_requester (
   output logic        rdreq_valid,
   output logic [63:0] rdreq_data,
   output logic        rdreq_active,
-  input  logic        rdreq_ready
+  input  logic        rdreq_ready,
+
+  output logic        links_open
 );
+
+  // Open the links after reset
+  // The links stay closed for 16 cycles after release and open in the 17th,
+  // so that the back end has dropped everything from before the reset.
+  logic [4:0] restart_count;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      restart_count <= '0;
+    end else if (!restart_count[4]) begin
+      restart_count <= restart_count + 5'd1;
+    end
+  end
+
+  assign links_open = restart_count[4];
+  assign rdreq_active = reset_n & links_open;
 
   // Queue requests in grant order
   // One request can be on its way from the sequencer when the space flag
@@ -25,9 +43,8 @@ module zce_read_requester (
   logic        sent;
 
   assign request_space = count < 3'd3;
-  assign rdreq_valid = reset_n & (count != '0);
+  assign rdreq_valid = rdreq_active & (count != '0);
   assign rdreq_data = queue[read_pointer];
-  assign rdreq_active = reset_n;
   assign sent = rdreq_valid & rdreq_ready;
 
   always_ff @(posedge clk) begin

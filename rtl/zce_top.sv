@@ -432,6 +432,8 @@ module zce_top #(
     .read_source(read_request_source)
   );
 
+  logic links_open;
+
   zce_read_requester u_read_requester (
     .clk(clk),
     .reset_n(core_reset_n),
@@ -442,7 +444,8 @@ module zce_top #(
     .rdreq_valid(rdreq_valid),
     .rdreq_data(rdreq_data),
     .rdreq_active(rdreq_active),
-    .rdreq_ready(rdreq_ready)
+    .rdreq_ready(rdreq_ready),
+    .links_open(links_open)
   );
 
   // Read-return links
@@ -492,6 +495,7 @@ module zce_top #(
       .clk(clk),
       .reset_n(core_reset_n),
       .scan_en(scan_en),
+      .link_open(links_open),
       .rtn_valid(rtn_valid[link]),
       .rtn_slot(rtn_slot[4*link +: 4]),
       .rtn_index(rtn_index[9*link +: 9]),

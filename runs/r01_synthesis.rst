@@ -1,7 +1,7 @@
 First synthesis and the bank count
 ==================================
 
-The full RTL was synthesized with ``make synth`` (Yosys 0.69, flat, LVT at the slow corner, ABC at a 900 ps target) at both ends of the accepted bank range. Counts are from Yosys ``stat`` and exclude the SRAM macros. The logic count also leaves out the buffers that ABC and ``insbuf`` add and the tie cells.
+The full RTL of commit d72e2a9 was synthesized with ``make synth`` (Yosys 0.69, flat, LVT at the slow corner, ABC at a 900 ps target) at both ends of the accepted bank range. Counts are from Yosys ``stat`` and exclude the SRAM macros. The logic count also leaves out the buffers that ABC and ``insbuf`` add and the tie cells.
 
 =========  ======  =============  ================  ==========  ===========================
 NUM_BANKS  Macros  Cells, total   Cells, no buffer  Flip-flops  Standard-cell area (um2)

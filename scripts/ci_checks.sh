@@ -71,6 +71,14 @@ step floorplan openroad -python -no_splash -exit scripts/check_floorplan.py
 step_fails floorplan-bad "FAIL  routing layers" openroad -python -no_splash -exit scripts/check_floorplan.py \
     --placed build/zce/2_floorplan.odb --settings tests/cases/floorplan_bad_settings.tcl
 
+# Scan shift through every chain of the placed design
+step scan bash scripts/scan_shift_sim.sh build/zce/5_place.odb
+step_fails scan-bad "FAIL" bash scripts/scan_shift_sim.sh --self-test build/zce/5_place.odb
+
+# Four-state reset of the synthesized netlist
+step xcheck bash scripts/reset_xcheck.sh build/zce/synth.v
+step_fails xcheck-bad "FAIL" bash scripts/reset_xcheck.sh --self-test build/zce/synth.v
+
 # Early sign-off of the placed constraints and taps
 step early signoff run signoff/zce.toml -j 8 --early build/zce/5_place.odb
 

@@ -242,6 +242,7 @@ module zce_tb;
   logic [128:0] desc_queue [$];
   logic [128:0] app_queue [$];
   int  desc_gap_percent = 0;
+  int  desc_stop_count = -1;
   int  app_gap_percent = 0;
   int  desc_accepted = 0;
   int  app_accepted = 0;
@@ -272,6 +273,8 @@ module zce_tb;
       n_desc_valid = 1'b0;
     else if (desc_tvalid && !desc_taken)
       n_desc_valid = 1'b1;
+    else if (desc_stop_count >= 0 && desc_accepted >= desc_stop_count)
+      n_desc_valid = 1'b0;
     else
       n_desc_valid = $urandom_range(99) >= desc_gap_percent;
     if (desc_queue.size() > 0)
@@ -325,6 +328,16 @@ module zce_tb;
   int  link_sent_cycle [NUM_LINKS][$];
   int  credit_loop_max = 0;
   int  credit_loop_long = 0;
+
+  // The back end sees rdreq_active one cycle late. It counts the edges from the first edge that samples
+  // rdreq_active low and drops its credits and reads on edge backend_stop_edge. At 2 it drops as soon as
+  // it sees the fall. At 12 its last beat reaches the pins on the 12th edge after the fall, which is the
+  // latest that the interface allows.
+  bit  active_view = 1'b0;
+  int  fall_edges = 0;
+  int  backend_stop_edge = 2;
+  int  late_beats [NUM_LINKS] = '{0, 0, 0, 0};
+  int  late_last_edge = 0;
 
   bit          n_rdreq_ready = 1'b0;
   bit  [3:0]   n_rtn_valid = '0;
@@ -434,10 +447,23 @@ module zce_tb;
   endfunction
 
   function automatic void backend_edge();
-    if (!rdreq_active) begin
-      if (backend_up)
-        backend_clear();
+    bit active_seen = active_view;
+    active_view = rdreq_active;
+
+    // Drop credits and reads at the stop edge
+    if (fall_edges > 0 || (backend_up && !rdreq_active))
+      fall_edges++;
+    if (fall_edges >= backend_stop_edge) begin
+      backend_clear();
       backend_up = 1'b0;
+      fall_edges = 0;
+    end
+
+    // Stay down until the rise is seen
+    if (!backend_up && !active_seen) begin
+      for (int link = 0; link < NUM_LINKS; link++)
+        if (rtn_credit[link])
+          fail($sformatf("link %0d returned a credit before the back end saw rdreq_active high", link));
       n_rtn_valid = '0;
       n_rdreq_ready = $urandom_range(99) < rdreq_ready_percent;
       return;
@@ -507,6 +533,10 @@ module zce_tb;
         continue;
       credits[link]--;
       link_beats[link]++;
+      if (fall_edges > 0) begin
+        late_beats[link]++;
+        late_last_edge = fall_edges + 1;
+      end
       link_sent_cycle[link].push_back(cycle + 1);
       n_rtn_valid[link] = 1'b1;
       n_rtn_beat[link] = beat;
@@ -750,14 +780,29 @@ module zce_tb;
       core_up_edges++;
     end
 
-    // Reset gating and release timing
+    // Reset gating
     if (cycle > 1 && core_up_edges <= 2)
       check_core_outputs_low(core_up_edges == 0 ? "core reset" : "core reset release");
-    if (core_up_edges >= 3 && !rdreq_active)
-      fail($sformatf("rdreq_active low %0d cycles after the core reset pin rose", core_up_edges));
-    if (core_up_edges >= 3 && core_up_edges <= 10 && rtn_credit != 4'hF)
-      fail($sformatf("credit pulse %0d after rdreq_active rose: expected 1111, seen %b", core_up_edges - 3,
+    if (rdreq_valid && !rdreq_active)
+      fail("rdreq_valid high while rdreq_active is low");
+    if (rtn_credit != 4'h0 && !rdreq_active)
+      fail($sformatf("credits %b returned while rdreq_active is low", rtn_credit));
+
+    // Check the link restart
+    // The internal release is on the second edge after rst_n rises, so edge k + 2 samples cycle k after it.
+    if (core_up_edges >= 3 && core_up_edges <= 2 + LINK_RESTART_CYCLES && rdreq_active)
+      fail($sformatf("rdreq_active high in cycle %0d after the internal release, expected low for %0d cycles",
+                     core_up_edges - 2, LINK_RESTART_CYCLES));
+    if (core_up_edges >= 3 + LINK_RESTART_CYCLES && !rdreq_active)
+      fail($sformatf("rdreq_active low in cycle %0d after the internal release, expected high from cycle %0d",
+                     core_up_edges - 2, LINK_RESTART_CYCLES + 1));
+    if (core_up_edges == 3 + LINK_RESTART_CYCLES && rtn_credit != 4'h0)
+      fail($sformatf("credits %b in the cycle in which rdreq_active rose, expected the first one cycle later",
                      rtn_credit));
+    if (core_up_edges >= 4 + LINK_RESTART_CYCLES && core_up_edges < 4 + LINK_RESTART_CYCLES + LINK_CREDITS &&
+        rtn_credit != 4'hF)
+      fail($sformatf("credit pulse %0d after rdreq_active rose: expected 1111, seen %b",
+                     core_up_edges - 4 - LINK_RESTART_CYCLES, rtn_credit));
     if (core_up_edges == 3) begin
       if (expect_desc_first && !(desc_tvalid && desc_tready))
         fail("descriptor not accepted in the first cycle after the core reset ended");
@@ -1467,6 +1512,31 @@ module zce_tb;
     rst_n = 1'b1;
   endtask
 
+  // The documents give no shortest rst_n pulse, so the shortest one used here spans a single rising edge
+  task automatic core_reset_pulse();
+    @(core_tick);
+    #(period_ns * 0.25 * 1ns);
+    rst_n = 1'b0;
+    @(core_tick);
+    #(period_ns * 0.25 * 1ns);
+    rst_n = 1'b1;
+  endtask
+
+  // Wait out the link restart
+  task automatic wait_links_restarted();
+    int start = cycle;
+    while (core_up_edges < 8 + LINK_RESTART_CYCLES + LINK_CREDITS && cycle - start < 2000)
+      wait_cycles(1);
+  endtask
+
+  function automatic void check_link_credits(string when);
+    note($sformatf("%s: back end holds %0d %0d %0d %0d credits", when, credits[0], credits[1], credits[2],
+                   credits[3]));
+    for (int link = 0; link < NUM_LINKS; link++)
+      if (credits[link] != LINK_CREDITS)
+        fail($sformatf("%s: link %0d holds %0d credits, expected %0d", when, link, credits[link], LINK_CREDITS));
+  endfunction
+
   // Called just after a lite_clk edge, so the reset falls between edges
   task automatic lite_reset_assert();
     #(period_ns * 0.25 * 1ns);
@@ -1487,9 +1557,10 @@ module zce_tb;
     #(period_ns * 0.45 * 1ns);
     lite_rst_n = 1'b1;
     core_reset_release();
-    wait_cycles(16);
+    wait_links_restarted();
     if (!rdreq_active)
       fail("rdreq_active did not rise after the first core reset");
+    check_link_credits("power-on reset");
   endtask
 
   // Traffic generation
@@ -1791,7 +1862,130 @@ module zce_tb;
     wait_quiet(40000);
     fw_check_zone(shared_zone);
     fw_check_zone(6);
+
+    // The bench sees the write only at the AXI4-Lite port, so it finds the first append offset that a
+    // rewrite of a closed zone already affects. That append is the first reservation behind the write.
+    // A first write of a zone that is not valid must be granted from the same offset.
+    note("same_zone: table write and an append right behind it");
+    begin
+      int closed_threshold;
+      int invalid_threshold;
+      race_sweep(1'b1, 140, closed_threshold);
+      race_sweep(1'b0, 100, invalid_threshold);
+      note($sformatf("same_zone: first granted offset %0d behind a closed zone's write, %0d behind an invalid zone's",
+                     closed_threshold, invalid_threshold));
+      if (invalid_threshold != closed_threshold)
+        fail($sformatf("same_zone: an append right behind the write of an invalid zone was rejected (first grant at offset %0d, closed zone at %0d)",
+                       invalid_threshold, closed_threshold));
+    end
+    wait_quiet(20000);
     final_checks();
+  endtask
+
+  // Table write and append race
+  localparam int RACE_FIRST = -2;
+  localparam int RACE_LAST = 16;
+
+  bit race_write_done = 1'b0;
+
+  // Write ZONE_COMMAND 1 for a zone whose other fields are set, and offer a one-block append to the zone
+  // offset core cycles after the write is handed to the AXI4-Lite master. The zone is either valid and
+  // closed before the write, or not valid. Return the completion status of the append.
+  task automatic race_table_write(input int zone, input bit was_valid, input int offset, output int status);
+    zone_t entry = '{valid: 1'b1, state: ZONE_OPEN, start: zone_start(zone), capacity: 4096, wp: 10,
+                     shared: 1'b1};
+    logic [31:0] head;
+    logic [31:0] lba_low;
+    logic [31:0] lba_high;
+    logic [31:0] count;
+    int start;
+
+    // Set every field but the command
+    if (was_valid) begin
+      fw_load_zone(zone, entry.start, entry.capacity, entry.wp, ZONE_CLOSED, 1'b1);
+    end else begin
+      fw_write(REG_ZONE_INDEX, 32'(zone));
+      fw_write(REG_ZONE_START_LO, entry.start[51:20]);
+      fw_write(REG_ZONE_START_HI, {24'h0, entry.start[59:52]});
+      fw_write(REG_ZONE_CAPACITY, 32'(entry.capacity));
+      fw_write(REG_ZONE_WP, 32'(entry.wp));
+      zones[zone].shared = 1'b1;
+    end
+    fw_write(REG_ZONE_STATE, 32'(ZONE_OPEN));
+    while (app_queue.size() > 0 || app_tvalid)
+      wait_cycles(1);
+
+    // Count ticks from a lite_clk edge
+    do
+      wait_cycles(1);
+    while (!lite_clk);
+    race_write_done = 1'b0;
+    for (int tick = -8; tick <= offset || tick <= 0; tick++) begin
+      if (tick == offset)
+        void'(submit_append(zone, 1));
+      if (tick == 0)
+        fork
+          begin
+            fw_write(REG_ZONE_COMMAND, 32'd1);
+            race_write_done = 1'b1;
+          end
+        join_none
+      wait_cycles(1);
+    end
+    wait (race_write_done);
+    fw_wait_zone_idle();
+
+    // Read the append's record
+    start = cycle;
+    do
+      fw_read(REG_CPL_COUNT, count);
+    while (count[6:0] == 0 && cycle - start < 4000);
+    fw_read(REG_CPL_HEAD, head);
+    fw_read(REG_CPL_LBA_LO, lba_low);
+    fw_read(REG_CPL_LBA_HI, lba_high);
+    status = head[23:16];
+
+    // Tell the scoreboard what the append found
+    zones[zone] = entry;
+    if (status == CPL_INVALID && !was_valid)
+      zones[zone].valid = 1'b0;
+    else if (status == CPL_NOT_OPEN && was_valid)
+      zones[zone].state = ZONE_CLOSED;
+    else if (status != CPL_OK)
+      fail($sformatf("same_zone: append at offset %0d into zone %0d completed with status %0d", offset, zone,
+                     status));
+    check_record(head, lba_low, lba_high);
+    fw_write(REG_CPL_POP, {24'h0, head[31:24]});
+    if (status != CPL_OK)
+      zones[zone] = entry;
+    fw_check_zone(zone);
+  endtask
+
+  // Sweep the append offset from early to late, stopping three offsets after the first grant, and return
+  // the first offset that is granted
+  task automatic race_sweep(input bit was_valid, input int first_zone, output int threshold);
+    string kind = "invalid";
+    int status;
+    int granted = 0;
+    if (was_valid)
+      kind = "closed";
+    threshold = RACE_LAST + 1;
+    for (int offset = RACE_FIRST; offset <= RACE_LAST && granted < 3; offset++) begin
+      race_table_write(first_zone + offset - RACE_FIRST, was_valid, offset, status);
+      note($sformatf("same_zone: %s zone, append offset %0d, status %0d", kind, offset, status));
+      if (status == CPL_OK) begin
+        if (granted == 0)
+          threshold = offset;
+        granted++;
+      end else if (granted > 0) begin
+        fail($sformatf("same_zone: append at offset %0d rejected after a grant at offset %0d", offset,
+                       threshold));
+      end
+    end
+    if (threshold == RACE_FIRST)
+      fail($sformatf("same_zone: the %s zone sweep granted its earliest append, so it found no threshold", kind));
+    if (threshold > RACE_LAST)
+      fail($sformatf("same_zone: the %s zone sweep granted no append", kind));
   endtask
 
   task automatic test_core_reset();
@@ -1871,7 +2065,8 @@ module zce_tb;
 
     note("core_reset: release rst_n between edges");
     core_reset_release();
-    wait_cycles(40);
+    wait_links_restarted();
+    check_link_credits("core_reset: links restarted");
     note("core_reset: registers after release");
     fw_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE after core reset");
     fw_expect(REG_STRAY_BEATS, 32'hFFFF_FFFF, 32'h0, "STRAY_BEATS after core reset");
@@ -1897,7 +2092,139 @@ module zce_tb;
     service_until_done(40000);
     wait_quiet(30000);
     foreach (copy_zones[position]) fw_check_zone(copy_zones[position]);
+
+    test_short_core_resets(copy_zones);
     final_checks();
+  endtask
+
+  // Reload zones and run traffic after a core reset
+  task automatic traffic_after_reset(int copy_zones [$], int wp, string when);
+    foreach (copy_zones[position])
+      fw_load_zone(copy_zones[position], zone_start(copy_zones[position] + 100), 1 << 20, wp, ZONE_OPEN);
+    fw_load_zone(22, zone_start(122), 1 << 20, wp, ZONE_OPEN);
+    traffic_stop = 1'b0;
+    traffic_done = 1'b0;
+    fork
+      generate_traffic(16, 70, copy_zones, '{22}, 3, 4, 20);
+    join_none
+    service_until_done(40000);
+    wait_quiet(30000);
+    foreach (copy_zones[position]) fw_check_zone(copy_zones[position]);
+    fw_check_zone(22);
+    check_counters(when);
+    check_irq_status(when);
+  endtask
+
+  task automatic test_short_core_resets(int copy_zones [$]);
+    int start;
+
+    // Hold every read at the back end
+    note("core_reset: shortest rst_n pulse while the back end holds credits and reads");
+    backend_hold = 1'b1;
+    for (int command = 0; command < 2; command++) begin
+      logic [59:0] lbas [$] = '{take_source(2)};
+      int counts [$] = '{2};
+      void'(submit_copy(copy_zones[command], lbas, counts));
+    end
+    start = cycle;
+    while (held_slots.size() < 4 && cycle - start < 4000)
+      wait_cycles(1);
+    wait_cycles(20);
+    note($sformatf("core_reset: %0d reads held, credits %0d %0d %0d %0d", held_slots.size(), credits[0],
+                   credits[1], credits[2], credits[3]));
+    if (held_slots.size() < 4 || credits[0] + credits[1] + credits[2] + credits[3] == 0)
+      fail("core_reset: the back end holds no reads or no credits before the short reset");
+
+    // Pulse rst_n, the back end dropping its credits and reads on the 12th edge after the fall
+    backend_stop_edge = BACKEND_STOP_CYCLES;
+    core_reset_pulse();
+    wait_links_restarted();
+    backend_hold = 1'b0;
+    backend_stop_edge = 2;
+    check_link_credits("core_reset: after the shortest pulse");
+    check_counters("core_reset: after the shortest pulse");
+    check_irq_status("core_reset: after the shortest pulse");
+
+    note("core_reset: traffic after the shortest pulse");
+    traffic_after_reset(copy_zones, 6000, "core_reset: traffic after the shortest pulse");
+
+    // Fill every link queue
+    note("core_reset: short reset with a beat and a credit in flight on every link");
+    link_pause = 4'hF;
+    begin
+      logic [59:0] lbas [$] = '{take_source(4)};
+      int counts [$] = '{4};
+      void'(submit_copy(copy_zones[0], lbas, counts));
+    end
+    start = cycle;
+    while (cycle - start < 4000) begin
+      bit ready = 1'b1;
+      for (int link = 0; link < NUM_LINKS; link++)
+        if (credits[link] != LINK_CREDITS || link_queue[link].size() < 16)
+          ready = 1'b0;
+      if (ready)
+        break;
+      wait_cycles(1);
+    end
+
+    // Run the links for two cycles, so that one beat reaches the engine before the fall and one after it
+    late_beats = '{0, 0, 0, 0};
+    late_last_edge = 0;
+    backend_stop_edge = BACKEND_STOP_CYCLES;
+    link_pause = 4'h0;
+    wait_cycles(1);
+    @(core_tick);
+    #(period_ns * 0.25 * 1ns);
+    rst_n = 1'b0;
+    note($sformatf("core_reset: rst_n falls with credits %0d %0d %0d %0d at the back end, beats in flight %b",
+                   credits[0], credits[1], credits[2], credits[3], rtn_valid));
+    for (int link = 0; link < NUM_LINKS; link++)
+      if (credits[link] == LINK_CREDITS || !rtn_valid[link])
+        fail($sformatf("core_reset: link %0d has no beat or no credit in flight when rst_n falls", link));
+
+    // Hold the links, release rst_n, then send the last beats to arrive on edges 9 to 12 after the fall
+    link_pause = 4'hF;
+    @(core_tick);
+    #(period_ns * 0.25 * 1ns);
+    rst_n = 1'b1;
+
+    // Offer a copy for the first cycle after the release, rejected because its zone is not valid
+    begin
+      logic [59:0] lbas [$] = '{take_source(1)};
+      int counts [$] = '{1};
+      void'(submit_copy(copy_zones[1], lbas, counts));
+      expect_desc_first = 1'b1;
+    end
+    wait_cycles(BACKEND_STOP_CYCLES - 6);
+    link_pause = 4'h0;
+    wait_links_restarted();
+    backend_stop_edge = 2;
+    note($sformatf("core_reset: late beats %0d %0d %0d %0d, the last on edge %0d after the fall", late_beats[0],
+                   late_beats[1], late_beats[2], late_beats[3], late_last_edge));
+    for (int link = 0; link < NUM_LINKS; link++)
+      if (late_beats[link] < 2)
+        fail($sformatf("core_reset: link %0d sent %0d beats after the fall, expected at least 2", link,
+                       late_beats[link]));
+    if (late_last_edge != BACKEND_STOP_CYCLES)
+      fail($sformatf("core_reset: the last late beat arrived on edge %0d after the fall, expected %0d",
+                     late_last_edge, BACKEND_STOP_CYCLES));
+    check_link_credits("core_reset: after late beats");
+    check_counters("core_reset: after late beats");
+    check_irq_status("core_reset: after late beats");
+
+    // A copy is granted only once firmware has written its zone again, so it follows the first zone write
+    note("core_reset: copy right after the zone is reloaded");
+    fw_load_zone(copy_zones[0], zone_start(copy_zones[0] + 200), 1 << 20, 9000, ZONE_OPEN);
+    begin
+      logic [59:0] lbas [$] = '{take_source(3), take_source(2)};
+      int counts [$] = '{3, 2};
+      void'(submit_copy(copy_zones[0], lbas, counts));
+    end
+    wait_quiet(10000);
+    fw_check_zone(copy_zones[0]);
+    check_counters("core_reset: copy after late beats");
+    check_irq_status("core_reset: copy after late beats");
+    traffic_after_reset(copy_zones, 12000, "core_reset: traffic after late beats");
   endtask
 
   // Present an access from the release of lite_rst_n and count lite_clk edges until it is taken
@@ -2096,6 +2423,18 @@ module zce_tb;
     void'(submit_copy(31, lbas, counts));
     wait_quiet(8000);
     fw_check_zone(31);
+
+    note("errors: first extent rejected, the zone rewritten before the next extent of the command");
+    fw_load_zone(35, zone_start(35), 64, 60, ZONE_OPEN);
+    lbas = '{take_source(8), take_source(2), take_source(1)};
+    counts = '{8, 2, 1};
+    copy_across_table_write(35, lbas, counts, 1, 35, 0, CPL_CAPACITY);
+
+    note("errors: middle extent rejected, another zone written before the last extent of the command");
+    fw_load_zone(36, zone_start(36), 64, 58, ZONE_OPEN);
+    lbas = '{take_source(4), take_source(3), take_source(1)};
+    counts = '{4, 3, 1};
+    copy_across_table_write(36, lbas, counts, 2, 37, 0, CPL_CAPACITY);
 
     note("errors: closed zone, zone not loaded, malformed packets");
     lbas = '{take_source(2)};
@@ -2313,6 +2652,33 @@ module zce_tb;
     check_irq_pin(1'b0, "IRQ_STATUS cleared");
     fw_check_zone(33);
     final_checks();
+  endtask
+
+  // Hold a copy's descriptor after its first ranges, write a zone entry, then send the other ranges. The
+  // zone write then enters the reservation pipeline between two extents of the command.
+  task automatic copy_across_table_write(int zone, logic [59:0] lbas [$], int counts [$], int ranges_before,
+                                         int write_zone, int write_wp, int expected_status);
+    int id;
+    int start;
+
+    // Send the header and the first ranges
+    desc_stop_count = desc_accepted + 1 + ranges_before;
+    id = submit_copy(zone, lbas, counts);
+    start = cycle;
+    while (desc_accepted < desc_stop_count && cycle - start < 2000)
+      wait_cycles(1);
+    wait_cycles(40);
+
+    // Write the zone, then send the other ranges
+    note($sformatf("errors: %0d of %0d ranges taken, zone %0d written", ranges_before, lbas.size(), write_zone));
+    fw_load_zone(write_zone, zone_start(write_zone), 64, write_wp, ZONE_OPEN);
+    desc_stop_count = -1;
+    wait_quiet(8000);
+    if (commands[id].status != expected_status)
+      fail($sformatf("bench: zone %0d was set up for completion status %0d", zone, expected_status));
+    fw_check_zone(zone);
+    if (write_zone != zone)
+      fw_check_zone(write_zone);
   endtask
 
   task automatic test_backpressure();

@@ -51,6 +51,8 @@ package zce_tb_pkg;
   localparam int NUM_LINKS   = 4;
   localparam int BLOCK_BEATS = 257;
   localparam int LINK_CREDITS = 8;
+  localparam int LINK_RESTART_CYCLES = 16;
+  localparam int BACKEND_STOP_CYCLES = 12;
   localparam int ISSUE_DELAY = 6;
 
   // Append data lives in its own key space, apart from every source LBA

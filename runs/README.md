@@ -1,4 +1,10 @@
 # Runs
 
+Timing is at the slow corner, in ps, with ideal clocks and placement parasitics unless the stage says otherwise. Area is the design area that OpenROAD reports, macros included.
+
 | run | commit | stage reached | WNS (ps) | TNS (ps) | hold (ps) | overflow | DRC | area (um2) | record |
 |---|---|---|---|---|---|---|---|---|---|
+| synthesis, 16 banks | d72e2a9 | synthesis | | | | | | 12,897 cells only | r01_synthesis.rst |
+| synthesis, 12 banks | d72e2a9 | synthesis | | | | | | 11,708 cells only | r01_synthesis.rst |
+| place 1 | 368247f | global route | -139.5 | -642.2 | not timed | 0 | not run | 40,205 | r02_placement.rst |
+| place 2 | 368247f | placement | +1.2 | 0.0 | not timed | not run | not run | 40,316 | r02_placement.rst |
