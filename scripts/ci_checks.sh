@@ -60,7 +60,7 @@ make place > build/ci/place.log 2>&1 &
 place_pid=$!
 
 # Sign-off of the sources
-step function signoff run signoff/zce.toml -j 6 --only lock,design,bench,mutants --out build/signoff/ci-function
+step function signoff run signoff/zce.toml -j 6 --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 
 # Flow through placement and global route
 wait $place_pid
@@ -83,7 +83,7 @@ step_fails xcheck-bad "FAIL" bash scripts/reset_xcheck.sh --self-test build/zce/
 step early signoff run signoff/zce.toml -j 8 --early build/zce/5_place.odb
 
 # Not yet in CI
-echo "not run: coverage, which joins CI at RTL freeze"
+echo "not run in CI: clock trees, routing and the whole sign-off, which make signoff runs"
 
 echo
 if [ ${#failures[@]} -gt 0 ]; then
