@@ -6,35 +6,42 @@ The interface is specified in [doc/interface.rst](doc/interface.rst), the design
 
 ![Placed design](runs/place.png)
 
-The picture shows the placed design of run 3 in runs/: the 16 staging banks along the north edge in pairs around their pin channels, the two zone tables and the two extent queue halves in the middle, and standard-cell density in grey.
+The picture shows the placed design of runs/r03_placement.rst, made by `scripts/place_picture.py`: the 16 staging banks along the north edge in pairs around their pin channels, the two zone tables and the two extent queue halves in the middle, and standard-cell density in grey.
 
 ## Status
 
-The design is not signed off. The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench and the mutation check under `signoff`, and the flow takes it through placement with timing met at the slow corner. Clock trees, routing, the GDS and a whole `signoff run` have not been done yet.
+The design is not signed off. The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench, the mutation check and the coverage check under `signoff`, and the flow takes it through placement at 941.6 ps with 0.27 ps of negative slack at the slow corner. Clock trees, routing, the GDS and a whole `signoff run` have not been completed, so timing with a real clock tree, hold, IR drop, DRC and LVS are not measured.
+
+The design is flat, so there is no timing across a hierarchy to check.
 
 Open items:
 
 | item | state |
 |---|---|
-| Cell count | 94,539 at synthesis against an estimate of about 50,000 (limit 100,000), see runs/r01_synthesis.rst |
-| Coverage | not run yet |
-| Clock tree, routing, GDS, whole sign-off | not run yet |
+| Cell count | 94,393 at synthesis against an estimate of about 50,000 (limit 100,000), see runs/r01_synthesis.rst |
+| Clock trees | a first tree on an earlier placement missed hold by 161 ps and setup by 103 ps, because the clock gates' subtrees arrive about 170 ps early |
+| Routing, GDS, whole sign-off | not run |
+| Own scripts not written | SLVT share, port register skew and per-bank extracted slack on the routed design |
 
 ## Targets and measured results
 
+Figures from placement have ideal clocks and placement parasitics. Those that rest on the SRAM macros' typical-only views are estimates.
+
 | target | specification | measured | commit and run |
 |---|---|---|---|
-| Core clock | 943 ps (1.06 GHz) at SS | +1.2 ps WNS, 0 TNS at 941.6 ps after placement (ideal clocks, placement parasitics) | 368247f, runs/r02_placement.rst run 2 |
-| Setup / hold uncertainty | 28 ps / 8 ps | in the constraints, plus 50 ps between the clocks | |
-| Port budgets | as doc/integration.rst | constraints pass `signoff --early` (sdc, constrained, exceptions) | 368247f, early run on the power-grid database |
-| Outline | 1.6:1, long edge south, 52% starting utilization | core 341.28 x 213.84 um (1.596:1), 52.2% | 368247f, runs/r02_placement.rst |
+| Core clock | 943 ps (1.06 GHz) at SS | WNS -0.27 ps, TNS -0.27 ps at 941.6 ps after placement (estimate) | 6f916ce, runs/r03_placement.rst |
+| Setup / hold uncertainty | 28 ps / 8 ps | in the constraints, plus 50 ps between the clocks | 6f916ce |
+| Port budgets | as doc/integration.rst | constraints pass `signoff --early` (sdc, constrained, exceptions) | 93d0bae, early run on the power-grid database |
+| Outline | 1.6:1, long edge south, 52% starting utilization | core 343.44 x 213.84 um (1.606:1), 52.3% | 6f916ce, runs/r03_placement.rst |
 | Signal layers | M2 to M7, power to M9 | M2 to M7 in global route, 0 overflow | 368247f, runs/r02_placement.rst run 1 |
-| SLVT share | at most 25% of cells | 0.0% after placement | 368247f, run 2 |
+| SLVT share | at most 25% of cells | 0.2% after placement | 6f916ce, runs/r03_placement.rst |
 | Static IR drop | within 3% per rail | not measured | |
-| Drain read latency | at most 8 cycles, equal for every bank | 6 cycles from every bank | 368247f, bench latency run |
-| Drain throughput | 257 cycles per block per port | 257.00 on the workload run | 368247f, bench workload run |
-| Back-to-back same-zone reservations | consecutive cycles | same_zone run passes | 368247f, bench |
-| Cells | about 50,000 (limit 100,000) | 91,652 synthesized, 92,984 placed | 368247f, runs/r01_synthesis.rst, r02 |
+| Drain read latency | at most 8 cycles, equal for every bank | 6 cycles from every bank | 6f916ce, bench latency run |
+| Drain throughput | 257 cycles per block per port | 257.00 on the workload run, and in every phase of two_links | 6f916ce, bench workload and two_links runs |
+| Back-to-back same-zone reservations | consecutive cycles | same_zone run passes | 6f916ce, bench |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.1% of branches | 6f916ce, signoff coverage |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20 | 6f916ce, signoff mutants |
+| Cells | about 50,000 (limit 100,000) | 94,393 synthesized, 96,331 placed | 6f916ce, runs/r03_placement.rst |
 
 ## Tools
 
@@ -44,12 +51,13 @@ The project needs the machine's `signoff` command, which is the sign-off (only S
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants`, the flow through placement and global route, `scripts/check_floorplan.py` (and once on a bad input), and `signoff run --early` on the placed database; it takes about 70 minutes, most of it in placement |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement and global route, `scripts/check_floorplan.py`, the scan shift simulation and the reset X-check (each also once on a bad input), and `signoff run --early` on the placed database; it takes about 80 minutes, most of it in placement |
 | `make model-test` | the reference model's unit tests |
 | `make bench` | every run of the top-level testbench in Verilator |
 | `make model` | the Murphi protocol and pipeline models (outside CI) |
 | `make place` | synthesis, floorplan, scan flop swap, power grid, placement and global route into `build/zce/` |
 | `make final` | clock trees, routing, filler and the GDS into `build/zce/` |
-| `make signoff` | every stage to GDS, then `signoff run signoff/zce.toml` |
+| `make signoff` | every stage to GDS, then `signoff run signoff/zce.toml` and the floorplan check |
+| `make scan-sim`, `make reset-xcheck` | the scan shift simulation on a database and the four-state reset simulation on the synthesized netlist |
 
 `build/` holds every result and is never committed.
