@@ -31,4 +31,18 @@ Setup WNS / TNS, slow corner             -0.27 ps / -0.27 ps
 Scan chains                              15 of 1,565 or 1,566 flops, 1 of 90
 =======================================  ==================================
 
+Global route on M2 to M7 took 23 minutes on a loaded machine, needed about ten extra iterations and then left no overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1368744        500659           36.58%             0 /  0 /  0
+    M3             1840151        738319           40.12%             0 /  0 /  0
+    M4             1450908        518840           35.76%             0 /  0 /  0
+    M5             1670149        427050           25.57%             0 /  0 /  0
+    M6             1439681        401818           27.91%             0 /  0 /  0
+    M7             1385247        168289           12.15%             0 /  0 /  0
+    Total          9154880       2754975           30.09%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1846832 um
+
+With no overflow the router wrote no congestion map, so the table above is the record. The pin channels between bank pairs and the area under the bank row are the densest parts of the placement picture.
+
 ``scripts/check_floorplan.py`` passed every item on this run. Timing is with ideal clocks and placement parasitics, so hold and clock skew are not judged here.

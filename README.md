@@ -33,7 +33,7 @@ Figures from placement have ideal clocks and placement parasitics. Those that re
 | Setup / hold uncertainty | 28 ps / 8 ps | in the constraints, plus 50 ps between the clocks | 6f916ce |
 | Port budgets | as doc/integration.rst | constraints pass `signoff --early` (sdc, constrained, exceptions) | 93d0bae, early run on the power-grid database |
 | Outline | 1.6:1, long edge south, 52% starting utilization | core 343.44 x 213.84 um (1.606:1), 52.3% | 6f916ce, runs/r03_placement.rst |
-| Signal layers | M2 to M7, power to M9 | M2 to M7 in global route, 0 overflow | 368247f, runs/r02_placement.rst run 1 |
+| Signal layers | M2 to M7, power to M9 | M2 to M7 in global route, 0 overflow, 30% of resources used | 6f916ce, runs/r03_placement.rst |
 | SLVT share | at most 25% of cells | 0.2% after placement | 6f916ce, runs/r03_placement.rst |
 | Static IR drop | within 3% per rail | not measured | |
 | Drain read latency | at most 8 cycles, equal for every bank | 6 cycles from every bank | 6f916ce, bench latency run |
