@@ -3,6 +3,7 @@
 set design_top zce_top
 set build_dir $::env(ZCE_BUILD)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set flow_dir [file dirname [info script]]
 set thread_count 8
 
 # Libraries
@@ -59,12 +60,17 @@ set cts_buffer BUFx12f_ASAP7_75t_L
 set cts_wire_layer M5
 set cts_route_layers M5-M7
 set cts_macro_clock_pin clk
+set cts_macro_clock_lead 50
+set cts_macro_clock_delay 75
+set cts_macro_tap_radius 60
+set cts_skip_distance 10
 set cts_hold_margin 10
 set cts_lite_root lite_domain_clk
 set cts_balance_tolerance 20
 
 # Routing
 set route_layer_adjustment 0.25
+set route_congestion_iterations 10
 set route_antenna_iterations 3
 
 # Finish

@@ -48,7 +48,7 @@ $(ZCE_BUILD)/3_scan.odb: $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD
 $(ZCE_BUILD)/4_pdn.odb: $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/3_scan.odb
 	$(OPENROAD) -no_init -exit -threads 8 -log $(ZCE_BUILD)/4_pdn.log $<
 
-$(ZCE_BUILD)/5_place.odb: $(FLOW_DIR)/place.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/4_pdn.odb $(SDC_FILES)
+$(ZCE_BUILD)/5_place.odb: $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/4_pdn.odb $(SDC_FILES)
 	$(OPENROAD) -no_init -exit -threads 8 -log $(ZCE_BUILD)/5_place.log $<
 
 clean-zce:
@@ -62,10 +62,10 @@ groute: $(ZCE_BUILD)/7_groute.odb
 route: $(ZCE_BUILD)/8_route.odb
 final: $(ZCE_BUILD)/final.odb $(ZCE_BUILD)/final.gds
 
-$(ZCE_BUILD)/6_cts.odb: $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/5_place.odb $(SDC_FILES)
+$(ZCE_BUILD)/6_cts.odb: $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/5_place.odb $(SDC_FILES)
 	$(OPENROAD) -no_init -exit -threads 8 -log $(ZCE_BUILD)/6_cts.log $<
 
-$(ZCE_BUILD)/7_groute.odb: $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/6_cts.odb $(SDC_FILES)
+$(ZCE_BUILD)/7_groute.odb: $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/6_cts.odb $(SDC_FILES)
 	$(OPENROAD) -no_init -exit -threads 8 -log $(ZCE_BUILD)/7_groute.log $<
 
 $(ZCE_BUILD)/8_route.odb: $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/7_groute.odb

@@ -44,6 +44,15 @@ reason = "asynchronous reset pins, released through their own two-stage synchron
 [power]
 mode = "func"
 
+# Scan ports in functional mode
+# constraints/zce_scan.sdc budgets them at 30% of the period on clk in every
+# mode. In func mode they reach only scan inputs, which scan_en holds off.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.28]
+output_ns = [0.0, 0.28]
+
 # Functional ports during scan
 # The tester drives and strobes them at the 10 ns shift period, so they take
 # a third of it each way, as constraints/zce_shift.sdc sets.
