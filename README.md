@@ -10,7 +10,7 @@ The picture shows the placed design of runs/r03_placement.rst, made by `scripts/
 
 ## Status
 
-The design is not signed off. The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench, the mutation check and the coverage check under `signoff`, and the flow takes it through placement at 941.6 ps with 0.27 ps of negative slack at the slow corner. Clock trees, routing, the GDS and a whole `signoff run` have not been completed, so timing with a real clock tree, hold, IR drop, DRC and LVS are not measured.
+The design is not signed off. The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench, the mutation check and the coverage check under `signoff`, and the flow takes it through placement at 941.6 ps with 0.27 ps of negative slack at the slow corner. A first clock tree stage has run (setup -58.1 ps, hold not closed), but routing, the GDS and a whole `signoff run` have not been completed, so timing with a real clock tree, hold, IR drop, DRC and LVS are not measured.
 
 The design is flat, so there is no timing across a hierarchy to check.
 
@@ -19,7 +19,7 @@ Open items:
 | item | state |
 |---|---|
 | Cell count | 94,393 at synthesis against an estimate of about 50,000 (limit 100,000), see runs/r01_synthesis.rst |
-| Clock trees | a first tree on an earlier placement missed hold by 161 ps and setup by 103 ps, because the clock gates' subtrees arrive about 170 ps early |
+| Clock trees | on the run 3 placement the tree stage gives setup WNS -58.1 ps, but 603 hold endpoints still fail and the worst hold figure (-7.4 ns) is not yet traced, see runs/r04_clock_tree.rst |
 | Routing, GDS, whole sign-off | not run |
 | Own scripts not written | SLVT share, port register skew and per-bank extracted slack on the routed design |
 
