@@ -383,11 +383,19 @@ Counterexamples and bench tests
 -------------------------------
 
 Each counterexample below was produced by the named model with the rule
-broken as in the seeded faults table. The first five are checks of the
-top-level testbench: the first three in the core_reset run, the fourth in
-same_zone and the fifth in errors. The fourth is placed one core cycle at a
-time against the firmware write, since the AXI4-Lite port gives no exact
-cycle. The last two are not bench tests yet.
+broken as in the seeded faults table. Every one is now a check of the
+top-level testbench (``tb/zce_tb.sv``). The last column names the run and
+the bench task. The first three are in the core_reset run; the first is
+also checked after the power-on reset in every run. The fourth, sixth and
+seventh are in same_zone, and the fifth is in errors.
+
+The AXI4-Lite port does not give the exact cycle of a firmware write. So the
+fourth and seventh are placed one core cycle at a time against the write,
+counted from a ``lite_clk`` edge, and the outcome at each offset shows on
+which side of the write each reservation fell. The sixth needs no sweep.
+The interface lets no other reservation in between two extents of a copy,
+so an append that is offered while a copy is held between two extents
+must wait. It is then taken in the cycle after the copy's last extent.
 
 .. list-table::
    :header-rows: 1
@@ -395,18 +403,25 @@ cycle. The last two are not bench tests yet.
    * - Case
      - Rule
      - Suggested bench test
+     - Bench test
    * - After the power-on reset the engine returns a credit at once. It
        reaches the back end before the back end sees ``rdreq_active`` high
        and is dropped, so the link keeps one credit too few.
      - First credit no earlier than the back end can see the rise.
      - Delay the back end's view of ``rdreq_active`` by one cycle, release
        a core reset and check that every link ends with eight credits.
+     - Every run: ``bench_start``, where the back end sees ``rdreq_active``
+       one cycle late and fails any credit that comes before it sees the
+       rise, then ``check_link_credits`` after the power-on reset.
+       core_reset: ``test_core_reset``, the check after the link restart.
    * - A short core reset ends before the back end sees ``rdreq_active``
        low. The back end keeps its credits and then receives the full set
        again.
      - ``rdreq_active`` low for the stated number of cycles.
      - Pulse ``rst_n`` for its shortest legal time while the back end
        holds credits, then check the credit count on every link.
+     - core_reset: ``test_short_core_resets``, the shortest ``rst_n``
+       pulse while the back end holds credits and reads.
    * - A credit is on its way to the back end when the reset asserts, and
        arrives after ``rdreq_active`` rises again. The back end holds three
        credits for two FIFO entries. With a beat in flight instead, the
@@ -415,24 +430,41 @@ cycle. The last two are not bench tests yet.
      - Assert a core reset with a beat and a credit in flight on every
        link, issue a read in the first cycle after the reset and check the
        protocol error count and the data of the new block.
+     - core_reset: ``test_short_core_resets``, the short reset with a beat
+       and a credit in flight on every link, late beats up to the 12th edge
+       and a copy offered in the first cycle after the release.
    * - A firmware write to a zone is followed in the next cycle by an
        append to that zone. The append reaches R2 while the write is in W,
        finds the zone invalid and is rejected.
      - Valid bit set as the firmware write leaves R2.
      - Write a zone's table entry and append to the zone in the next
        cycle, and expect a grant.
+     - same_zone: ``race_sweep`` and ``race_table_write``, an append
+       swept against the write of a closed zone and of a zone that is not
+       valid. The first granted offset must be the same for both.
    * - An extent is rejected, a firmware table write enters before the
        next extent of the same command, and that extent is granted.
      - Abort flag in its own register until the next command.
      - Copy with a capacity overrun in the middle extent, with a firmware
        write and an idle cycle between extents, and expect every later
        extent to be rejected.
+     - errors: ``copy_across_table_write``, a copy held on ``desc_``
+       after its rejected first extent and after its rejected middle
+       extent while a zone is written.
    * - An append overruns a zone and is rejected. The next append to that
        zone follows in the next cycle, skips its read and finds no entry in
        R2, because W does not write.
      - R2 takes the entry of every request in W.
      - Send an overrunning and then a fitting reservation to one zone in
        consecutive cycles, and check the grant of the second.
+     - same_zone: ``overrun_then_fit``. A copy of 2, 3 and 20 blocks into
+       a zone with capacity 1000 and write pointer 990 is held after two
+       ranges, which are granted. A 4-block append to the zone is offered
+       and must wait. The last extent overruns, and the append is taken in
+       the next cycle. Checks: copy status 3 with first LBA at 990; append
+       status 0 at 995, with its record right after the copy's; write
+       pointer 999 and the zone still open. A last append then fills the
+       zone. The scoreboard also checks the drained blocks.
    * - Firmware rewrites a zone with a new start and capacity. An append
        that read the table before the write takes the write pointer from
        the bypass but the start from its own read, and is granted at the
@@ -440,3 +472,47 @@ cycle. The last two are not bench tests yet.
      - Bypass carries the whole entry.
      - Rewrite a zone's start and capacity and reserve in that zone in
        each of the next three cycles, and check each destination LBA.
+     - same_zone: ``rewrite_sweep`` and ``rewrite_race``. The old entry
+       (write pointer 100, capacity 202) is rewritten to a new start with
+       every bit different, write pointer 200 and capacity 204. A copy of
+       three extents (1, 2 and 1 blocks) is swept against the write, and
+       the write pointer afterwards tells after how many extents the write
+       fell. Across offsets that number must step 3, 2, 1, 0. At the first
+       offset with 0, the extents take the three cycles after the write.
+       A single 4-block append is swept the same way and continues five
+       offsets past its first grant behind the write. This places it in
+       the first, second and third cycle behind the write. Checks at every
+       offset: status, first LBA, the new start and capacity, the write
+       pointer, and the state (full when every reservation follows the
+       write). The scoreboard also checks each drained block's reference
+       tag.
+
+Three extents into the same zone in the three cycles after the write do
+not, on their own, reproduce the seventh case. The first skips its table
+read because R1 holds the write to the same zone, and the others skip
+because R1 holds the extent before them. None of them reads the old
+start, so the seeded fault has nothing to pass on. A reservation reads the
+table before the write reaches it only when it comes two cycles after the
+write with no request to that zone in between. That case is the append at
+the third offset of its sweep. It also arises for the copy when its first
+extent comes two cycles after the write, which is the last offset of the
+copy sweep. This is why both sweeps run.
+
+Both new checks were shown to fail. In a scratch copy of the bench, each
+expected value and each precondition was changed in turn, and the
+scoreboard's model was broken twice: a rejected extent advanced the write
+pointer, or the rewrite kept the old capacity. Every change failed the
+same_zone run. Two faults were also seeded in a scratch copy of the
+serializer RTL. With only the write pointer and state taken from the bypass
+(fault 6 of the model), the run fails at the copy and append offsets that
+read the table two cycles after the write. With a rejected reservation
+handing on an advanced write pointer, ``overrun_then_fit`` fails.
+
+Fault 3 of the model (the entry taken from W only when W writes) was
+seeded in the same way and is not detected. In the counterexample's
+sequence, the reservation that skipped its read still finds the right
+entry from another source. That source is either the R2 entry register,
+which keeps the last table read, or the register of the last retired
+entry, which the RTL loads for every request and not only for writes. The
+fault is therefore masked at the ports. The bench cannot show it, and only
+the model can.

@@ -318,7 +318,7 @@ Run               Exercises
 smoke             One copy and one append end to end
 workload          Sustained traffic, drain throughput and the activity for power
 latency           Drain latency from each bank
-same_zone         Back-to-back reservations into one zone
+same_zone         Back-to-back reservations into one zone, overruns and zone rewrites
 core_reset        A core reset in mid-traffic, then a transfer in the first cycle
 lite_reset        An AXI4-Lite reset in mid-traffic, then an access in the first cycle
 errors            Rejections, malformed packets, stray and error beats, guard errors

@@ -170,6 +170,11 @@ module zce_tb;
     int          read_base;
     int          read_count;
     int          read_matched;
+    int          rewrite_before;
+    zone_t       rewrite_entry;
+    int          record_seq;
+    int          seen_status;
+    logic [59:0] seen_lba;
   } command_t;
 
   typedef struct {
@@ -1107,11 +1112,17 @@ module zce_tb;
     commands[id].read_base = read_pool.size();
     commands[id].read_count = 0;
     if (commands[id].is_copy) begin
+      bit rewritten = 1'b0;
       if (commands[id].range_count == 0)
         status = CPL_MALFORMED;
       for (int range = 0; range < commands[id].range_count && status == CPL_OK; range++) begin
         logic [59:0] lba = range_lba[commands[id].range_base + range];
         int count = range_blocks[commands[id].range_base + range];
+        // A firmware write of the whole entry that entered the pipeline between two extents
+        if (range == commands[id].rewrite_before) begin
+          zones[zone] = commands[id].rewrite_entry;
+          rewritten = 1'b1;
+        end
         status = reserve_verdict(zone, count);
         if (status != CPL_OK)
           break;
@@ -1123,16 +1134,23 @@ module zce_tb;
           commands[id].read_count++;
         end
       end
+      if (commands[id].rewrite_before >= 0 && !rewritten)
+        zones[zone] = commands[id].rewrite_entry;
     end else begin
       if (commands[id].header_last || commands[id].blocks == 0)
         status = CPL_MALFORMED;
-      else
+      else begin
+        if (commands[id].rewrite_before == 0)
+          zones[zone] = commands[id].rewrite_entry;
         status = reserve_verdict(zone, commands[id].blocks);
+      end
       if (status == CPL_OK) begin
         first = zones[zone].start | 60'(zones[zone].wp);
         for (int block = 0; block < commands[id].blocks; block++)
           add_block(id, commands[id].key_base + 60'(block), block);
       end
+      if (commands[id].rewrite_before > 0)
+        zones[zone] = commands[id].rewrite_entry;
     end
     commands[id].status = status;
     commands[id].first_lba = first;
@@ -1162,6 +1180,11 @@ module zce_tb;
     command.read_base = 0;
     command.read_count = 0;
     command.read_matched = 0;
+    command.rewrite_before = -1;
+    command.rewrite_entry = '{valid: 1'b0, state: 0, start: '0, capacity: 0, wp: 0, shared: 1'b0};
+    command.record_seq = -1;
+    command.seen_status = -1;
+    command.seen_lba = '0;
     return command;
   endfunction
 
@@ -1304,6 +1327,9 @@ module zce_tb;
         last_recorded[kind] = id;
     end
     commands[id].recorded = 1'b1;
+    commands[id].record_seq = expected_seq - 1;
+    commands[id].seen_status = status;
+    commands[id].seen_lba = lba;
     records_read.push_back('{command: id, status: status, lba: lba});
   endtask
 
@@ -1879,6 +1905,16 @@ module zce_tb;
                        invalid_threshold, closed_threshold));
     end
     wait_quiet(20000);
+
+    note("same_zone: an overrun and then a fitting reservation into one zone in consecutive cycles");
+    overrun_then_fit(180, 181);
+
+    // As in the sweep above, the write's cycle is found from the outcomes, here of a three-extent copy and
+    // of one append
+    note("same_zone: a zone rewrite and then a reservation in each of the next three cycles");
+    rewrite_sweep(190, 1'b1);
+    rewrite_sweep(222, 1'b0);
+    wait_quiet(20000);
     final_checks();
   endtask
 
@@ -1986,6 +2022,272 @@ module zce_tb;
       fail($sformatf("same_zone: the %s zone sweep granted its earliest append, so it found no threshold", kind));
     if (threshold > RACE_LAST)
       fail($sformatf("same_zone: the %s zone sweep granted no append", kind));
+  endtask
+
+  // Counterexample 6 of doc/model_checking.rst (serializer fault 3): an overrun, then a fitting reservation
+  // into the same zone in the next cycle.
+  // A copy is held on desc_ after its first two ranges, which are granted, and an append to the same zone is
+  // offered. No reservation may enter between two extents of a copy, so the append header waits at the
+  // serializer. When the last range follows, its extent overruns the zone and is rejected, and the append,
+  // the only request waiting, is taken in the next cycle (one reservation a cycle, copy extents and append
+  // headers in turn). Neither reservation in front of the overrun is recent, so the append can take its
+  // entry only from the rejected extent. A one-extent copy into another zone follows on desc_.
+  localparam int OVERRUN_CAPACITY = 1000;
+  localparam int OVERRUN_WP = 990;
+
+  task automatic overrun_then_fit(int zone, int other_zone);
+    logic [59:0] start = zone_start(zone);
+    logic [59:0] lbas [$];
+    int counts [$];
+    logic [31:0] fields [5];
+    int copy_id;
+    int append_id;
+    int fill_id;
+    int requests_before;
+    int app_before;
+    int wait_start;
+
+    fw_load_zone(zone, start, OVERRUN_CAPACITY, OVERRUN_WP, ZONE_OPEN);
+    fw_load_zone(other_zone, zone_start(other_zone), 4096, 300, ZONE_OPEN);
+    while (desc_queue.size() > 0 || desc_tvalid || app_queue.size() > 0 || app_tvalid)
+      wait_cycles(1);
+
+    // Header and two ranges: [990, 992) and [992, 995), then hold the range of 20 blocks
+    lbas = '{take_source(2), take_source(3), take_source(20)};
+    counts = '{2, 3, 20};
+    requests_before = requests_seen;
+    desc_stop_count = desc_accepted + 3;
+    copy_id = submit_copy(zone, lbas, counts);
+    wait_start = cycle;
+    while ((desc_accepted < desc_stop_count || requests_seen < requests_before + 5) && cycle - wait_start < 2000)
+      wait_cycles(1);
+    if (requests_seen != requests_before + 5)
+      fail($sformatf("same_zone: %0d read requests for the first two extents of the held copy, expected 5",
+                     requests_seen - requests_before));
+
+    // The append header is taken, and its result must wait for the rest of the copy
+    app_before = app_accepted;
+    append_id = submit_append(zone, 4);
+    lbas = '{take_source(1)};
+    counts = '{1};
+    void'(submit_copy(other_zone, lbas, counts));
+    wait_start = cycle;
+    while (app_accepted == app_before && cycle - wait_start < 400)
+      wait_cycles(1);
+    wait_cycles(60);
+    if (app_accepted != app_before + 1)
+      fail($sformatf("same_zone: %0d append beats taken while a copy into the zone was held between two extents, expected the header only",
+                     app_accepted - app_before));
+    desc_stop_count = -1;
+    wait_quiet(20000);
+
+    // The interface's outcome, stated here apart from the scoreboard, which checks the same and the drains
+    if (commands[copy_id].seen_status != CPL_CAPACITY || commands[copy_id].seen_lba !== (start | 60'(OVERRUN_WP)))
+      fail($sformatf("same_zone: copy whose last extent overruns zone %0d: expected status %0d LBA 0x%0h, seen status %0d LBA 0x%0h",
+                     zone, CPL_CAPACITY, start | 60'(OVERRUN_WP), commands[copy_id].seen_status,
+                     commands[copy_id].seen_lba));
+    if (commands[append_id].seen_status != CPL_OK || commands[append_id].seen_lba !== (start | 60'(995)))
+      fail($sformatf("same_zone: append right behind the overrun in zone %0d: expected status %0d LBA 0x%0h, seen status %0d LBA 0x%0h",
+                     zone, CPL_OK, start | 60'(995), commands[append_id].seen_status, commands[append_id].seen_lba));
+    if (commands[append_id].record_seq != commands[copy_id].record_seq + 1)
+      fail($sformatf("same_zone: the append's record is number %0d, expected %0d right behind the overrunning copy's",
+                     commands[append_id].record_seq, commands[copy_id].record_seq + 1));
+    fw_read_zone(zone, fields);
+    if (fields[3][20:0] !== 21'd999 || fields[4][1:0] !== 2'(ZONE_OPEN))
+      fail($sformatf("same_zone: zone %0d after the overrun and the append: expected wp 999 state %0d, seen wp %0d state %0d",
+                     zone, ZONE_OPEN, fields[3][20:0], fields[4][1:0]));
+    fw_check_zone(zone);
+    fw_check_zone(other_zone);
+
+    // The last block fills the zone
+    fill_id = submit_append(zone, 1);
+    wait_quiet(8000);
+    if (commands[fill_id].seen_status != CPL_OK || commands[fill_id].seen_lba !== (start | 60'(999)))
+      fail($sformatf("same_zone: append of the last block of zone %0d: expected status %0d LBA 0x%0h, seen status %0d LBA 0x%0h",
+                     zone, CPL_OK, start | 60'(999), commands[fill_id].seen_status, commands[fill_id].seen_lba));
+    fw_read_zone(zone, fields);
+    if (fields[3][20:0] !== 21'(OVERRUN_CAPACITY) || fields[4][1:0] !== 2'(ZONE_FULL))
+      fail($sformatf("same_zone: zone %0d after its last block: expected wp %0d state %0d, seen wp %0d state %0d",
+                     zone, OVERRUN_CAPACITY, ZONE_FULL, fields[3][20:0], fields[4][1:0]));
+    fw_check_zone(zone);
+  endtask
+
+  // Counterexample 7 of doc/model_checking.rst (serializer fault 6): a rewrite of a zone's whole entry (start,
+  // capacity, write pointer), then a reservation into the zone in each of the next three cycles. The
+  // reservations are offered a swept number of cycles after ZONE_COMMAND is handed to the AXI4-Lite master,
+  // and the write pointer afterwards tells how many of them went ahead of the write. Two sweeps are run:
+  //   copy    the three extents of one copy (1, 2 and 1 blocks), which reach the serializer one a cycle. A
+  //           firmware write may enter between two extents, so the write lands after k of them. At the first
+  //           offset with k = 0 the write is followed by an extent in each of the next three cycles.
+  //   append  one append of 4 blocks, swept until it has been offered in the write's cycle and in each of
+  //           the four cycles after it, so it is taken in the first, second and third cycle behind. A
+  //           reservation two cycles behind, with none between, reads the table before the write reaches it,
+  //           which is the case that the model found.
+  // The extents and the append fit under the old entry, and fill the zone exactly under the new one. The old
+  // capacity is too small for the new write pointer, and every start bit differs.
+  localparam int REWRITE_FIRST = -6;
+  localparam int REWRITE_LAST = 24;
+  localparam int REWRITE_OLD_CAPACITY = 202;
+  localparam int REWRITE_OLD_WP = 100;
+  localparam int REWRITE_NEW_CAPACITY = 204;
+  localparam int REWRITE_NEW_WP = 200;
+
+  function automatic logic [59:0] rewrite_start(int zone);
+    logic [59:0] start = zone_start(zone);
+    return {~start[59:20], 20'h0};
+  endfunction
+
+  // Write pointer after the reservations when the first k of them went ahead of the write
+  function automatic int rewrite_wp(int counts [$], int k);
+    int wp = REWRITE_NEW_WP;
+    for (int position = k; position < counts.size(); position++)
+      wp += counts[position];
+    return wp;
+  endfunction
+
+  task automatic rewrite_race(input int zone, input int offset, input bit copy, output int k);
+    zone_t old_entry = '{valid: 1'b1, state: ZONE_OPEN, start: zone_start(zone), capacity: REWRITE_OLD_CAPACITY,
+                         wp: REWRITE_OLD_WP, shared: 1'b1};
+    zone_t new_entry = '{valid: 1'b1, state: ZONE_OPEN, start: rewrite_start(zone), capacity: REWRITE_NEW_CAPACITY,
+                         wp: REWRITE_NEW_WP, shared: 1'b1};
+    string what = copy ? "copy" : "append";
+    logic [59:0] lbas [$];
+    int counts [$];
+    logic [31:0] fields [5];
+    logic [31:0] head;
+    logic [31:0] lba_low;
+    logic [31:0] lba_high;
+    logic [31:0] count;
+    logic [59:0] first;
+    int id = -1;
+    int start;
+
+    if (copy) begin
+      lbas = '{take_source(1), take_source(2), take_source(1)};
+      counts = '{1, 2, 1};
+    end else begin
+      counts = '{4};
+    end
+
+    // The old entry, then every field of the new one but the command
+    fw_load_zone(zone, old_entry.start, old_entry.capacity, old_entry.wp, ZONE_OPEN, 1'b1);
+    fw_write(REG_ZONE_INDEX, 32'(zone));
+    fw_write(REG_ZONE_START_LO, new_entry.start[51:20]);
+    fw_write(REG_ZONE_START_HI, {24'h0, new_entry.start[59:52]});
+    fw_write(REG_ZONE_CAPACITY, 32'(new_entry.capacity));
+    fw_write(REG_ZONE_WP, 32'(new_entry.wp));
+    fw_write(REG_ZONE_STATE, 32'(ZONE_OPEN));
+    while (desc_queue.size() > 0 || desc_tvalid || app_queue.size() > 0 || app_tvalid)
+      wait_cycles(1);
+
+    // Count ticks from a lite_clk edge
+    do
+      wait_cycles(1);
+    while (!lite_clk);
+    race_write_done = 1'b0;
+    for (int tick = offset < -8 ? offset : -8; tick <= offset || tick <= 0; tick++) begin
+      if (tick == offset)
+        id = copy ? submit_copy(zone, lbas, counts) : submit_append(zone, counts[0]);
+      if (tick == 0)
+        fork
+          begin
+            fw_write(REG_ZONE_COMMAND, 32'd1);
+            race_write_done = 1'b1;
+          end
+        join_none
+      wait_cycles(1);
+    end
+    wait (race_write_done);
+    fw_wait_zone_idle();
+
+    // The record, then the entry, whose write pointer tells how many reservations the write followed
+    start = cycle;
+    do
+      fw_read(REG_CPL_COUNT, count);
+    while (count[6:0] == 0 && cycle - start < 4000);
+    if (count[6:0] == 0)
+      fail($sformatf("same_zone: no completion record for the %s into rewritten zone %0d", what, zone));
+    fw_read(REG_CPL_HEAD, head);
+    fw_read(REG_CPL_LBA_LO, lba_low);
+    fw_read(REG_CPL_LBA_HI, lba_high);
+    fw_read_zone(zone, fields);
+    k = -1;
+    for (int ahead = 0; ahead <= counts.size(); ahead++)
+      if (fields[3][20:0] == 21'(rewrite_wp(counts, ahead)))
+        k = ahead;
+    if (k < 0)
+      fail($sformatf("same_zone: %s at offset %0d into rewritten zone %0d: wp %0d afterwards fits no place of the write among its reservations",
+                     what, offset, zone, fields[3][20:0]));
+
+    // The interface's outcome for k, stated here apart from the scoreboard
+    first = k == 0 ? (new_entry.start | 60'(REWRITE_NEW_WP)) : (old_entry.start | 60'(REWRITE_OLD_WP));
+    if (head[15:0] !== commands[id].tag || head[23:16] != 8'(CPL_OK) || {lba_high[27:0], lba_low} !== first)
+      fail($sformatf("same_zone: %s at offset %0d into zone %0d, %0d reservations ahead of the rewrite: expected tag 0x%04h status %0d LBA 0x%0h, seen tag 0x%04h status %0d LBA 0x%0h",
+                     what, offset, zone, k, commands[id].tag, CPL_OK, first, head[15:0], head[23:16],
+                     {lba_high[27:0], lba_low}));
+    if ({fields[1][7:0], fields[0], 20'h0} !== new_entry.start || fields[2][20:0] !== 21'(REWRITE_NEW_CAPACITY) ||
+        fields[4][1:0] !== 2'(k == 0 ? ZONE_FULL : ZONE_OPEN) || fields[4][8] !== 1'b1)
+      fail($sformatf("same_zone: rewritten zone %0d after a %s with %0d reservations ahead of the write: expected start 0x%0h cap %0d state %0d valid 1, seen start 0x%0h cap %0d state %0d valid %0d",
+                     zone, what, k, new_entry.start, REWRITE_NEW_CAPACITY, k == 0 ? ZONE_FULL : ZONE_OPEN,
+                     {fields[1][7:0], fields[0], 20'h0}, fields[2][20:0], fields[4][1:0], fields[4][8]));
+
+    // The scoreboard applies the write ahead of reservation k, then checks the record, the drained blocks
+    // and the entry
+    zones[zone] = old_entry;
+    if (id >= 0) begin
+      commands[id].rewrite_before = k < 0 ? 0 : k;
+      commands[id].rewrite_entry = new_entry;
+    end
+    check_record(head, lba_low, lba_high);
+    fw_write(REG_CPL_POP, {24'h0, head[31:24]});
+    wait_cycles(2);
+    fw_check_zone(zone);
+  endtask
+
+  // Sweep from early to late. The write reaches the serializer in a fixed cycle, and the reservations one
+  // cycle later for each offset, so the number ahead of the write falls by one an offset while the extents
+  // pass it. A firmware access goes first, so at the first offset with none ahead the first reservation
+  // reached the serializer in the write's cycle, and the copy's extents follow the write in each of the next
+  // three cycles. The copy sweep runs 3 offsets with none ahead and the append sweep 5, which offer the
+  // append in the write's cycle and in each of the four cycles after it, so that it is taken in the first,
+  // second and third cycle behind the write. The last copy offset offers the first extent two cycles after
+  // the write, so it reads the table before the write reaches it.
+  task automatic rewrite_sweep(int first_zone, bit copy);
+    string what = copy ? "copy" : "append";
+    int top = copy ? 3 : 1;
+    int ahead [$];
+    int offsets [$];
+    int k;
+    int behind = 0;
+    int first_behind = -1;
+    for (int offset = REWRITE_FIRST; offset <= REWRITE_LAST && behind < (copy ? 3 : 5); offset++) begin
+      rewrite_race(first_zone + offset - REWRITE_FIRST, offset, copy, k);
+      note($sformatf("same_zone: rewritten zone, %s offset %0d, %0d of %0d reservations ahead of the write", what,
+                     offset, k, top));
+      ahead.push_back(k);
+      offsets.push_back(offset);
+      if (k == 0) begin
+        if (behind == 0)
+          first_behind = ahead.size() - 1;
+        behind++;
+      end
+    end
+    if (ahead[0] != top)
+      fail($sformatf("same_zone: the %s rewrite sweep began with %0d reservations ahead of the write, expected %0d",
+                     what, ahead[0], top));
+    for (int position = 1; position < ahead.size(); position++)
+      if (ahead[position] > ahead[position - 1] || ahead[position] < ahead[position - 1] - 1)
+        fail($sformatf("same_zone: %s with %0d reservations ahead of the write at offset %0d, but %0d one offset earlier",
+                       what, ahead[position], offsets[position], ahead[position - 1]));
+    if (first_behind < 0)
+      fail($sformatf("same_zone: the %s rewrite sweep never placed the write ahead of every reservation", what));
+    else if (behind < (copy ? 3 : 5))
+      fail($sformatf("same_zone: the %s rewrite sweep ended %0d offsets after the write first went ahead", what,
+                     behind - 1));
+    else if (first_behind < top)
+      fail($sformatf("same_zone: the %s rewrite sweep did not pass the write one reservation an offset", what));
+    else
+      note($sformatf("same_zone: %s right behind the write from offset %0d", what, offsets[first_behind]));
   endtask
 
   task automatic test_core_reset();
