@@ -10,6 +10,8 @@ all: place
 
 -include flow/flow.mk
 -include flow/checks.mk
+-include flow/handoff.mk
+-include flow/figures.mk
 -include model/murphi/model.mk
 
 # Reference model tests

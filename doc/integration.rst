@@ -80,7 +80,7 @@ The drain ports hold the ``tlast`` beat of a block until the other port has sent
 Timing budgets
 --------------
 
-Each budget is the delay outside the block, counted from the mean clock arrival at the block's port registers. Minimum delays are 0. The inputs are driven by a ``BUFx2_ASAP7_75t_R`` and the outputs carry 5 fF.
+Each budget is the delay outside the block, counted from the mean clock arrival over all registers of the port's clock, as the sign-off computes it. ``make port-clocks`` reports the arrivals and skew of the port registers against that mean. Minimum delays are 0. The inputs are driven by a ``BUFx2_ASAP7_75t_R`` and the outputs carry 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -155,15 +155,48 @@ The block holds its own static drop within 3% of the supply on each rail, measur
 Hand-off views
 --------------
 
-The views below are delivered from the final routed database. The flow writes the GDS, the netlist and the database today. The LEF, the Liberty models and the delivered SPEF have no make target yet.
+The views are delivered from the final routed database, one file each, and ``make handoff`` writes them into the ``handoff`` folder of the build. The target fails unless every view is present and not empty, and unless the abstract, the netlist, the timing models and the pin order carry exactly the ports of the database.
 
-=========  ======================================================================
-View       Content
-=========  ======================================================================
-GDS        Layout of the block
-LEF        Abstract with the pins, the M9 supply straps and the obstructions
-Liberty    Timing models at the slow and fast corners, one file each
-Netlist    The final scan-inserted Verilog netlist
-SPEF       Parasitics extracted from the final layout
-SDC        The ``func`` and ``shift`` constraints
-=========  ======================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - File
+     - View
+     - Content
+   * - ``zce_top.gds``
+     - GDS
+     - Layout of the block
+   * - ``zce_top.lef``
+     - LEF
+     - Abstract with the signal pins on M5 (south) and M4 (west), the M9 supply straps and the obstructions
+   * - ``zce_top_slow.lib``
+     - Liberty
+     - Timing model at the slow corner (SS cells) in functional mode
+   * - ``zce_top_fast.lib``
+     - Liberty
+     - Timing model at the fast corner (FF cells) in functional mode
+   * - ``zce_top.v``
+     - Netlist
+     - Final scan-inserted Verilog netlist, without fillers, decaps and taps
+   * - ``zce_top.spef``
+     - SPEF
+     - Parasitics extracted from the final layout
+   * - ``zce_func.sdc``, ``zce_scan.sdc``
+     - SDC
+     - Functional mode, read in this order
+   * - ``zce_shift.sdc``, ``zce_scan.sdc``
+     - SDC
+     - Shift mode, read in this order
+   * - ``zce_top_pins.csv``
+     - Pin order
+     - Each signal port with its direction, edge, layer and the position of its centre along the edge in um, from the south-west corner
+   * - ``zce_top_ir.txt``
+     - IR drop
+     - Static drop of VDD and VSS as reported by the finishing stage
+
+The constraints take their port budgets from ``at_mean_arrival``, which they source from the installation of the sign-off tool, so your timer must provide that command when it reads them.
+
+The timing models hold the functional mode with ``test_mode`` and ``scan_en`` at 0, so these two ports have no arcs, and shift mode must be timed on the netlist and the SPEF. Ports without a timing path, such as the unused descriptor bits and the constant ``s_axil_bresp[0]`` and ``s_axil_rresp[0]``, have no arcs either. Every arc starts at the block's pin and contains no driver outside it, because the models are written without the driving cells of the constraints. Your timer adds your own drivers against the pin capacitance in the model. The setup and hold values are single numbers, found with an ideal transition at the pin. They are counted from the clock pin, so they contain the clock tree's insertion delay, which the clock pins carry as minimum and maximum clock tree path arcs. Both models rest on the one SPEF, which is extracted at the platform's only RC corner. The models also list VDD and VSS as input pins without arcs.
+
+The SRAM macros have only a typical timing view, which both models use with the 10% derate of the constraints. Every path through a macro in either model is therefore an estimate.

@@ -65,11 +65,16 @@ set cts_macro_clock_delay 75
 set cts_macro_tap_radius 60
 set cts_skip_distance 10
 set cts_hold_margin 10
+# Hold repair may spend up to 40% of the instance count on buffers, twice
+# the default, because the scan chains' shift paths alone take about 14,000.
+set cts_hold_buffer_percent 40
 set cts_lite_root lite_domain_clk
 set cts_balance_tolerance 20
 
 # Routing
-set route_layer_adjustment 0.25
+# The tree and hold buffers bring usage to 36%, but the derating left about
+# 500 single-track overflows on M6 over the east banks at 0.25.
+set route_layer_adjustment 0.15
 set route_congestion_iterations 10
 set route_antenna_iterations 3
 

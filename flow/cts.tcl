@@ -471,7 +471,7 @@ puts "Endpoints failing setup [sta::endpoint_violation_count max], hold [sta::en
 
 # Repair setup, then hold
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
 
 # Legalize and check
 detailed_placement

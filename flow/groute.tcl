@@ -56,7 +56,7 @@ report_worst_slack -min -digits 1
 
 # Repair timing on global route parasitics
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
 
 # Legalize and route the changed nets
 global_route -start_incremental

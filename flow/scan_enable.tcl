@@ -11,5 +11,9 @@ unset_case_analysis [get_ports $::flow_free_inputs]
 # slower and sign-off times the same paths in shift mode. In func mode
 # sign-off holds it at 0. Timed at 941.6 ps, its tree of 23,000 pins would
 # fail every flop and swamp repair.
-set_multicycle_path -setup 10 -from [get_ports $::flow_free_inputs]
-set_multicycle_path -hold 9 -from [get_ports $::flow_free_inputs]
+# Both checks count cycles of the capturing clock (-end), so that the hold
+# edge of a lite_clk capture returns to the launch edge: counted in core_clk
+# cycles by default, it lands 8.5 ns late and every lite_clk flop fails hold
+# by that much.
+set_multicycle_path -setup -end 10 -from [get_ports $::flow_free_inputs]
+set_multicycle_path -hold -end 9 -from [get_ports $::flow_free_inputs]

@@ -28,11 +28,26 @@ check signoff signoff run signoff/zce.toml -j 8
 # Hold the placed design to the floorplan and scan targets
 check floorplan openroad -python -no_splash -exit scripts/check_floorplan.py
 
+# Shift through every chain of the final netlist
+check scan-shift make scan-sim
+
+# Reset the synthesized netlist in four states
+check reset-xcheck make reset-xcheck
+
+# Measure the figures that the sign-off command leaves out
+check slvt make slvt
+check port-clocks make port-clocks
+check bank-slack make bank-slack
+check figures-self-test make figures-self-test
+
+# Write and check the hand-off views
+check handoff make handoff
+check handoff-self-test make handoff-selftest
+
 # Print one summary
 echo
 echo "Summary"
 for verdict in "${verdicts[@]}"; do
     echo "$verdict"
 done
-echo "not written yet: scan shift simulation, four-state reset simulation, SLVT share, port register skew, per-bank flat slack"
 ! printf '%s\n' "${verdicts[@]}" | grep -q '^FAIL'
