@@ -77,6 +77,9 @@ set cts_balance_tolerance 20
 set route_layer_adjustment 0.15
 set route_congestion_iterations 10
 set route_antenna_iterations 3
+# Detailed routing is the longest stage and runs alone, so it takes all but
+# one of the machine's 15 cores.
+set route_thread_count 14
 
 # Finish
 set filler_masters {

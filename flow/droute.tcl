@@ -1,7 +1,7 @@
 # ZCE detailed routing
 
 source [file dirname [info script]]/config.tcl
-set_thread_count $thread_count
+set_thread_count $route_thread_count
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
@@ -11,10 +11,9 @@ if {![grt::have_routes]} {
 }
 
 # Route in detail
-lassign [split $signal_layers -] bottom_layer top_layer
+set_routing_layers -signal $signal_layers -clock $cts_route_layers
 set start [clock seconds]
 detailed_route -output_drc $report_dir/8_route_drc.rpt \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -drc_report_iter_step 10 -verbose 1
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 

@@ -69,7 +69,7 @@ $(ZCE_BUILD)/7_groute.odb: $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/scan_enable.tcl $(
 	$(OPENROAD) -no_init -exit -threads 8 -log $(ZCE_BUILD)/7_groute.log $<
 
 $(ZCE_BUILD)/8_route.odb: $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/7_groute.odb
-	$(OPENROAD) -no_init -exit -threads 8 -log $(ZCE_BUILD)/8_route.log $<
+	$(OPENROAD) -no_init -exit -threads 14 -log $(ZCE_BUILD)/8_route.log $<
 
 # finish.tcl writes the database, the DEF and the GDS in one run
 $(ZCE_BUILD)/final.odb $(ZCE_BUILD)/final.gds &: $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/8_route.odb $(SDC_FILES)

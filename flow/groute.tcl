@@ -48,20 +48,16 @@ if {[catch {global_route -congestion_report_file $report_dir/7_groute_congestion
 }
 puts [format "global_route %.1f min, no overflow" [expr {([clock seconds] - $start) / 60.0}]]
 
-# Report timing before repair
+# Report timing on global route parasitics
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair timing on global route parasitics
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
-
-# Legalize and route the changed nets
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/7_groute_congestion_repair.rpt
+# Leave timing repair out of this stage
+# Each repair move reroutes its nets incrementally, and at 116,000 nets the
+# first iteration over 890 setup endpoints had not ended after 25 minutes.
+# Timing is judged and repaired on the routed, extracted database.
 
 # Repair antennas
 repair_antennas -iterations $route_antenna_iterations

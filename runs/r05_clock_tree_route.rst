@@ -1,0 +1,67 @@
+Clock tree and global route of run 3
+====================================
+
+This run took the run 3 placement (commit 6f916ce's RTL) through the clock tree, global route and detailed route stages in ``build/cts2``, with the stage scripts of the commit that adds this record. The clock tree stage ran before its hold repair was given ``-max_buffer_percent 40``, and a rerun with it is described below. Timing is at the slow corner with propagated clocks.
+
+Hold on lite_clk flops
+----------------------
+
+The -7.4 ns hold figure of r04_clock_tree.rst came from the flow's own constraint on ``scan_en``. Its hold multicycle counted launch-clock cycles, so for a ``lite_clk`` capture the hold edge landed 9 core cycles (8,474 ps) after the launch edge::
+
+    scan_en (input port clocked by core_clk) -> u_regs.access_write_data[19]/SE (lite_clk)
+      8474.4 8474.4   clock lite_clk (rise edge)
+                            -7897.6   slack (VIOLATED)
+
+Repair had strung chains of more than 50 hold buffers on the ``scan_en`` tree to meet it. ``flow/scan_enable.tcl`` now gives both multicycle paths with ``-end``, which returns the hold edge to the launch edge for both clocks. Sign-off holds ``scan_en`` by case analysis, so the figure never reached a sign-off check.
+
+Clock tree
+----------
+
+The tree and its arrivals are those of r04_clock_tree.rst (the builder is deterministic at a fixed thread count). After repair, in 25 minutes 54 seconds::
+
+    worst slack max -58.1
+    tns max -1376.7
+    worst slack min -62.4
+    tns min -8894.5
+    endpoints failing setup 40, hold 584
+    [INFO RSZ-0032] Inserted 13703 hold buffers.
+
+The hold endpoints left are the read-return port registers (507 of ``port_data``, 15 to 27 ps short, against a budget counted from the register mean while these registers arrive about 35 ps after it) and scan hops into the hold registers of bank 4, whose gated subtree reaches 615 ps through a long-wire buffer. A second ``repair_timing -hold`` in a separate session on this database inserted 1,686 more buffers and closed hold at the 10 ps margin, so the first call stops early rather than for lack of room. The same stage with ``-max_buffer_percent 40`` (build/cts3) again stopped at 13,703 buffers, so the limit was not the cause. The flow keeps the higher limit, and calling the repair twice is left for the next run.
+
+Global route
+------------
+
+At the derating of 0.25, global routing failed after three rounds of 10 congestion iterations and 65 minutes, with 530 overflows, 479 of them on M6, over and between the macros of banks 12 to 15, where the bank pin channels escape east::
+
+    M6             1439681        400580           27.82%             6 /  0 / 479
+    Total          9154749       3250569           35.51%            12 /  0 / 530
+    [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 12%
+
+At 0.15 the same database routed with no overflow in 21.9 minutes (with 11.4 minutes of pin access before it)::
+
+    M2             1558675        614073           39.40%             0 /  0 /  0
+    M3             1999255        878202           43.93%             0 /  0 /  0
+    M6             1642600        359954           21.91%             0 /  0 /  0
+    Total         10301482       2973568           28.87%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 2012150 um
+
+Timing on global route parasitics is far worse than after the tree::
+
+    worst slack max -492.7
+    tns max -34653.0
+    worst slack min -76.0
+    tns min -14612.8
+
+Of the 890 failing setup endpoints, the largest groups are the ingress crossbar's writer data (128 of the first 300) and the bank hold registers (90). The worst path runs from the bank scheduler's select register to bank 2's hold register through buffered long nets, and two of its wire segments take 366 ps and 434 ps, which points at nets that the router took on a long detour or on the thin lower layers. Repair at this stage reroutes after each move, and its first iteration over the 890 endpoints had not ended after 25 minutes, so the run was stopped there and ``flow/groute.tcl`` now only reports timing.
+
+=====================================  ===============  =================
+Figure                                 After the tree   Global route
+=====================================  ===============  =================
+Setup WNS / TNS (ps)                   -58.1 / -1,377   -492.7 / -34,653
+Hold WNS / TNS (ps)                    -62.4 / -8,895   -76.0 / -14,613
+Setup / hold endpoints failing         40 / 584         890 / not counted
+Hold buffers                           13,703           13,703
+Overflow                                                0 (at 0.15)
+=====================================  ===============  =================
+
+Not done in this run: hold at the fast corner, timing repair after the tree's second hold pass, and the cause of the long wire segments, which needs the routed and extracted database.

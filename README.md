@@ -10,7 +10,9 @@ The picture shows the placed design of runs/r03_placement.rst, made by `scripts/
 
 ## Status
 
-The design is not signed off. The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench, the mutation check and the coverage check under `signoff`, and the flow takes it through placement at 941.6 ps with 0.27 ps of negative slack at the slow corner. A first clock tree stage has run (setup -58.1 ps, hold not closed), but routing, the GDS and a whole `signoff run` have not been completed, so timing with a real clock tree, hold, IR drop, DRC and LVS are not measured.
+The design is not signed off. The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench, the mutation check and the coverage check under `signoff`, and the flow takes it through placement at 941.6 ps with 0.27 ps of negative slack at the slow corner. The clock tree stage leaves setup at -58.1 ps and 584 hold endpoints, and global routing, with no overflow, shows setup at -492.7 ps on long nets between the bank scheduler, the ingress crossbar and the bank row (runs/r05_clock_tree_route.rst). A whole `signoff run` has not been completed, so extracted timing, IR drop, DRC and LVS are not measured.
+
+RTL freeze is not declared. The setup misses on the bank write path after global routing may call for a change in the RTL, which the routed and extracted timing must decide first.
 
 The design is flat, so there is no timing across a hierarchy to check.
 
@@ -19,9 +21,11 @@ Open items:
 | item | state |
 |---|---|
 | Cell count | 94,393 at synthesis against an estimate of about 50,000 (limit 100,000), see runs/r01_synthesis.rst |
-| Clock trees | on the run 3 placement the tree stage gives setup WNS -58.1 ps, but 603 hold endpoints still fail and the worst hold figure (-7.4 ns) is not yet traced, see runs/r04_clock_tree.rst |
-| Routing, GDS, whole sign-off | not run |
-| Own scripts not written | SLVT share, port register skew and per-bank extracted slack on the routed design |
+| Hold after the tree | 584 endpoints fail after one repair call; a second call in a separate session closed them, see runs/r05_clock_tree_route.rst |
+| Setup after global route | -492.7 ps, 890 endpoints, on the bank write path |
+| Detailed route, GDS, whole sign-off | not completed |
+| Own scripts | SLVT share, port register arrivals and per-bank slack are written and fail on their bad inputs, but have not run on a routed, extracted design |
+| Hand-off | `make handoff` is written and was tried on the clock tree database only |
 
 ## Targets and measured results
 
@@ -56,8 +60,11 @@ The project needs the machine's `signoff` command, which is the sign-off (only S
 | `make bench` | every run of the top-level testbench in Verilator |
 | `make model` | the Murphi protocol and pipeline models (outside CI) |
 | `make place` | synthesis, floorplan, scan flop swap, power grid, placement and global route into `build/zce/` |
-| `make final` | clock trees, routing, filler and the GDS into `build/zce/` |
-| `make signoff` | every stage to GDS, then `signoff run signoff/zce.toml` and the floorplan check |
+| `make final` | clock trees, global and detailed routing, filler, extraction, power and the GDS into `build/zce/` |
+| `make signoff` | every stage to GDS, then `signoff run signoff/zce.toml`, the floorplan check, the scan shift simulation, the reset X-check, the three figure checks and their self-test, and the hand-off, with one summary of their verdicts |
 | `make scan-sim`, `make reset-xcheck` | the scan shift simulation on a database and the four-state reset simulation on the synthesized netlist |
+| `make slvt`, `make port-clocks`, `make bank-slack` | the SLVT share of `final.def`, the clock arrivals and skew at the port registers, and the worst setup and hold slack per staging bank on `final.odb` with `final.spef`, reports in `build/zce/reports/` (`FIGURES_OPTIONS=--placement-parasitics` times a development database, and its figures are not sign-off figures) |
+| `make figures-self-test` | each of those three checks on its bad input in `tests/cases/`, where it must fail |
+| `make handoff` | the hand-off views of `build/zce/final.odb` into `build/zce/handoff/`, checked against the database; `make handoff-selftest` runs the check once on a broken copy |
 
 `build/` holds every result and is never committed.

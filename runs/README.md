@@ -10,3 +10,5 @@ Timing is at the slow corner, in ps, with ideal clocks and placement parasitics 
 | place 2 | 368247f | placement | +1.2 | 0.0 | not timed | not run | not run | 40,316 | r02_placement.rst |
 | place 3 | 6f916ce | global route | -0.27 | -0.27 | not timed | 0 | not run | 40,749 | r03_placement.rst |
 | cts 1 | 5dfc677 on place 3 | clock tree | -58.1 | -1,376.7 | -7,422.0 (603 endpoints) | not run | not run | not recorded | r04_clock_tree.rst |
+| cts 2 | 6f916ce RTL, tree stage before its hold buffer limit | clock tree | -58.1 | -1,376.7 | -62.4 (584 endpoints) | not run | not run | not recorded | r05_clock_tree_route.rst |
+| groute 2 | same database, derating 0.15 | global route | -492.7 | -34,653.0 | -76.0 | 0 | not run | not recorded | r05_clock_tree_route.rst |
