@@ -82,9 +82,13 @@ set route_antenna_iterations 3
 set route_thread_count 14
 
 # Finish
-set filler_masters {
-  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# The placer fills beside each threshold flavour only with fillers of that
+# flavour, so the SLVT cells that timing repair adds need their own set.
+set filler_masters {}
+foreach flavour {L SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_masters ${name}_ASAP7_75t_$flavour
+  }
 }
 set rcx_rules $platform_dir/rcx_patterns.rules
 set supply_voltage 0.63
