@@ -64,4 +64,20 @@ Hold buffers                           13,703           13,703
 Overflow                                                0 (at 0.15)
 =====================================  ===============  =================
 
+Cause of the long nets
+----------------------
+
+The bank row is 16 macros of 16.72 um and 8 pin channels of 4 um, 299.5 um in all, flush with the west end of a 343.44 um core. That leaves a pocket of about 42 by 84 um at the east end of the row, the only standard-cell area at the height of the banks. The placer filled it with 4,610 cells, among them 40 to 86 of the 150 named registers of each of banks 6 to 15, and the bank 2 input multiplexers of the worst path stand at x = 332 um, about 275 um from bank 2's pin channel. A query of the global-route guides of that path's nets shows why they are slow: the net of ``wire24002`` runs 145 um on M2 and 201 um on M3, the thin layers::
+
+    driver wire24002 BUFx16f_ASAP7_75t_L at 233.928 131.76
+       load _109278_ OA222x2_ASAP7_75t_L 332.154 203.31
+       guides {'M1': 3.4, 'M2': 145.3, 'M3': 201.2, 'M4': 68.4, 'M5': 2.8}
+
+The same pocket and the narrow channels beside banks 12 to 15 are where global routing overflowed at the derating of 0.25. The fix belongs in the floorplan: spread the spare 44 um of the row over the pin channels, which then hold the banks' own input registers and give the pins more escape, or block the pocket. It needs a new placement, so it was not tried in this run.
+
+Detailed route
+--------------
+
+Detailed routing of this database (``flow/droute.tcl`` at 14 threads) started with 38,457 violations at 70% of its first iteration, 41 minutes in. The session ended before the router did, so no routed database, extraction, GDS or sign-off run exists from this run.
+
 Not done in this run: hold at the fast corner, timing repair after the tree's second hold pass, and the cause of the long wire segments, which needs the routed and extracted database.

@@ -22,8 +22,8 @@ Open items:
 |---|---|
 | Cell count | 94,393 at synthesis against an estimate of about 50,000 (limit 100,000), see runs/r01_synthesis.rst |
 | Hold after the tree | 584 endpoints fail after one repair call; a second call in a separate session closed them, see runs/r05_clock_tree_route.rst |
-| Setup after global route | -492.7 ps, 890 endpoints, on the bank write path |
-| Detailed route, GDS, whole sign-off | not completed |
+| Setup after global route | -492.7 ps, 890 endpoints, on the bank write path; the placer fills the empty pocket east of the bank row with bank registers up to 275 um from their banks, and the floorplan must spread the bank row's spare 44 um over the pin channels or block the pocket (runs/r05_clock_tree_route.rst) |
+| Detailed route, GDS, whole sign-off | detailed routing of the run 5 database was in its first iteration (38,457 violations at 70%) when the session ended; no routed GDS and no whole `signoff run` exist yet |
 | Own scripts | SLVT share, port register arrivals and per-bank slack are written and fail on their bad inputs, but have not run on a routed, extracted design |
 | Hand-off | `make handoff` is written and was tried on the clock tree database only |
 
