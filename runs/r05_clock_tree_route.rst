@@ -73,11 +73,21 @@ The bank row is 16 macros of 16.72 um and 8 pin channels of 4 um, 299.5 um in al
        load _109278_ OA222x2_ASAP7_75t_L 332.154 203.31
        guides {'M1': 3.4, 'M2': 145.3, 'M3': 201.2, 'M4': 68.4, 'M5': 2.8}
 
-The same pocket and the narrow channels beside banks 12 to 15 are where global routing overflowed at the derating of 0.25. The fix belongs in the floorplan: spread the spare 44 um of the row over the pin channels, which then hold the banks' own input registers and give the pins more escape, or block the pocket. It needs a new placement, so it was not tried in this run.
+The same pocket and the narrow channels beside banks 12 to 15 are where global routing overflowed at the derating of 0.25. The fix belongs in the floorplan: spread the spare 44 um of the row over the pin channels, which then give the pins more escape and can hold the banks' own input registers, or block the pocket.
+
+A first try, commit 3f144fe (kept off the main line), gives the channels the spare width, 9.456 um each, and moves the M7 and M9 straps to start 8 um into an even bank, since at the old offset pdngen dropped 872 via stacks on the odd banks' pin edges (PDN-0195). The floorplan check, the power grid and ``signoff --early`` pass on it. Placement then stopped at its first legalization::
+
+    [INFO DPL-0034] Detailed placement failed on the following 594 instances:
+    [INFO DPL-0035]  wire22475
+    [ERROR DPL-0036] Detailed placement failed.
+
+The 594 cells are long-wire buffers that ``repair_design`` put inside the hard-blocked channels, which are now too wide and too tall for the legalizer to reach a legal site. A soft blockage, or channels open to the banks' own registers, is the next step.
 
 Detailed route
 --------------
 
-Detailed routing of this database (``flow/droute.tcl`` at 14 threads) started with 38,457 violations at 70% of its first iteration, 41 minutes in. The session ended before the router did, so no routed database, extraction, GDS or sign-off run exists from this run.
+Detailed routing of this database (``flow/droute.tcl`` at 14 threads) reached 80% of its first iteration after 48 minutes with 55,253 violations. It was stopped there, since it could not end before the session did and the floorplan must change anyway, so no routed database, extraction, GDS or sign-off run exists from this run. The finishing stage was run once on the global-route database instead: fill (after the SLVT fillers were added, see below), the DEF and a GDS with vias on V1 to V8 came out, and it stopped, as it must, at the extraction of unrouted nets.
+
+``filler_placement`` had first stopped with ``DPL-0050 No fillers found for SLVTN``, because timing repair adds SLVT cells, so the filler list now has the SLVT fillers too.
 
 Not done in this run: hold at the fast corner, timing repair after the tree's second hold pass, and the cause of the long wire segments, which needs the routed and extracted database.

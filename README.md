@@ -22,8 +22,8 @@ Open items:
 |---|---|
 | Cell count | 94,393 at synthesis against an estimate of about 50,000 (limit 100,000), see runs/r01_synthesis.rst |
 | Hold after the tree | 584 endpoints fail after one repair call; a second call in a separate session closed them, see runs/r05_clock_tree_route.rst |
-| Setup after global route | -492.7 ps, 890 endpoints, on the bank write path; the placer fills the empty pocket east of the bank row with bank registers up to 275 um from their banks, and the floorplan must spread the bank row's spare 44 um over the pin channels or block the pocket (runs/r05_clock_tree_route.rst) |
-| Detailed route, GDS, whole sign-off | detailed routing of the run 5 database was in its first iteration (38,457 violations at 70%) when the session ended; no routed GDS and no whole `signoff run` exist yet |
+| Setup after global route | -492.7 ps, 890 endpoints, on the bank write path; the placer fills the empty pocket east of the bank row with bank registers up to 275 um from their banks; a floorplan that spreads the row's spare 44 um over the pin channels passes the floorplan check and `signoff --early` but does not yet legalize (runs/r05_clock_tree_route.rst) |
+| Detailed route, GDS, whole sign-off | detailed routing of the run 5 database was stopped in its first iteration (55,253 violations at 80%, 48 minutes); no routed GDS and no whole `signoff run` exist yet |
 | Own scripts | SLVT share, port register arrivals and per-bank slack are written and fail on their bad inputs, but have not run on a routed, extracted design |
 | Hand-off | `make handoff` is written and was tried on the clock tree database only |
 
@@ -34,11 +34,12 @@ Figures from placement have ideal clocks and placement parasitics. Those that re
 | target | specification | measured | commit and run |
 |---|---|---|---|
 | Core clock | 943 ps (1.06 GHz) at SS | WNS -0.27 ps, TNS -0.27 ps at 941.6 ps after placement (estimate) | 6f916ce, runs/r03_placement.rst |
+| Core clock after the tree | 943 ps at SS, setup and hold | setup -58.1 ps and hold -62.4 ps (584 endpoints) after the tree, setup -492.7 ps and hold -76.0 ps on global route parasitics (estimates) | 21bada1, runs/r05_clock_tree_route.rst |
 | Setup / hold uncertainty | 28 ps / 8 ps | in the constraints, plus 50 ps between the clocks | 6f916ce |
 | Port budgets | as doc/integration.rst | constraints pass `signoff --early` (sdc, constrained, exceptions) | 93d0bae, early run on the power-grid database |
 | Outline | 1.6:1, long edge south, 52% starting utilization | core 343.44 x 213.84 um (1.606:1), 52.3% | 6f916ce, runs/r03_placement.rst |
 | Signal layers | M2 to M7, power to M9 | M2 to M7 in global route, 0 overflow, 30% of resources used | 6f916ce, runs/r03_placement.rst |
-| SLVT share | at most 25% of cells | 0.2% after placement | 6f916ce, runs/r03_placement.rst |
+| SLVT share | at most 25% of cells | 0.2% after placement, 1.17% after the clock tree (`scripts/check_slvt.py` on the run 4 tree database) | 6f916ce, runs/r03_placement.rst; a1217a5 |
 | Static IR drop | within 3% per rail | not measured | |
 | Drain read latency | at most 8 cycles, equal for every bank | 6 cycles from every bank | 6f916ce, bench latency run |
 | Drain throughput | 257 cycles per block per port | 257.00 on the workload run, and in every phase of two_links | 6f916ce, bench workload and two_links runs |

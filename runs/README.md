@@ -12,3 +12,5 @@ Timing is at the slow corner, in ps, with ideal clocks and placement parasitics 
 | cts 1 | 5dfc677 on place 3 | clock tree | -58.1 | -1,376.7 | -7,422.0 (603 endpoints) | not run | not run | not recorded | r04_clock_tree.rst |
 | cts 2 | 6f916ce RTL, tree stage before its hold buffer limit | clock tree | -58.1 | -1,376.7 | -62.4 (584 endpoints) | not run | not run | not recorded | r05_clock_tree_route.rst |
 | groute 2 | same database, derating 0.15 | global route | -492.7 | -34,653.0 | -76.0 | 0 | not run | not recorded | r05_clock_tree_route.rst |
+| route 2 | same database | detailed route, stopped at 80% of the first iteration | | | | | 55,253 | not recorded | r05_clock_tree_route.rst |
+| place 4 | 3f144fe, spread bank row (off the main line) | floorplan, power grid; legalization failed | | | | | | | r05_clock_tree_route.rst |
