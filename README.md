@@ -39,7 +39,7 @@ Figures from placement have ideal clocks and placement parasitics. Those that re
 | Port budgets | as doc/integration.rst | constraints pass `signoff --early` (sdc, constrained, exceptions) | 93d0bae, early run on the power-grid database |
 | Outline | 1.6:1, long edge south, 52% starting utilization | core 343.44 x 213.84 um (1.606:1), 52.3% | 6f916ce, runs/r03_placement.rst |
 | Signal layers | M2 to M7, power to M9 | M2 to M7 in global route, 0 overflow, 30% of resources used | 6f916ce, runs/r03_placement.rst |
-| SLVT share | at most 25% of cells | 0.2% after placement, 1.17% after the clock tree (`scripts/check_slvt.py` on the run 4 tree database) | 6f916ce, runs/r03_placement.rst; a1217a5 |
+| SLVT share | at most 25% of cells | 0.2% after placement, 1.17% after the clock tree (`scripts/check_slvt.py` on the tree database of runs/r04_clock_tree.rst) | 6f916ce, runs/r03_placement.rst; a1217a5 |
 | Static IR drop | within 3% per rail | not measured | |
 | Drain read latency | at most 8 cycles, equal for every bank | 6 cycles from every bank | 6f916ce, bench latency run |
 | Drain throughput | 257 cycles per block per port | 257.00 on the workload run, and in every phase of two_links | 6f916ce, bench workload and two_links runs |
