@@ -4,7 +4,12 @@ set design_top zce_top
 set build_dir $::env(ZCE_BUILD)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set flow_dir [file dirname [info script]]
+# Thread counts are pinned, since a stage repeats exactly only at a fixed
+# count; ZCE_THREADS and ZCE_ROUTE_THREADS set them for runs side by side.
 set thread_count 8
+if {[info exists ::env(ZCE_THREADS)]} {
+  set thread_count $::env(ZCE_THREADS)
+}
 
 # Libraries
 # Liberty is read from the copies that make unpacks into the build folder.
@@ -80,6 +85,9 @@ set route_antenna_iterations 3
 # Detailed routing is the longest stage and runs alone, so it takes all but
 # one of the machine's 15 cores.
 set route_thread_count 14
+if {[info exists ::env(ZCE_ROUTE_THREADS)]} {
+  set route_thread_count $::env(ZCE_ROUTE_THREADS)
+}
 
 # Finish
 # The placer fills beside each threshold flavour only with fillers of that

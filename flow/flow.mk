@@ -2,13 +2,15 @@
 
 DESIGN_JSON ?= design.json
 NUM_BANKS ?= 16
+ZCE_THREADS ?= 8
+ZCE_ROUTE_THREADS ?= 14
 ZCE_BUILD ?= build/zce
 FLOW_DIR := flow
 OPENROAD ?= openroad
 YOSYS ?= yosys
 PYTHON ?= python3
 
-export ZCE_BUILD NUM_BANKS FLOW_HOME
+export ZCE_BUILD NUM_BANKS FLOW_HOME ZCE_THREADS ZCE_ROUTE_THREADS
 
 design_field = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]] or []))' $(DESIGN_JSON) $(1))
 DESIGN_FILES = $(call design_field,files)
@@ -40,16 +42,16 @@ $(ZCE_BUILD)/synth.v: $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/config.tcl $(DESIGN_JSON
 	DESIGN_FILES="$(DESIGN_FILES)" $(YOSYS) -q -l $(ZCE_BUILD)/1_synth.log -c $<
 
 $(ZCE_BUILD)/2_floorplan.odb: $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/synth.v $(SDC_FILES)
-	$(OPENROAD) -no_init -exit -threads 8 -log $(ZCE_BUILD)/2_floorplan.log $<
+	$(OPENROAD) -no_init -exit -threads $(ZCE_THREADS) -log $(ZCE_BUILD)/2_floorplan.log $<
 
 $(ZCE_BUILD)/3_scan.odb: $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/2_floorplan.odb
-	$(OPENROAD) -no_init -exit -threads 8 -log $(ZCE_BUILD)/3_scan.log $<
+	$(OPENROAD) -no_init -exit -threads $(ZCE_THREADS) -log $(ZCE_BUILD)/3_scan.log $<
 
 $(ZCE_BUILD)/4_pdn.odb: $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/3_scan.odb
-	$(OPENROAD) -no_init -exit -threads 8 -log $(ZCE_BUILD)/4_pdn.log $<
+	$(OPENROAD) -no_init -exit -threads $(ZCE_THREADS) -log $(ZCE_BUILD)/4_pdn.log $<
 
 $(ZCE_BUILD)/5_place.odb: $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/4_pdn.odb $(SDC_FILES)
-	$(OPENROAD) -no_init -exit -threads 8 -log $(ZCE_BUILD)/5_place.log $<
+	$(OPENROAD) -no_init -exit -threads $(ZCE_THREADS) -log $(ZCE_BUILD)/5_place.log $<
 
 clean-zce:
 	rm -rf $(ZCE_BUILD)
@@ -63,14 +65,14 @@ route: $(ZCE_BUILD)/8_route.odb
 final: $(ZCE_BUILD)/final.odb $(ZCE_BUILD)/final.gds
 
 $(ZCE_BUILD)/6_cts.odb: $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/5_place.odb $(SDC_FILES)
-	$(OPENROAD) -no_init -exit -threads 8 -log $(ZCE_BUILD)/6_cts.log $<
+	$(OPENROAD) -no_init -exit -threads $(ZCE_THREADS) -log $(ZCE_BUILD)/6_cts.log $<
 
 $(ZCE_BUILD)/7_groute.odb: $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/6_cts.odb $(SDC_FILES)
-	$(OPENROAD) -no_init -exit -threads 8 -log $(ZCE_BUILD)/7_groute.log $<
+	$(OPENROAD) -no_init -exit -threads $(ZCE_THREADS) -log $(ZCE_BUILD)/7_groute.log $<
 
 $(ZCE_BUILD)/8_route.odb: $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/7_groute.odb
-	$(OPENROAD) -no_init -exit -threads 14 -log $(ZCE_BUILD)/8_route.log $<
+	$(OPENROAD) -no_init -exit -threads $(ZCE_ROUTE_THREADS) -log $(ZCE_BUILD)/8_route.log $<
 
 # finish.tcl writes the database, the DEF and the GDS in one run
 $(ZCE_BUILD)/final.odb $(ZCE_BUILD)/final.gds &: $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/8_route.odb $(SDC_FILES)
-	$(OPENROAD) -no_init -exit -threads 8 -log $(ZCE_BUILD)/9_finish.log $<
+	$(OPENROAD) -no_init -exit -threads $(ZCE_THREADS) -log $(ZCE_BUILD)/9_finish.log $<
