@@ -254,7 +254,8 @@ proc delay_pin {pin shift} {
 # the register mean, because the fakeram inputs need 50 ps of hold.
 set dbu [$block getDefUnits]
 set halo [expr {round(($macro_halo + 0.5) * $dbu)}]
-set reach [expr {round(($macro_halo * 2 + $bank_channel) * $dbu)}]
+set channel_width [[odb::dbDoubleProperty_find $block bank_channel_width] getValue]
+set reach [expr {round(($macro_halo * 2 + $channel_width) * $dbu)}]
 set buffer_master [$db findMaster $cts_buffer]
 set buffer_width [$buffer_master getWidth]
 set buffer_height [$buffer_master getHeight]

@@ -80,11 +80,18 @@ if {[array size banks] != 16 || [array size group] != 4} {
 # supply straps repeat every half pair.
 set bank_width 16.72
 set bank_height 84.0
-set pair_width [expr {2 * $bank_width + $bank_channel}]
 set core_left $core_margin
 set core_right [expr {$core_margin + $core_width}]
 set core_top [expr {$core_margin + $core_height}]
-set row_needed [expr {8 * $pair_width}]
+
+# Give the row's spare width to the channels
+# Left east of the row, the spare width was a pocket that the placer filled
+# with bank registers up to 275 um from their banks, while the 4 um channels
+# overflowed in global routing.
+set channel_width [expr {0.048 * floor(($core_width - 16 * $bank_width) / 8 / 0.048)}]
+set channel_width [expr {max($bank_channel, $channel_width)}]
+set pair_width [expr {2 * $bank_width + $channel_width}]
+set row_needed [expr {8 * (2 * $bank_width + $bank_channel)}]
 set band_bottom [expr {0.048 * floor(($core_top - $bank_height) / 0.048)}]
 set strap_pitch [expr {$pair_width / 2}]
 set pairs {}
@@ -115,40 +122,51 @@ foreach entry $pairs {
   set even $banks([expr {2 * $pair}])
   set odd $banks([expr {2 * $pair + 1}])
   place_macro -macro_name [$even getName] -location [list $x $y] -orientation MY
-  place_macro -macro_name [$odd getName] -location [list [expr {$x + $bank_width + $bank_channel}] $y] -orientation R0
-  lappend channels [list [expr {$x + $bank_width}] $y [expr {$x + $bank_width + $bank_channel}] [expr {$y + $bank_height}]]
+  place_macro -macro_name [$odd getName] -location [list [expr {$x + $bank_width + $channel_width}] $y] -orientation R0
+  lappend channels [list [expr {$x + $bank_width}] $y [expr {$x + $bank_width + $channel_width}] [expr {$y + $bank_height}]]
 }
 
 # Place the zone tables and extent queue
 # Each unit stands back to back, pins out, so every pin edge faces open logic.
-# The units are split by a 20 um logic lane and sit on the same strap lattice
-# as the banks, which puts a VDD and a VSS strap over every macro.
+# The units are split by a logic lane of at least 20 um, and every macro
+# starts on the strap lattice of the banks, so a VDD and a VSS strap cross it
+# at the same place as they cross an even bank.
 set lane 20.0
 set lattice_origin [lindex $pairs end 1]
-set group_width [expr {4 * $bank_width + $lane}]
+set group_width [expr {2 * $strap_pitch + 2 * $bank_width + $lane}]
 set group_left [expr {($core_left + $core_right - $group_width) / 2}]
 set group_left [expr {$lattice_origin + $strap_pitch * round(($group_left - $lattice_origin) / $strap_pitch)}]
 set group_middle [expr {($core_margin + $band_bottom) / 2}]
 set table_y [expr {0.048 * round(($group_middle - 21.0) / 0.048)}]
 set half_y [expr {0.048 * round(($group_middle - 10.8) / 0.048)}]
 place_macro -macro_name [$group(table_a) getName] -location [list $group_left $table_y] -orientation R0
-place_macro -macro_name [$group(table_b) getName] -location [list [expr {$group_left + $bank_width}] $table_y] -orientation MY
-set half_left [expr {$group_left + 2 * $bank_width + $lane}]
+place_macro -macro_name [$group(table_b) getName] -location [list [expr {$group_left + $strap_pitch}] $table_y] -orientation MY
+set half_left [expr {$group_left + $strap_pitch + $bank_width + $lane}]
+set half_left [expr {$lattice_origin + $strap_pitch * ceil(($half_left - $lattice_origin) / $strap_pitch - 1e-6)}]
 place_macro -macro_name [$group(half_lo) getName] -location [list $half_left $half_y] -orientation R0
-place_macro -macro_name [$group(half_hi) getName] -location [list [expr {$half_left + $bank_width}] $half_y] -orientation MY
+place_macro -macro_name [$group(half_hi) getName] -location [list [expr {$half_left + $strap_pitch}] $half_y] -orientation MY
 
 # Record the strap lattice for the power grid
-odb::dbDoubleProperty_create $block strap_lattice_origin [expr {fmod($lattice_origin - $core_left, $strap_pitch)}]
+set lattice_offset [expr {$lattice_origin - $core_left}]
+set lattice_offset [expr {$lattice_offset - $strap_pitch * floor($lattice_offset / $strap_pitch + 1e-6)}]
+odb::dbDoubleProperty_create $block strap_lattice_origin $lattice_offset
 odb::dbDoubleProperty_create $block strap_lattice_pitch $strap_pitch
+odb::dbDoubleProperty_create $block bank_channel_width $channel_width
 foreach inst $macros {
   $inst setPlacementStatus FIRM
 }
 
-# Block the bank channels and the macro keep-outs
+# Block the bank channels softly and the macro keep-outs hard
+# Global placement keeps logic out of the channels, which are for the bank
+# pins' wiring. The detailed placer may still put a cell there: the bank row
+# is one block of macros 84 um tall, and a repair buffer left over it can
+# reach no legal row within its search window except in a channel (594 such
+# buffers stopped the first legalization with hard channel blockages).
 foreach box $channels {
   lassign $box x1 y1 x2 y2
-  odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set blockage [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  $blockage setSoft
 }
 set halo [expr {round($macro_halo * $dbu)}]
 foreach inst $macros {

@@ -13,11 +13,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Read the strap lattice of the floorplan
-# Straps repeat every half bank pair (18.72 um), so one VDD and one VSS strap
+# Straps repeat every half bank pair (21.45 um), so one VDD and one VSS strap
 # cross each macro at a fixed place in the lattice. The rails then run at most
-# 9.4 um to a stack.
+# 10.7 um to a stack. The pair starts 8 um into an even bank, and so 3.3 um
+# into an odd bank, clear of the pins on the channel edges, where pdngen
+# dropped the stacks at an offset of 4.8 um.
 set pitch [[odb::dbDoubleProperty_find $block strap_lattice_pitch] getValue]
-set offset [expr {[[odb::dbDoubleProperty_find $block strap_lattice_origin] getValue] + 4.8}]
+set offset [expr {[[odb::dbDoubleProperty_find $block strap_lattice_origin] getValue] + 8.0}]
 puts [format "Straps every %.2f um from %.2f um" $pitch $offset]
 
 # Build the core grid

@@ -132,11 +132,19 @@ foreach chain $chains {
   incr index
 }
 
+# Legalize, keeping a database of a failure for inspection
+proc legalize {pass} {
+  if {[catch {detailed_placement} message]} {
+    write_db $::build_dir/5_place_failed.odb
+    error "detailed_placement, $pass pass: $message"
+  }
+}
+
 # Repair and legalize
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_last_gasp
-detailed_placement
+legalize first
 
 # Repair again after legalization
 # Legalization moves some bank input registers up to 86 um from where repair
@@ -145,7 +153,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_last_gasp
-detailed_placement
+legalize second
 optimize_mirroring
 estimate_parasitics -placement
 

@@ -11,6 +11,7 @@ TARGET_ASPECT = 1.6
 SCAN_CHAINS = 16
 SIGNAL_LAYERS = ("M2", "M7")
 BANK_CHANNEL_UM = 4.0
+ROW_SPARE_UM = 1.0
 MIN_HALO_UM = 2.0
 NORTH_EDGE_UM = 0.5
 PIN_CLEARANCE_UM = 5.0
@@ -189,14 +190,21 @@ def check_banks(block):
         wanted = "MY" if index % 2 == 0 else "R0"
         if inst.getOrient() != wanted:
             problems.append(f"bank {index} is {inst.getOrient()}, wants {wanted}")
+    channels = []
     for pair in range(8):
         even, odd = boxes[2 * pair], boxes[2 * pair + 1]
         channel = odd[0] - even[2]
-        if abs(channel - BANK_CHANNEL_UM) > 0.5 or abs(odd[1] - even[1]) > 0.01:
+        channels.append(channel)
+        if channel < BANK_CHANNEL_UM - 0.01 or abs(odd[1] - even[1]) > 0.01:
             problems.append(f"pair {pair} has a channel of {channel:.2f} um")
+    if max(channels) - min(channels) > 0.01:
+        problems.append(f"channels differ, {min(channels):.2f} to {max(channels):.2f} um")
     row = [index for index, box in boxes.items() if core[3] - box[3] <= NORTH_EDGE_UM]
     below = sorted(set(range(16)) - set(row))
     pair_width = 2 * (boxes[0][2] - boxes[0][0]) + BANK_CHANNEL_UM
+    spare = core[2] - max(box[2] for box in boxes.values())
+    if not below and spare > ROW_SPARE_UM:
+        problems.append(f"the row leaves {spare:.2f} um east of bank 15")
     if below and (below != [0, 1] or core[2] - core[0] >= 8 * pair_width):
         problems.append(f"banks {below} are off the north edge")
     if below and boxes[0][0] > boxes[2][0]:
@@ -206,7 +214,7 @@ def check_banks(block):
         problems.append("banks in the row are out of index order")
     detail = "; ".join(problems) or (
         f"{len(row)} banks along the north edge in index order, pairs MY/R0 around "
-        f"{BANK_CHANNEL_UM} um channels" + (", pair 0 below the west end" if below else ""))
+        f"{min(channels):.2f} um channels, {spare:.2f} um left east" + (", pair 0 below the west end" if below else ""))
     return not problems, detail
 
 

@@ -6,10 +6,14 @@ patience = 4
 # The two clocks share one source in the SoC clock generator
 related_clocks = [["core_clk", "lite_clk"]]
 
+# The build folder that make fills; -D build=DIR judges another run's folder
+[vars]
+build = "build/zce"
+
 [files]
-synth = "build/zce/synth.v"
-odb = "build/zce/final.odb"
-gds = "build/zce/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
