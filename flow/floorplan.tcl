@@ -157,11 +157,11 @@ foreach inst $macros {
 }
 
 # Block the bank channels softly and the macro keep-outs hard
-# Global placement keeps logic out of the channels, which are for the bank
-# pins' wiring. The detailed placer may still put a cell there: the bank row
-# is one block of macros 84 um tall, and a repair buffer left over it can
-# reach no legal row within its search window except in a channel (594 such
-# buffers stopped the first legalization with hard channel blockages).
+# The bank row is one block of macros 84 um tall, and a repair buffer left
+# over it can reach no legal row within the legalizer's window except in a
+# channel. With hard channel blockages 594 such buffers stopped the first
+# legalization. The placer does not hold to soft blockages, so the channels
+# also take logic.
 foreach box $channels {
   lassign $box x1 y1 x2 y2
   set blockage [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
