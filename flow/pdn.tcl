@@ -37,11 +37,13 @@ add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Join the macro pins to M9
-# Stacks stay two cuts wide to leave M5 to M7 open over the macros.
+# Join the macro pins to the M7 straps
+# Stacks stay two cuts wide to leave M5 to M7 open over the macros. They end
+# on M7, which the core grid joins to M8 and M9, because at this cut pitch a
+# stack through V8 breaks the V8 spacing rule (57 nm, 861 markers).
 define_pdn_grid -name macros -macro -voltage_domains CORE -cells $macro_masters \
   -halo [lrepeat 4 $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2 -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M4 M7} -max_columns 2 -cut_pitch 0.078
 
 # Generate
 # check_power_grid runs in the placement stage, where it also sees the cells.
