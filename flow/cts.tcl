@@ -474,7 +474,7 @@ puts "Endpoints failing setup [sta::endpoint_violation_count max], hold [sta::en
 # A single hold call stopped with 584 endpoints left, and a second call on
 # the same database closed them, so hold repair is called again while the
 # count of failing endpoints falls.
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
 set hold_failing [sta::endpoint_violation_count min]
 foreach pass {1 2 3} {
   repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent

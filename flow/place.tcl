@@ -132,6 +132,15 @@ foreach chain $chains {
   incr index
 }
 
+# Buffer the ports
+# Sign-off wants a buffer of its own at every port that switches. The scan
+# ports are joined to their chains only above, so the buffers come after the
+# stitching. Timing repair keeps every buffer from here on, since buffer
+# removal would merge these into the logic; dont_touch would stop
+# repair_design from buffering their nets (RSZ-3006).
+buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_L
+puts "Port buffers: [llength [get_cells {input* output*}]]"
+
 # Legalize, keeping a database of a failure for inspection
 proc legalize {pass} {
   if {[catch {detailed_placement} message]} {
@@ -143,7 +152,7 @@ proc legalize {pass} {
 # Repair and legalize
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
 legalize first
 
 # Repair again after legalization
@@ -152,7 +161,7 @@ legalize first
 # more on the legal placement.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
 legalize second
 optimize_mirroring
 estimate_parasitics -placement
