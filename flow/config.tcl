@@ -77,9 +77,12 @@ set cts_lite_root lite_domain_clk
 set cts_balance_tolerance 20
 
 # Routing
-# The tree and hold buffers bring usage to 36%, but the derating left about
-# 500 single-track overflows on M6 over the east banks at 0.25.
-set route_layer_adjustment 0.15
+# At a flat 0.15 the router filled M2 and M3 (39% and 44%) and left M7 at 8%.
+# Long nets then ran on the thin layers at up to 46 ohm/um, and the first
+# detailed routing iteration ended with 85,191 violations, most on M2 and M3.
+# Derating M2 and M3 harder moved setup at global route from -538 to -251 ps
+# with no overflow.
+set route_layer_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set route_congestion_iterations 10
 set route_antenna_iterations 3
 # Detailed routing is the longest stage and runs alone, so it takes all but

@@ -29,7 +29,9 @@ set_propagated_clock [all_clocks]
 # Set wire models and layers
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $cts_route_layers
-set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_dont_use $place_dont_use
 
 # Find pin access

@@ -6,13 +6,13 @@ The interface is specified in [doc/interface.rst](doc/interface.rst), the design
 
 ![Placed design](runs/place.png)
 
-The picture shows the placed design of runs/r03_placement.rst, made by `scripts/place_picture.py`: the 16 staging banks along the north edge in pairs around their pin channels, the two zone tables and the two extent queue halves in the middle, and standard-cell density in grey.
+The picture shows the placed design of run 7 (commit 4fbefb4, runs/r06_channels_drc.rst), made by `scripts/place_picture.py`: the 16 staging banks along the north edge, mirrored in pairs around 9.456 um pin channels that also hold cells, the two zone tables and the two extent queue halves in the middle, and standard-cell density in grey.
 
 ## Status
 
-The design is not signed off. The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench, the mutation check and the coverage check under `signoff`, and the flow takes it through placement at 941.6 ps with 0.27 ps of negative slack at the slow corner. The clock tree stage leaves setup at -58.1 ps and 584 hold endpoints, and global routing, with no overflow, shows setup at -492.7 ps on long nets between the bank scheduler, the ingress crossbar and the bank row (runs/r05_clock_tree_route.rst). A whole `signoff run` has not been completed, so extracted timing, IR drop, DRC and LVS are not measured.
+The design is not signed off. The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench, the mutation check and the coverage check under `signoff`. With the pin channels widened to take the bank row's spare width, the flow places it with +2.47 ps of setup slack at 941.6 ps, and the clock tree stage closes hold and leaves setup at -44.9 ps (runs/r06_channels_drc.rst). Global routing has no overflow, and with M2 and M3 derated harder timing on its parasitics is -251.4 ps (-537.9 ps at a flat derating), worst on the register access paths from `lite_clk` into the core domain. Detailed routing of the earlier run 5 database left 85,191 violations, most on M2 and M3, after its first iteration of two hours, and was stopped in its second. No routed GDS and no whole `signoff run` exist, so extracted timing, power, IR drop, LVS and the routed DRC are not measured. A DRC run on a GDS streamed before routing failed only the V8 spacing rule, in the macro supply stacks, which the power grid stage now avoids.
 
-RTL freeze is not declared. The setup misses on the bank write path after global routing may call for a change in the RTL, which the routed and extracted timing must decide first.
+RTL freeze is not declared. The setup misses on global-route parasitics may call for a change in the RTL, which routed and extracted timing must decide first.
 
 The design is flat, so there is no timing across a hierarchy to check.
 
@@ -21,9 +21,12 @@ Open items:
 | item | state |
 |---|---|
 | Cell count | 94,393 at synthesis against an estimate of about 50,000 (limit 100,000), see runs/r01_synthesis.rst |
-| Hold after the tree | 584 endpoints fail after one repair call; a second call in a separate session closed them, see runs/r05_clock_tree_route.rst |
-| Setup after global route | -492.7 ps, 890 endpoints, on the bank write path; the placer fills the empty pocket east of the bank row with bank registers up to 275 um from their banks; a floorplan that spreads the row's spare 44 um over the pin channels passes the floorplan check and `signoff --early` but does not yet legalize (runs/r05_clock_tree_route.rst) |
-| Detailed route, GDS, whole sign-off | detailed routing of the run 5 database was stopped in its first iteration (55,253 violations at 80%, 48 minutes); no routed GDS and no whole `signoff run` exist yet |
+| Hold after the tree | closed at the tree (+3.7 ps) with 12,856 hold buffers in two repair passes, see runs/r06_channels_drc.rst |
+| Setup after the tree | -44.9 ps, 145 endpoints, worst from `drain*_tready` into the drain space counters, see runs/r06_channels_drc.rst |
+| Setup after global route | -251.4 ps, TNS -30.6 ns with M2 and M3 derated to 0.5 and 0.4 (-537.9 ps at a flat 0.15); worst from `u_regs.access_address` (lite_clk) into `u_config` and `u_completion_queue`, timed in one core cycle; no repair runs after the tree yet, see runs/r06_channels_drc.rst |
+| Port buffers | no port had a buffer of its own in runs 3 to 6; `flow/place.tcl` now inserts them (1,263 in run 7), run through placement only |
+| Detailed route, GDS, whole sign-off | the run 5 detailed route left 85,191 violations after its first iteration (2 h at 11 threads) and was stopped; no routed GDS and no whole `signoff run` exist yet |
+| DRC | before routing, 861 V8 spacing markers in the macro supply stacks (run 5 stream); the grid is changed, and DRC has not run on it |
 | Own scripts | SLVT share, port register arrivals and per-bank slack are written and fail on their bad inputs, but have not run on a routed, extracted design |
 | Hand-off | `make handoff` is written and was tried on the clock tree database only |
 
@@ -33,20 +36,21 @@ Figures from placement have ideal clocks and placement parasitics. Those that re
 
 | target | specification | measured | commit and run |
 |---|---|---|---|
-| Core clock | 943 ps (1.06 GHz) at SS | WNS -0.27 ps, TNS -0.27 ps at 941.6 ps after placement (estimate) | 6f916ce, runs/r03_placement.rst |
-| Core clock after the tree | 943 ps at SS, setup and hold | setup -58.1 ps and hold -62.4 ps (584 endpoints) after the tree, setup -492.7 ps and hold -76.0 ps on global route parasitics (estimates) | 21bada1, runs/r05_clock_tree_route.rst |
+| Core clock | 943 ps (1.06 GHz) at SS | WNS +1.29 ps, TNS 0 at 941.6 ps after placement with port buffers (estimate) | 4fbefb4, run 7, runs/r06_channels_drc.rst |
+| Core clock after the tree | 943 ps at SS, setup and hold | setup -44.9 ps and hold +3.7 ps after the tree, setup -251.4 ps and hold -13.7 ps on global route parasitics with the flow's derating (estimates) | b581aec tree, derating of this README's commit, run 6, runs/r06_channels_drc.rst |
 | Setup / hold uncertainty | 28 ps / 8 ps | in the constraints, plus 50 ps between the clocks | 6f916ce |
-| Port budgets | as doc/integration.rst | constraints pass `signoff --early` (sdc, constrained, exceptions) | 93d0bae, early run on the power-grid database |
+| Port budgets | as doc/integration.rst | constraints pass `signoff --early` (sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3) | 4fbefb4, early run on the run 7 placement |
 | Outline | 1.6:1, long edge south, 52% starting utilization | core 343.44 x 213.84 um (1.606:1), 52.3% | 6f916ce, runs/r03_placement.rst |
+| Bank pin channels | at least 4 um | 9.456 um each, 0.27 um left east of the row | b581aec, run 6, runs/r06_channels_drc.rst |
 | Signal layers | M2 to M7, power to M9 | M2 to M7 in global route, 0 overflow, 30% of resources used | 6f916ce, runs/r03_placement.rst |
-| SLVT share | at most 25% of cells | 0.2% after placement, 1.17% after the clock tree (`scripts/check_slvt.py` on the tree database of runs/r04_clock_tree.rst) | 6f916ce, runs/r03_placement.rst; a1217a5 |
+| SLVT share | at most 25% of cells | 0.1% after placement (run 7), 1.17% after the clock tree (`scripts/check_slvt.py` on the tree database of runs/r04_clock_tree.rst) | 4fbefb4, run 7; a1217a5 |
 | Static IR drop | within 3% per rail | not measured | |
 | Drain read latency | at most 8 cycles, equal for every bank | 6 cycles from every bank | 6f916ce, bench latency run |
 | Drain throughput | 257 cycles per block per port | 257.00 on the workload run, and in every phase of two_links | 6f916ce, bench workload and two_links runs |
 | Back-to-back same-zone reservations | consecutive cycles | same_zone run passes | 6f916ce, bench |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.1% of branches | 6f916ce, signoff coverage |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20 | 6f916ce, signoff mutants |
-| Cells | about 50,000 (limit 100,000) | 94,393 synthesized, 96,331 placed | 6f916ce, runs/r03_placement.rst |
+| Cells | about 50,000 (limit 100,000) | 94,393 synthesized, 96,305 placed with 1,263 port buffers | 4fbefb4, run 7, runs/r06_channels_drc.rst |
 
 ## Tools
 
@@ -68,4 +72,4 @@ The project needs the machine's `signoff` command, which is the sign-off (only S
 | `make figures-self-test` | each of those three checks on its bad input in `tests/cases/`, where it must fail |
 | `make handoff` | the hand-off views of `build/zce/final.odb` into `build/zce/handoff/`, checked against the database; `make handoff-selftest` runs the check once on a broken copy |
 
-`build/` holds every result and is never committed.
+The stages run at 8 threads and detailed routing at 14, which `ZCE_THREADS` and `ZCE_ROUTE_THREADS` override for runs side by side. A stage repeats exactly only at the same count. `build/` holds every result and is never committed.

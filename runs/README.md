@@ -14,3 +14,10 @@ Timing is at the slow corner, in ps, with ideal clocks and placement parasitics 
 | groute 2 | same database, derating 0.15 | global route | -492.7 | -34,653.0 | -76.0 | 0 | not run | not recorded | r05_clock_tree_route.rst |
 | route 2 | same database | detailed route, stopped at 80% of the first iteration | | | | | 55,253 | not recorded | r05_clock_tree_route.rst |
 | place 4 | 3f144fe, spread bank row (off the main line) | floorplan, power grid; legalization failed | | | | | | | r05_clock_tree_route.rst |
+| run 6 place | b581aec, wide channels, power grid before e2a0939 | global route | +2.47 | 0.0 | not timed | 0 | not run | 40,679 | r06_channels_drc.rst |
+| run 6 cts | same database | clock tree | -44.9 | -1,227.7 | +3.7 | not run | not run | not recorded | r06_channels_drc.rst |
+| run 6 groute | same database, derating 0.15 | global route | -537.9 | -107,630.9 | -12.6 | 0 | not run | not recorded | r06_channels_drc.rst |
+| run 6 groute b | same database, M2 0.5, M3 0.4 | global route | -251.4 | -30,597.6 | -13.7 | 0 | not run | not recorded | r06_channels_drc.rst |
+| run 5 route | run 5 global route, 11 threads | detailed route, stopped at 40% of the second iteration | | | | | 85,191 after the first iteration | not recorded | r06_channels_drc.rst |
+| run 5 DRC | run 5 global route streamed before routing | `signoff --only drc` | | | | | V8.S.1-2: 861 | | r06_channels_drc.rst |
+| run 7 place | 4fbefb4, port buffers, macro stacks to M7 | global route | +1.29 | 0.0 | not timed | 0 | not run | 40,810 | r06_channels_drc.rst |
