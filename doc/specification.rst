@@ -271,7 +271,7 @@ M8        horizontal   Supply straps
 M9        vertical     Supply straps, which are the block's supply pins
 ========  ===========  ============================================
 
-The straps on M8 and M9 are joined by via stacks. The M4 supply pins of each macro are joined to M9 by stacks over the macro, and one VDD and one VSS M9 strap cross each macro at a fixed offset, so that no macro falls between two straps. Only the pitch between the macros is set by the IR analysis.
+The rails climb to M7 straps under the M9 straps, and the M7, M8 and M9 straps are joined by via arrays. The M4 supply pins of each macro are joined by stacks to the M7 straps over it. A stack on through V8 at the macro stacks' cut pitch would break the V8 spacing rule. One VDD and one VSS strap cross each macro at a fixed offset, so that no macro falls between two straps. Only the pitch between the macros is set by the IR analysis.
 
 The static drop must stay within 3% of the supply on each rail, taking 3.5 mW for each staging macro and 1.5 mW for each other macro. At the typical 0.7 V supply that is 21 mV. The macros draw 16 x 3.5 + 4 x 1.5 = 62 mW, or 89 mA, of which each staging macro takes 5 mA through its own strap pair. The logic adds the power of the workload run, which the power check measures. Because the macro powers are assumed and their views are typical only, the drop figures are estimates.
 
