@@ -86,7 +86,20 @@ Setup repair now skips buffer removal instead. The run placed 1,263 port buffers
     Design area 40810 um^2 56% utilization.
     SLVT share 0.1% of 96305 cells
 
-The floorplan check and ``signoff --early`` (lock, placement, exceptions, constrained 19 of 19, sdc 21 of 21) pass on it.
+The floorplan check, the scan shift simulation (16 chains) and ``signoff --early`` (lock, placement, exceptions, constrained 19 of 19, sdc 21 of 21) pass on it, and each of the first two fails on its bad input.
+
+The tree stage of ``flow/cts.tcl`` then ran on this placement in 17 minutes at 8 threads::
+
+    [INFO RSZ-0032] Inserted 13342 hold buffers.
+    Hold repair 1: 3 endpoints failing
+    [INFO RSZ-0032] Inserted 11 hold buffers.
+    Hold repair 2: 0 endpoints failing
+    worst slack max -39.6
+    tns max -118.5
+    worst slack min 1.7
+    endpoints failing setup 6, hold 0
+
+Setup TNS fell from -1,228 ps in run 6 to -118.5 ps with the port buffers. The six endpoints left are the drain space counters behind ``drain0_tready`` and ``drain1_tready`` and one behind ``desc_tvalid``, whose 470 ps input budgets leave about 470 ps for the logic.
 
 Global route with harder derating
 ---------------------------------
@@ -116,6 +129,7 @@ Wire at placement global route (um)    1,846,832           1,611,977
 Setup after the tree, WNS / TNS (ps)   -58.1 / -1,377      -44.9 / -1,228
 Hold after the tree (ps)               -62.4, 584 failing  +3.7, none failing
 Hold buffers                           13,703 (+1,686)     12,856
+Run 7 after the tree (ps)                                  -39.6 / -118.5, hold +1.7, 13,353 buffers
 Setup at global route (ps)             -492.7 / -34,653    -537.9 / -107,631
 Same, M2 0.5 and M3 0.4 derating                           -251.4 / -30,598
 Hold at global route (ps)              -76.0               -12.6 (-13.7)
