@@ -10,7 +10,7 @@ The picture shows the placed design of run 7 (commit 4fbefb4, runs/r06_channels_
 
 ## Status
 
-The design is not signed off. The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench, the mutation check and the coverage check under `signoff`. With the pin channels widened to take the bank row's spare width, the flow places it with +2.47 ps of setup slack at 941.6 ps, and with a buffer at every port the clock tree stage closes hold and leaves setup at -39.6 ps on six endpoints (runs/r06_channels_drc.rst). Global routing has no overflow, and with M2 and M3 derated harder timing on its parasitics is -251.4 ps (-537.9 ps at a flat derating), worst on the register access paths from `lite_clk` into the core domain. Detailed routing of the earlier run 5 database left 85,191 violations, most on M2 and M3, after its first iteration of two hours, and was stopped in its second. No routed GDS and no whole `signoff run` exist, so extracted timing, power, IR drop, LVS and the routed DRC are not measured. A DRC run on a GDS streamed before routing failed only the V8 spacing rule, in the macro supply stacks, which the power grid stage now avoids.
+The design is not signed off. The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench, the mutation check and the coverage check under `signoff`. With the pin channels widened to take the bank row's spare width, the flow places it with +1.29 ps of setup slack at 941.6 ps (run 7), and with a buffer at every port the clock tree stage closes hold and leaves setup at -39.6 ps on six endpoints (runs/r06_channels_drc.rst). Global routing has no overflow, and with M2 and M3 derated harder timing on its parasitics is -251.4 ps (-537.9 ps at a flat derating), worst on the register access paths from `lite_clk` into the core domain. Detailed routing of the earlier run 5 database left 85,191 violations, most on M2 and M3, after its first iteration of two hours, and was stopped in its second. No routed GDS and no whole `signoff run` exist, so extracted timing, power, IR drop, LVS and the routed DRC are not measured. A DRC run on a GDS streamed before routing failed only the V8 spacing rule, in the macro supply stacks, which the power grid stage now avoids.
 
 RTL freeze is not declared. The setup misses on global-route parasitics may call for a change in the RTL, which routed and extracted timing must decide first.
 
