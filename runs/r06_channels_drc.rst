@@ -99,7 +99,20 @@ The tree stage of ``flow/cts.tcl`` then ran on this placement in 17 minutes at 8
     worst slack min 1.7
     endpoints failing setup 6, hold 0
 
-Setup TNS fell from -1,228 ps in run 6 to -118.5 ps with the port buffers. The six endpoints left are the drain space counters behind ``drain0_tready`` and ``drain1_tready`` and one behind ``desc_tvalid``, whose 470 ps input budgets leave about 470 ps for the logic.
+Global route of run 7 with the harder derating took 9.7 minutes of pin access and 23.8 minutes of routing at 8 threads, with no overflow::
+
+    M2              908402        373470           41.11%             0 /  0 /  0
+    M3             1397343        694916           49.73%             0 /  0 /  0
+    M7             1550920        162308           10.47%             0 /  0 /  0
+    Total          8847665       2728406           30.84%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1855520 um
+    worst slack max -320.6
+    tns max -52097.0
+    worst slack min -5.4
+
+The worst paths are again the register access paths from ``u_regs.access_address`` into ``u_config.access_read_data``.
+
+Setup TNS after the tree fell from -1,228 ps in run 6 to -118.5 ps with the port buffers. The six endpoints left are the drain space counters behind ``drain0_tready`` and ``drain1_tready`` and one behind ``desc_tvalid``, whose 470 ps input budgets leave about 470 ps for the logic.
 
 Global route with harder derating
 ---------------------------------
@@ -130,6 +143,7 @@ Setup after the tree, WNS / TNS (ps)   -58.1 / -1,377      -44.9 / -1,228
 Hold after the tree (ps)               -62.4, 584 failing  +3.7, none failing
 Hold buffers                           13,703 (+1,686)     12,856
 Run 7 after the tree (ps)                                  -39.6 / -118.5, hold +1.7, 13,353 buffers
+Run 7 at global route (ps)                                 -320.6 / -52,097, hold -5.4
 Setup at global route (ps)             -492.7 / -34,653    -537.9 / -107,631
 Same, M2 0.5 and M3 0.4 derating                           -251.4 / -30,598
 Hold at global route (ps)              -76.0               -12.6 (-13.7)

@@ -10,7 +10,7 @@ The picture shows the placed design of run 7 (commit 4fbefb4, runs/r06_channels_
 
 ## Status
 
-The design is not signed off. The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench, the mutation check and the coverage check under `signoff`. With the pin channels widened to take the bank row's spare width, the flow places it with +1.29 ps of setup slack at 941.6 ps (run 7), and with a buffer at every port the clock tree stage closes hold and leaves setup at -39.6 ps on six endpoints (runs/r06_channels_drc.rst). Global routing has no overflow, and with M2 and M3 derated harder timing on its parasitics is -251.4 ps (-537.9 ps at a flat derating), worst on the register access paths from `lite_clk` into the core domain. Detailed routing of the earlier run 5 database left 85,191 violations, most on M2 and M3, after its first iteration of two hours, and was stopped in its second. No routed GDS and no whole `signoff run` exist, so extracted timing, power, IR drop, LVS and the routed DRC are not measured. A DRC run on a GDS streamed before routing failed only the V8 spacing rule, in the macro supply stacks, which the power grid stage now avoids.
+The design is not signed off. The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench, the mutation check and the coverage check under `signoff`. With the pin channels widened to take the bank row's spare width, the flow places it with +1.29 ps of setup slack at 941.6 ps (run 7), and with a buffer at every port the clock tree stage closes hold and leaves setup at -39.6 ps on six endpoints (runs/r06_channels_drc.rst). Global routing has no overflow, and with M2 and M3 derated harder timing on its parasitics is -320.6 ps in run 7 (-537.9 ps at a flat derating on run 6), worst on the register access paths from `lite_clk` into the core domain. Detailed routing of the earlier run 5 database left 85,191 violations, most on M2 and M3, after its first iteration of two hours, and was stopped in its second. No routed GDS and no whole `signoff run` exist, so extracted timing, power, IR drop, LVS and the routed DRC are not measured. A DRC run on a GDS streamed before routing failed only the V8 spacing rule, in the macro supply stacks, which the power grid stage now avoids.
 
 RTL freeze is not declared. The setup misses on global-route parasitics may call for a change in the RTL, which routed and extracted timing must decide first.
 
@@ -23,7 +23,7 @@ Open items:
 | Cell count | 94,393 at synthesis against an estimate of about 50,000 (limit 100,000), see runs/r01_synthesis.rst |
 | Hold after the tree | closed at the tree in runs 6 and 7 (+1.7 ps with 13,353 hold buffers in two repair passes in run 7), see runs/r06_channels_drc.rst |
 | Setup after the tree | -39.6 ps, 6 endpoints (run 7), from `drain*_tready` and `desc_tvalid` into the drain space counters, see runs/r06_channels_drc.rst |
-| Setup after global route | -251.4 ps, TNS -30.6 ns with M2 and M3 derated to 0.5 and 0.4 (-537.9 ps at a flat 0.15); worst from `u_regs.access_address` (lite_clk) into `u_config` and `u_completion_queue`, timed in one core cycle; no repair runs after the tree yet, see runs/r06_channels_drc.rst |
+| Setup after global route | -320.6 ps, TNS -52.1 ns, hold -5.4 ps in run 7; -251.4 ps, TNS -30.6 ns on the run 6 tree with M2 and M3 derated to 0.5 and 0.4 (-537.9 ps at a flat 0.15); worst from `u_regs.access_address` (lite_clk) into `u_config` and `u_completion_queue`, timed in one core cycle; no repair runs after the tree yet, see runs/r06_channels_drc.rst |
 | Port buffers | no port had a buffer of its own in runs 3 to 6; `flow/place.tcl` now inserts them (1,263 in run 7), run through placement only |
 | Detailed route, GDS, whole sign-off | the run 5 detailed route left 85,191 violations after its first iteration (2 h at 11 threads) and was stopped; no routed GDS and no whole `signoff run` exist yet |
 | DRC | before routing, 861 V8 spacing markers in the macro supply stacks (run 5 stream); the grid is changed, and DRC has not run on it |
@@ -37,7 +37,7 @@ Figures from placement have ideal clocks and placement parasitics. Those that re
 | target | specification | measured | commit and run |
 |---|---|---|---|
 | Core clock | 943 ps (1.06 GHz) at SS | WNS +1.29 ps, TNS 0 at 941.6 ps after placement with port buffers (estimate) | 4fbefb4, run 7, runs/r06_channels_drc.rst |
-| Core clock after the tree | 943 ps at SS, setup and hold | setup -39.6 ps (6 endpoints, TNS -118.5 ps) and hold +1.7 ps after the tree (run 7, 4fbefb4); setup -251.4 ps and hold -13.7 ps on global route parasitics with the flow's derating (run 6 tree, 3772178) (estimates) | runs/r06_channels_drc.rst |
+| Core clock after the tree | 943 ps at SS, setup and hold | setup -39.6 ps (6 endpoints, TNS -118.5 ps) and hold +1.7 ps after the tree (run 7, 4fbefb4); setup -320.6 ps and hold -5.4 ps on global route parasitics with the flow's derating (run 7, 3772178 settings) (estimates) | runs/r06_channels_drc.rst |
 | Setup / hold uncertainty | 28 ps / 8 ps | in the constraints, plus 50 ps between the clocks | 6f916ce |
 | Port budgets | as doc/integration.rst | constraints pass `signoff --early` (sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3) | 4fbefb4, early run on the run 7 placement |
 | Outline | 1.6:1, long edge south, 52% starting utilization | core 343.44 x 213.84 um (1.606:1), 52.3% | 6f916ce, runs/r03_placement.rst |

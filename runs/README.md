@@ -22,3 +22,4 @@ Timing is at the slow corner, in ps, with ideal clocks and placement parasitics 
 | run 5 DRC | run 5 global route streamed before routing | `signoff --only drc` | | | | | V8.S.1-2: 861 | | r06_channels_drc.rst |
 | run 7 place | 4fbefb4, port buffers, macro stacks to M7 | global route | +1.29 | 0.0 | not timed | 0 | not run | 40,810 | r06_channels_drc.rst |
 | run 7 cts | same database | clock tree | -39.6 | -118.5 | +1.7 | not run | not run | not recorded | r06_channels_drc.rst |
+| run 7 groute | same database, M2 0.5, M3 0.4 | global route | -320.6 | -52,097.0 | -5.4 | 0 | not run | not recorded | r06_channels_drc.rst |
