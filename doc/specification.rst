@@ -145,6 +145,8 @@ Clock         Port          Period       Domain
 
 The two clock pins may differ by up to 50 ps. The ``func`` constraints add inter-clock uncertainty for that skew in both directions, for setup and for hold, on top of the 28 ps setup and 8 ps hold uncertainty of each clock.
 
+A register access crosses from ``zce_regs`` to ``zce_config`` as a request level with the address, direction and write data beside it. ``zce_regs`` loads all of them at the ``lite_clk`` edge that raises the request and holds them until the acknowledge. ``zce_config`` registers the request and acts on the access at the second core edge after that ``lite_clk`` edge, so the ``func`` constraints give the address, direction and write data registers two core cycles, and only the request bit is timed in one. The bench checks at every access that those registers did not change one core cycle before it. With one cycle, the paths from the address through the register decode into the completion queue missed setup by 320.6 ps at global route (run 7).
+
 Resets
 ------
 

@@ -71,19 +71,39 @@ module zce_config #(
   localparam logic [9:0] WORD_SLOT_STATUS     = 10'h020;
 
   // Take one access per request level
+  // The request from lite_clk is registered here first, so the access
+  // happens two core cycles after the lite_clk edge that raised it. zce_regs
+  // loads the address, direction and write data at that same edge and holds
+  // them until the acknowledge, so the constraints give those registers two
+  // core cycles into this domain. Only the request bit is timed in one.
+  logic       request_seen;
   logic       access;
   logic       write;
   logic [9:0] word;
 
-  assign access = access_request & !access_acknowledge;
+  assign access = request_seen & !access_acknowledge;
   assign write = access & access_write;
   assign word = access_address[11:2];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      request_seen <= 1'b0;
       access_acknowledge <= 1'b0;
     end else begin
-      access_acknowledge <= access_request;
+      request_seen <= access_request;
+      access_acknowledge <= request_seen;
+    end
+  end
+
+  // Check the access hold
+  // The multicycle on the access registers holds only if they did not
+  // change at the core edge before the one that takes the access.
+  logic [44:0] access_held;
+
+  always_ff @(posedge clk) begin
+    access_held <= {access_write, access_address, access_write_data};
+    if (reset_n && access) begin
+      assert (access_held == {access_write, access_address, access_write_data});
     end
   end
 
