@@ -186,9 +186,12 @@ Total                  20                     24,598.5
 
 About 50,000 cells at an average of 0.13 um2 give an estimated 6,500 um2 of standard cells. The core area is then (24,598 + 6,500) / 0.52 = 59,800 um2. The width is the square root of 1.6 x 59,800, which is 309 um, and the height is 309 / 1.6 = 193 um.
 
-=====================  =============================================================
-Die and core outline   Set at RTL freeze from the first synthesis; see runs/.
-=====================  =============================================================
+The frozen RTL synthesizes to 13,786.8 um2 of standard cells (run 8). With the macros this is 38,385.3 um2, and 38,385.3 / 0.52 = 73,818 um2 of core. The floorplan rounds each side to a multiple of 2.16 um (8 rows, 40 sites, 45 M4 tracks). The width is the square root of 1.6 x 73,818, which is 343.7 um and rounds to 159 x 2.16 = 343.44 um, and the height is 343.44 / 1.6 = 214.65 um, which rounds to 99 x 2.16 = 213.84 um. A margin of 4.32 um on every side gives the die.
+
+=====================  ==============================================================
+Core                   343.44 x 213.84 um (73,441.2 um2), 1.606:1, 52.3% utilization
+Die                    352.08 x 222.48 um, core at (4.32, 4.32)
+=====================  ==============================================================
 
 Bank row
 ~~~~~~~~

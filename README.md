@@ -12,7 +12,7 @@ The picture shows the placed design of run 7 (commit 4fbefb4, runs/r06_channels_
 
 The design is not signed off. The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench, the mutation check and the coverage check under `signoff`. With the pin channels widened to take the bank row's spare width, the flow places it with +1.29 ps of setup slack at 941.6 ps (run 7), and with a buffer at every port the clock tree stage closes hold and leaves setup at -39.6 ps on six endpoints (runs/r06_channels_drc.rst). Global routing has no overflow, and with M2 and M3 derated harder timing on its parasitics is -320.6 ps in run 7 (-537.9 ps at a flat derating on run 6), worst on the register access paths from `lite_clk` into the core domain. Detailed routing of the earlier run 5 database left 85,191 violations, most on M2 and M3, after its first iteration of two hours, and was stopped in its second. No routed GDS and no whole `signoff run` exist, so extracted timing, power, IR drop, LVS and the routed DRC are not measured. A DRC run on a GDS streamed before routing failed only the V8 spacing rule, in the macro supply stacks, which the power grid stage now avoids.
 
-RTL freeze is not declared. The setup misses on global-route parasitics may call for a change in the RTL, which routed and extracted timing must decide first.
+RTL freeze is declared at commit 19015b3. That commit gives the register access from `lite_clk` two core cycles, which the run 7 global route called for (-320.6 ps on those paths in one cycle). From now on an RTL change needs a reason from a report, a review finding or a failing test. The frozen RTL gives the outline by the 52% rule: 13,786.8 um2 of standard cells at synthesis (run 8) and 24,598.5 um2 of macros over 0.52 make 73,818 um2, and at 1.6:1 with each side a multiple of 2.16 um the core is 343.44 x 213.84 um (52.3%, 1.606:1) and the die, with 4.32 um margins, 352.08 x 222.48 um, long edge south. The derivation is in the specification (Floorplan).
 
 The design is flat, so there is no timing across a hierarchy to check.
 
@@ -40,7 +40,7 @@ Figures from placement have ideal clocks and placement parasitics. Those that re
 | Core clock after the tree | 943 ps at SS, setup and hold | setup -39.6 ps (6 endpoints, TNS -118.5 ps) and hold +1.7 ps after the tree (run 7, 4fbefb4); setup -320.6 ps and hold -5.4 ps on global route parasitics with the flow's derating (run 7, 3772178 settings) (estimates) | runs/r06_channels_drc.rst |
 | Setup / hold uncertainty | 28 ps / 8 ps | in the constraints, plus 50 ps between the clocks | 6f916ce |
 | Port budgets | as doc/integration.rst | constraints pass `signoff --early` (sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3) | 4fbefb4, early run on the run 7 placement |
-| Outline | 1.6:1, long edge south, 52% starting utilization | core 343.44 x 213.84 um (1.606:1), 52.3% | 6f916ce, runs/r03_placement.rst |
+| Outline | 1.6:1, long edge south, 52% starting utilization | core 343.44 x 213.84 um (1.606:1), 52.3%, die 352.08 x 222.48 um, from the frozen RTL | 19015b3, run 8 floorplan |
 | Bank pin channels | at least 4 um | 9.456 um each, 0.27 um left east of the row | b581aec, run 6, runs/r06_channels_drc.rst |
 | Signal layers | M2 to M7, power to M9 | M2 to M7 in global route, 0 overflow, 30% of resources used | 6f916ce, runs/r03_placement.rst |
 | SLVT share | at most 25% of cells | 0.1% after placement (run 7), 1.17% after the clock tree (`scripts/check_slvt.py` on the tree database of runs/r04_clock_tree.rst) | 4fbefb4, run 7; a1217a5 |
