@@ -92,6 +92,14 @@ if {[info exists ::env(ZCE_ROUTE_THREADS)]} {
   set route_thread_count $::env(ZCE_ROUTE_THREADS)
 }
 
+# Stop detailed routing after some iterations
+# ZCE_DROUTE_END_ITER cuts a long routing run into parts. A later run of
+# droute.tcl on 8_route.odb goes on from the routed wires.
+set droute_end_iter 64
+if {[info exists ::env(ZCE_DROUTE_END_ITER)]} {
+  set droute_end_iter $::env(ZCE_DROUTE_END_ITER)
+}
+
 # Finish
 # The placer fills beside each threshold flavour only with fillers of that
 # flavour, so the SLVT cells that timing repair adds need their own set.

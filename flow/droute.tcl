@@ -5,16 +5,21 @@ set_thread_count $route_thread_count
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-read_db $build_dir/7_groute.odb
-if {![grt::have_routes]} {
-  error "7_groute.odb has no global routes"
+# Go on from an earlier part of the run if asked
+if {[info exists ::env(ZCE_DROUTE_CONTINUE)]} {
+  read_db $build_dir/8_route.odb
+} else {
+  read_db $build_dir/7_groute.odb
+  if {![grt::have_routes]} {
+    error "7_groute.odb has no global routes"
+  }
 }
 
 # Route in detail
 set_routing_layers -signal $signal_layers -clock $cts_route_layers
 set start [clock seconds]
 detailed_route -output_drc $report_dir/8_route_drc.rpt \
-  -drc_report_iter_step 10 -verbose 1
+  -drc_report_iter_step 10 -droute_end_iter $droute_end_iter -verbose 1
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 
 # Count the remaining violations
