@@ -92,6 +92,12 @@ if {[info exists ::env(ZCE_ROUTE_THREADS)]} {
   set route_thread_count $::env(ZCE_ROUTE_THREADS)
 }
 
+# Repair after global route
+# A margin of 10% keeps the repaired nets clear of the limits once the
+# detailed route adds its own detours.
+set grepair_slew_margin 10
+set grepair_cap_margin 10
+
 # Stop detailed routing after some iterations
 # ZCE_DROUTE_END_ITER cuts a long routing run into parts. A later run of
 # droute.tcl on 8_route.odb goes on from the routed wires.

@@ -9,9 +9,9 @@ file mkdir $report_dir
 if {[info exists ::env(ZCE_DROUTE_CONTINUE)]} {
   read_db $build_dir/8_route.odb
 } else {
-  read_db $build_dir/7_groute.odb
+  read_db $build_dir/7_repair.odb
   if {![grt::have_routes]} {
-    error "7_groute.odb has no global routes"
+    error "7_repair.odb has no global routes"
   }
 }
 

@@ -57,10 +57,11 @@ clean-zce:
 	rm -rf $(ZCE_BUILD)
 
 # Clock tree, routing and finishing
-.PHONY: cts groute route final
+.PHONY: cts groute grepair route final
 
 cts: $(ZCE_BUILD)/6_cts.odb
 groute: $(ZCE_BUILD)/7_groute.odb
+grepair: $(ZCE_BUILD)/7_repair.odb
 route: $(ZCE_BUILD)/8_route.odb
 final: $(ZCE_BUILD)/final.odb $(ZCE_BUILD)/final.gds
 
@@ -70,7 +71,10 @@ $(ZCE_BUILD)/6_cts.odb: $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_D
 $(ZCE_BUILD)/7_groute.odb: $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/6_cts.odb $(SDC_FILES)
 	$(OPENROAD) -no_init -exit -threads $(ZCE_THREADS) -log $(ZCE_BUILD)/7_groute.log $<
 
-$(ZCE_BUILD)/8_route.odb: $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/7_groute.odb
+$(ZCE_BUILD)/7_repair.odb: $(FLOW_DIR)/grepair.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/7_groute.odb $(SDC_FILES)
+	$(OPENROAD) -no_init -exit -threads $(ZCE_THREADS) -log $(ZCE_BUILD)/7_repair.log $<
+
+$(ZCE_BUILD)/8_route.odb: $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/7_repair.odb
 	$(OPENROAD) -no_init -exit -threads $(ZCE_ROUTE_THREADS) -log $(ZCE_BUILD)/8_route.log $<
 
 # finish.tcl writes the database, the DEF and the GDS in one run

@@ -56,10 +56,9 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 
-# Leave timing repair out of this stage
-# Each repair move reroutes its nets incrementally, and at 116,000 nets the
-# first iteration over 890 setup endpoints had not ended after 25 minutes.
-# Timing is judged and repaired on the routed, extracted database.
+# Leave timing repair to grepair.tcl
+# Antenna repair and the reports below come first, so this database shows
+# the route as built.
 
 # Repair antennas
 repair_antennas -iterations $route_antenna_iterations
