@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import struct
 import sys
 import zlib
@@ -29,13 +30,33 @@ def cell_density(block, scale):
     return area, macro
 
 
-def write_png(path, area, macro):
+def marker_count(path, area, scale):
+    count = [[0] * len(area[0]) for _ in area]
+    pattern = re.compile(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
+    markers = 0
+    with open(path) as handle:
+        for line in handle:
+            match = pattern.search(line)
+            if match:
+                x0, y0, x1, y1 = (float(value) for value in match.groups())
+                count[int((y0 + y1) / 2 / scale)][int((x0 + x1) / 2 / scale)] += 1
+                markers += 1
+    print(f"Read {markers} markers from {path}", flush=True)
+    if markers == 0:
+        raise ValueError(f"no markers in {path}")
+    return count
+
+
+def write_png(path, area, macro, markers=None):
     height, width = len(area), len(area[0])
     rows = []
     for y in range(height - 1, -1, -1):
         row = bytearray([0])
         for x in range(width):
-            if macro[y][x]:
+            if markers and markers[y][x]:
+                shade = int(160 - 160 * min(1.0, markers[y][x] / 10))
+                row += bytes([230, shade, 0])
+            elif macro[y][x]:
                 row += bytes(MACRO_COLOUR)
             else:
                 level = int(255 - 235 * min(1.0, area[y][x]))
@@ -57,13 +78,15 @@ def main():
     parser.add_argument("--odb", default="build/zce/5_place.odb")
     parser.add_argument("--out", default="runs/place.png")
     parser.add_argument("--scale", type=float, default=0.5, help="um per pixel")
+    parser.add_argument("--drc", help="router DRC report whose markers are drawn in red")
     options = parser.parse_args()
     database = odb.dbDatabase.create()
     if odb.read_db(database, options.odb) is None or database.getChip() is None:
         print(f"FAIL  {options.odb} holds no design", flush=True)
         return 1
     area, macro = cell_density(database.getChip().getBlock(), options.scale)
-    write_png(options.out, area, macro)
+    markers = marker_count(options.drc, area, options.scale) if options.drc else None
+    write_png(options.out, area, macro, markers)
     return 0
 
 

@@ -10,7 +10,9 @@ The picture shows the placed design of run 7 (commit 4fbefb4, runs/r06_channels_
 
 ## Status
 
-The design is not signed off. The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench, the mutation check and the coverage check under `signoff`. With the pin channels widened to take the bank row's spare width, the flow places it with +1.29 ps of setup slack at 941.6 ps (run 7), and with a buffer at every port the clock tree stage closes hold and leaves setup at -39.6 ps on six endpoints (runs/r06_channels_drc.rst). Global routing has no overflow, and with M2 and M3 derated harder timing on its parasitics is -320.6 ps in run 7 (-537.9 ps at a flat derating on run 6), worst on the register access paths from `lite_clk` into the core domain. Detailed routing of the earlier run 5 database left 85,191 violations, most on M2 and M3, after its first iteration of two hours, and was stopped in its second. No routed GDS and no whole `signoff run` exist, so extracted timing, power, IR drop, LVS and the routed DRC are not measured. A DRC run on a GDS streamed before routing failed only the V8 spacing rule, in the macro supply stacks, which the power grid stage now avoids.
+The design is not signed off. The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench, the mutation check and the coverage check under `signoff`. Run 7 (RTL of commit 4fbefb4) is the first routed GDS of the full design: its detailed route was stopped after the first iteration, with 51,142 router violations, and the whole `signoff run` on it, in both modes at the slow, typical and fast corners, gives SIGNOFF FAIL after 125 minutes at 12 cores, with 19 checks passing and 10 failing (runs/r07_route_signoff.rst). Setup at the slow corner is -226.2 ps on extracted parasitics, worst on the register access paths that the frozen RTL gives two core cycles. LVS finds 1,546 shorts, and DRC and the router's checker fail, all from the unfinished route. Hold fails at every corner and in shift mode, the clocks check fails on 56 clock pins' slew and on the shift-mode arrival of the `lite_clk` registers, and the proof of the final netlist against the RTL reports 4,084 differing registers, not yet investigated. Power (168.9 mW), IR drop, equivalence with the synthesized netlist, the gate-level bench, mutants and coverage pass. The structure and crossings misses of that run (ignored inputs, the constant response bit and the shift-mode reset crossing) are listed in `signoff/zce.toml` since, and pass on the same database with `--only`. Each miss stands in `signoff/pending` with its figure.
+
+Run 8 takes the frozen RTL through global route and the new repair stage after it, which brings setup on global-route parasitics from -491.6 ps to -60.2 ps with hold at +8.5 ps. It has not been routed in detail.
 
 RTL freeze is declared at commit 19015b3. That commit gives the register access from `lite_clk` two core cycles, which the run 7 global route called for (-320.6 ps on those paths in one cycle). From now on an RTL change needs a reason from a report, a review finding or a failing test. The frozen RTL gives the outline by the 52% rule: 13,786.8 um2 of standard cells at synthesis (run 8) and 24,598.5 um2 of macros over 0.52 make 73,818 um2, and at 1.6:1 with each side a multiple of 2.16 um the core is 343.44 x 213.84 um (52.3%, 1.606:1) and the die, with 4.32 um margins, 352.08 x 222.48 um, long edge south. The derivation is in the specification (Floorplan).
 
@@ -20,14 +22,12 @@ Open items:
 
 | item | state |
 |---|---|
-| Cell count | 94,393 at synthesis against an estimate of about 50,000 (limit 100,000), see runs/r01_synthesis.rst |
-| Hold after the tree | closed at the tree in runs 6 and 7 (+1.7 ps with 13,353 hold buffers in two repair passes in run 7), see runs/r06_channels_drc.rst |
-| Setup after the tree | -39.6 ps, 6 endpoints (run 7), from `drain*_tready` and `desc_tvalid` into the drain space counters, see runs/r06_channels_drc.rst |
-| Setup after global route | -320.6 ps, TNS -52.1 ns, hold -5.4 ps in run 7; -251.4 ps, TNS -30.6 ns on the run 6 tree with M2 and M3 derated to 0.5 and 0.4 (-537.9 ps at a flat 0.15); worst from `u_regs.access_address` (lite_clk) into `u_config` and `u_completion_queue`, timed in one core cycle; no repair runs after the tree yet, see runs/r06_channels_drc.rst |
-| Port buffers | no port had a buffer of its own in runs 3 to 6; `flow/place.tcl` now inserts them (1,263 in run 7), run through placement only |
-| Detailed route, GDS, whole sign-off | the run 5 detailed route left 85,191 violations after its first iteration (2 h at 11 threads) and was stopped; no routed GDS and no whole `signoff run` exist yet |
-| DRC | before routing, 861 V8 spacing markers in the macro supply stacks (run 5 stream); the grid is changed, and DRC has not run on it |
-| Own scripts | SLVT share, port register arrivals and per-bank slack are written and fail on their bad inputs, but have not run on a routed, extracted design |
+| Cell count | 94,552 at synthesis of the frozen RTL (run 8) against an estimate of about 50,000 (limit 100,000), see runs/r01_synthesis.rst |
+| Detailed route | run 7 stopped after the first iteration (70.2 min at 14 threads, 51,142 violations), because the second took 13 minutes for each tenth; the violations cover the logic mass around the two middle macro pairs (runs/route_drc.png), see runs/r07_route_signoff.rst |
+| Setup | -226.2 ps at SS on extracted parasitics in run 7 (sign-off), worst on the register access paths that the frozen RTL gives two core cycles; run 8 is at -60.2 ps after the repair stage on global-route parasitics, worst from `drain0_tready` and inside `u_zone_serializer` |
+| Hold | run 7 misses at every corner (FF -44.9 ps, 4,217 endpoints), since the flow repairs hold at the slow corner only, and in shift mode (-750.2 ps from functional inputs whose shift budget starts at 0 ns) |
+| Slew and load | 2,010 pins over the slew limit at SS in run 7, which had no repair on routed parasitics; `flow/grepair.tcl` now repairs them after global route |
+| LVS, DRC | 1,546 shorts and 22 failing DRC rules in run 7, from the unfinished detailed route |
 | Hand-off | `make handoff` is written and was tried on the clock tree database only |
 
 ## Targets and measured results
@@ -37,14 +37,15 @@ Figures from placement have ideal clocks and placement parasitics. Those that re
 | target | specification | measured | commit and run |
 |---|---|---|---|
 | Core clock | 943 ps (1.06 GHz) at SS | WNS +1.29 ps, TNS 0 at 941.6 ps after placement with port buffers (estimate) | 4fbefb4, run 7, runs/r06_channels_drc.rst |
+| Core clock, routed and extracted | 943 ps at SS, setup and hold | setup -226.2 ps (1,004 endpoints, TNS -33.07 ns), hold -750.2 ps in shift mode and -44.9 ps at FF in func mode, whole sign-off run (estimates) | 4fbefb4 RTL, run 7, runs/r07_route_signoff.rst |
 | Core clock after the tree | 943 ps at SS, setup and hold | setup -39.6 ps (6 endpoints, TNS -118.5 ps) and hold +1.7 ps after the tree (run 7, 4fbefb4); setup -320.6 ps and hold -5.4 ps on global route parasitics with the flow's derating (run 7, 3772178 settings) (estimates) | runs/r06_channels_drc.rst |
 | Setup / hold uncertainty | 28 ps / 8 ps | in the constraints, plus 50 ps between the clocks | 6f916ce |
 | Port budgets | as doc/integration.rst | constraints pass `signoff --early` (sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3) | 4fbefb4, early run on the run 7 placement |
 | Outline | 1.6:1, long edge south, 52% starting utilization | core 343.44 x 213.84 um (1.606:1), 52.3%, die 352.08 x 222.48 um, from the frozen RTL | 19015b3, run 8 floorplan |
 | Bank pin channels | at least 4 um | 9.456 um each, 0.27 um left east of the row | b581aec, run 6, runs/r06_channels_drc.rst |
 | Signal layers | M2 to M7, power to M9 | M2 to M7 in global route, 0 overflow, 30% of resources used | 6f916ce, runs/r03_placement.rst |
-| SLVT share | at most 25% of cells | 0.1% after placement (run 7), 1.17% after the clock tree (`scripts/check_slvt.py` on the tree database of runs/r04_clock_tree.rst) | 4fbefb4, run 7; a1217a5 |
-| Static IR drop | within 3% per rail | not measured | |
+| SLVT share | at most 25% of cells | 1.08% of the routed run 7 (`make slvt` on final.def) | 4fbefb4, run 7, runs/r07_route_signoff.rst |
+| Static IR drop | within 3% per rail | ir passes in the whole sign-off run, fed over the 16 M9 pin shapes of each net (estimate: the macros' power is the locked figure) | 4e5cc7a, run 7, runs/r07_route_signoff.rst |
 | Drain read latency | at most 8 cycles, equal for every bank | 6 cycles from every bank | 6f916ce, bench latency run |
 | Drain throughput | 257 cycles per block per port | 257.00 on the workload run, and in every phase of two_links | 6f916ce, bench workload and two_links runs |
 | Back-to-back same-zone reservations | consecutive cycles | same_zone run passes | 6f916ce, bench |

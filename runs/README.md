@@ -23,3 +23,9 @@ Timing is at the slow corner, in ps, with ideal clocks and placement parasitics 
 | run 7 place | 4fbefb4, port buffers, macro stacks to M7 | global route | +1.29 | 0.0 | not timed | 0 | not run | 40,810 | r06_channels_drc.rst |
 | run 7 cts | same database | clock tree | -39.6 | -118.5 | +1.7 | not run | not run | not recorded | r06_channels_drc.rst |
 | run 7 groute | same database, M2 0.5, M3 0.4 | global route | -320.6 | -52,097.0 | -5.4 | 0 | not run | not recorded | r06_channels_drc.rst |
+| run 8 place | 19015b3, frozen RTL | global route | -0.47 | -0.47 | not timed | 0 | not run | 40,849 | r07_route_signoff.rst |
+| run 8 cts | same database | clock tree | -44.3 | -438.5 | +1.4 | not run | not run | not recorded | r07_route_signoff.rst |
+| run 8 groute | same database | global route | -491.6 | -98,752.8 | -30.1 | 0 | not run | not recorded | r07_route_signoff.rst |
+| run 8 grepair | 7efd5cb repair stage | repair after global route | -60.2 | -4,956.5 | +8.5 | not run | not run | not recorded | r07_route_signoff.rst |
+| run 7 route | 7_groute.odb, first iteration only | detailed route | | | | | 51,142 (router) | not recorded | r07_route_signoff.rst |
+| run 7 sign-off | 4e5cc7a checkout, whole run | extracted, all corners and modes | -226.2 | -33,070 | -750.2 (shift) | | 22 rules, 1,546 LVS shorts | not recorded | r07_route_signoff.rst |
