@@ -54,7 +54,18 @@ set flow_free_inputs {scan_en}
 
 # Placement
 # RVT stays out of the netlist, and SLVT is left to timing repair.
-set place_density 0.60
+# Run 7 placed at 0.60 and left about a third of the free core nearly empty
+# (the standard cells take 33% of it), while its first detailed routing
+# iteration ended with 51,142 violations spread evenly over the packed logic,
+# most of them end-of-line and short violations on M2 and M3 beside the cell
+# pins. A target of 0.50 spreads the logic over most of the free core, and
+# one site of padding on each side of every cell keeps neighbouring pins
+# apart, in global placement and in every legalization after it.
+set place_density 0.50
+set cell_padding_sites 1
+proc pad_cells {} {
+  set_placement_padding -global -left $::cell_padding_sites -right $::cell_padding_sites
+}
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* *_ASAP7_75t_R}
 set scan_chains 16
 set signal_layers M2-M7

@@ -57,6 +57,7 @@ puts "Disconnected [llength $macro_pins] macro clock pins"
 # The tree builder puts the clock gates on a tree of their own and delays
 # both trees by its own estimate; the gates are trimmed to measured arrivals
 # below. The clock NDR is assigned to every clock net at the end of this stage.
+pad_cells
 set start [clock seconds]
 clock_tree_synthesis -buf_list $cts_buffer -root_buf $cts_buffer \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none

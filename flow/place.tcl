@@ -36,7 +36,9 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 set_dont_use $place_dont_use
 
 # Place globally
-global_placement -timing_driven -routability_driven -density $place_density
+pad_cells
+global_placement -timing_driven -routability_driven -density $place_density \
+  -pad_left $cell_padding_sites -pad_right $cell_padding_sites
 
 # Collect the scan flops
 # The lite_clk registers (under u_regs) get the last chain to themselves.

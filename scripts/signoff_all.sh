@@ -23,7 +23,7 @@ check() {
 check flow make final
 
 # Run the sign-off command on the whole design
-check signoff signoff run signoff/zce.toml -j 8
+check signoff signoff run signoff/zce.toml -j 12
 
 # Hold the placed design to the floorplan and scan targets
 check floorplan openroad -python -no_splash -exit scripts/check_floorplan.py
