@@ -378,6 +378,9 @@ foreach pass {1 2 3} {
 # lite_clk is divided from core_clk and timed against it, but its tree is
 # far shallower, so every crossing would need hold buffers. A chain of
 # buffers at the lite root brings its mean register arrival to the core mean.
+# Each round adds 80% of the buffers that the last step predicts, since the
+# first step underestimates a buffer in the chain, and a full count overshot
+# the core mean by 41 ps.
 estimate_parasitics -placement
 set gap [expr {[mean_clock_arrival core_clk] - [mean_clock_arrival lite_clk]}]
 puts [format "Lite tree is %.1f ps early" $gap]
@@ -387,7 +390,7 @@ set location [list [ord::dbu_to_microns $mux_x] [ord::dbu_to_microns $mux_y]]
 set stage 0
 set step 0.0
 while {$gap > $cts_balance_tolerance} {
-  set count [expr {$step > 0 ? max(1, int($gap / $step)) : 1}]
+  set count [expr {$step > 0 ? max(1, int(0.8 * $gap / $step)) : 1}]
   for {set k 0} {$k < $count} {incr k} {
     insert_buffer -net $cts_lite_root -buffer_cell $cts_buffer -location $location \
       -buffer_name lite_delay_buffer_$stage -net_name lite_delay_net_$stage
@@ -404,6 +407,39 @@ while {$gap > $cts_balance_tolerance} {
 }
 
 # Legalize the lite delay buffers
+detailed_placement
+estimate_parasitics -placement
+
+# Feed the test leg of the clock mux from its own buffer at the clock port
+# In shift mode clk reaches the lite registers through the mux and the lite
+# delay chain, which already matches the core tree. The tree builder hangs
+# the test leg on a core tree buffer, which adds that tree's latency again
+# (run 7 clocked the lite registers in shift mode at 1.15 ns against a core
+# mean of 0.45 ns). The mux stands over 100 um from clk, and that wire on the
+# port itself would delay the whole core tree by 67 ps, so a buffer beside
+# the port drives it.
+set test_leg [$mux findITerm A1]
+set old [$test_leg getNet]
+puts "Moving the clock mux test leg from [$old getName] to a buffer at clk"
+$test_leg disconnect
+while {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+  set driver [net_driver $old]
+  set next [input_net $driver]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $old
+  set old $next
+}
+set port_box [[$block findBTerm clk] getBBox]
+set core_box [$block getCoreArea]
+set test_buffer [odb::dbInst_create $block $buffer_master test_clock_buffer]
+set test_net [odb::dbNet_create $block test_clock_net]
+$test_net setSigType CLOCK
+[$test_buffer findITerm A] connect [[$block findBTerm clk] getNet]
+[$test_buffer findITerm Y] connect $test_net
+$test_leg connect $test_net
+$test_buffer setLocation [expr {[$core_box xMin] + 2 * $halo}] [$port_box yMin]
+$test_buffer setPlacementStatus PLACED
+global_connect
 detailed_placement
 estimate_parasitics -placement
 
