@@ -45,7 +45,7 @@ set start [clock seconds]
 global_route -start_incremental
 repair_design -slew_margin $grepair_slew_margin -cap_margin $grepair_cap_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/7_repair_congestion.rpt
+global_route -end_incremental -allow_congestion
 puts [format "repair_design %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 
 # Repair setup, then hold
@@ -60,9 +60,22 @@ foreach check {setup hold} {
     repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
   }
   detailed_placement
-  global_route -end_incremental -congestion_report_file $report_dir/7_repair_congestion.rpt
+  global_route -end_incremental -allow_congestion
   puts [format "repair_timing -$check %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 }
+
+# Route globally again
+# An incremental route has too few rounds to clear the overflow that the
+# repairs leave in crowded areas: on run 9 the window after setup repair
+# stopped with GRT-0116. A full route ends the stage without overflow or
+# stops it.
+set start [clock seconds]
+if {[catch {global_route -congestion_report_file $report_dir/7_repair_congestion.rpt \
+      -congestion_iterations $route_congestion_iterations -verbose} message]} {
+  write_db $build_dir/7_repair_failed.odb
+  error "global_route: $message"
+}
+puts [format "global_route %.1f min, no overflow" [expr {([clock seconds] - $start) / 60.0}]]
 
 # Report timing and skew at the slow corner
 estimate_parasitics -global_routing
