@@ -12,8 +12,18 @@ foreach lib [concat $slow_libs $macro_libs] {
 read_slang --top $design_top -G NUM_BANKS=$::env(NUM_BANKS) {*}$::env(DESIGN_FILES)
 hierarchy -check -top $design_top
 
+# Map memories word by word
+# Unpacked arrays become flops here, one word for each RTL element, so that
+# they keep their RTL names. Inside synth, memory_dff would fold nearby
+# flops into the read ports and opt_mem_widen would merge elements into wide
+# words, and the RTL proof could then no longer pair those flops with the RTL's.
+yosys proc
+flatten
+memory -nordff -nowiden
+
 # Run the generic passes, flattened
-synth -flatten -top $design_top -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# FSM extraction stays off, so every state register keeps its RTL encoding.
+synth -flatten -top $design_top -nofsm -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
 
