@@ -38,31 +38,25 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/7_repair_electrical_before.txt
 
-# Repair slew and load on the routed nets
+# Repair slew, load, setup and hold in one incremental route
 # Placement estimates missed the detours that the router takes, and scan
-# flops and small inverters then drive up to 46 fF at 600 ps slews.
+# flops and small inverters then drive up to 46 fF at 600 ps slews. The
+# incremental route reroutes the touched nets during the repairs and may
+# leave overflow at its end. Parasitics of a route with overflow cannot be
+# estimated again (EST-0005 on run 9), so the repairs share one window.
 set start [clock seconds]
 global_route -start_incremental
+estimate_parasitics -global_routing
 repair_design -slew_margin $grepair_slew_margin -cap_margin $grepair_cap_margin
+puts [format "repair_design %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+set start [clock seconds]
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100
+puts [format "repair_timing -setup %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+set start [clock seconds]
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+puts [format "repair_timing -hold %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 detailed_placement
 global_route -end_incremental -allow_congestion
-puts [format "repair_design %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
-
-# Repair setup, then hold
-# Each window reroutes the nets that the repair touched once, at its end.
-foreach check {setup hold} {
-  set start [clock seconds]
-  global_route -start_incremental
-  estimate_parasitics -global_routing
-  if {$check == "setup"} {
-    repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100
-  } else {
-    repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
-  }
-  detailed_placement
-  global_route -end_incremental -allow_congestion
-  puts [format "repair_timing -$check %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
-}
 
 # Route globally again
 # An incremental route has too few rounds to clear the overflow that the
