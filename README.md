@@ -66,11 +66,11 @@ The project needs the machine's `signoff` command, which is the sign-off (only S
 | `make bench` | every run of the top-level testbench in Verilator |
 | `make model` | the Murphi protocol and pipeline models (outside CI) |
 | `make place` | synthesis, floorplan, scan flop swap, power grid, placement and global route into `build/zce/` |
-| `make final` | clock trees, global and detailed routing, filler, extraction, power and the GDS into `build/zce/` |
-| `make signoff` | every stage to GDS, then `signoff run signoff/zce.toml`, the floorplan check, the scan shift simulation, the reset X-check, the three figure checks and their self-test, and the hand-off, with one summary of their verdicts |
+| `make final` | clock trees, global route, the repair stage, detailed routing, filler, extraction, power and the GDS into `build/zce/` |
+| `make signoff` | every stage to GDS, then `signoff run signoff/zce.toml -j 12`, the floorplan check, the scan shift simulation, the reset X-check, the three figure checks and their self-test, and the hand-off, with one summary of their verdicts; `ZCE_DROUTE_END_ITER=0 make signoff` stops detailed routing after its first iteration |
 | `make scan-sim`, `make reset-xcheck` | the scan shift simulation on a database and the four-state reset simulation on the synthesized netlist |
 | `make slvt`, `make port-clocks`, `make bank-slack` | the SLVT share of `final.def`, the clock arrivals and skew at the port registers, and the worst setup and hold slack per staging bank on `final.odb` with `final.spef`, reports in `build/zce/reports/` (`FIGURES_OPTIONS=--placement-parasitics` times a development database, and its figures are not sign-off figures) |
 | `make figures-self-test` | each of those three checks on its bad input in `tests/cases/`, where it must fail |
 | `make handoff` | the hand-off views of `build/zce/final.odb` into `build/zce/handoff/`, checked against the database; `make handoff-selftest` runs the check once on a broken copy |
 
-The stages run at 8 threads and detailed routing at 14, which `ZCE_THREADS` and `ZCE_ROUTE_THREADS` override for runs side by side. A stage repeats exactly only at the same count. `build/` holds every result and is never committed.
+The stages run at 8 threads and detailed routing at 14, which `ZCE_THREADS` and `ZCE_ROUTE_THREADS` override for runs side by side. A stage repeats exactly only at the same count. `ZCE_DROUTE_END_ITER` ends detailed routing after the given iteration (0 for the first only), and `ZCE_DROUTE_CONTINUE=1` starts a later part from `8_route.odb` (not yet tried). `build/` holds every result and is never committed. Every stage depends on `flow/config.tcl`, so a change there rebuilds from synthesis.
