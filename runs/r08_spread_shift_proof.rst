@@ -45,6 +45,8 @@ run 9 (before)         469.7       529.5          468.9       1,264.0
 run 10 (after)         477.8       480.6          476.7       457.3
 =====================  ==========  =============  ==========  =============
 
+Run 10 then ran global route (-283.2 ps, hold -9.8 ps) and a trial of the repair stage with both the slow and the fast Liberty loaded, so that hold would be repaired at the fast corner too, where run 7's sign-off found -44.9 ps. Setup repair took 9.5 minutes, but hold repair found 14,356 failing endpoints at -59.2 ps, mostly scan inputs, and had not reported past its first line after 80 minutes, so the trial was stopped and the two-corner repair was not committed. Hold at the fast corner is therefore still repaired by no stage.
+
 The lite delay chain also adds 80% of its predicted buffers a round now, since the full count had overshot the core mean by 41 ps (run 9: 529.5 against 469.7). These figures come from a development script run on the tree databases, and the sign-off clocks check has not run on a routed database with this tree.
 
 RTL proof
