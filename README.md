@@ -10,9 +10,11 @@ The picture shows the placed design of run 7 (commit 4fbefb4, runs/r06_channels_
 
 ## Status
 
-The design is not signed off. The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench, the mutation check and the coverage check under `signoff`. Run 7 (RTL of commit 4fbefb4) is the first routed GDS of the full design: its detailed route was stopped after the first iteration, with 51,142 router violations, and the whole `signoff run` on it, in both modes at the slow, typical and fast corners, gives SIGNOFF FAIL after 125 minutes at 12 cores, with 19 checks passing and 10 failing (runs/r07_route_signoff.rst). Setup at the slow corner is -226.2 ps on extracted parasitics, worst on the register access paths that the frozen RTL gives two core cycles. LVS finds 1,546 shorts, and DRC and the router's checker fail, all from the unfinished route. Hold fails at every corner and in shift mode, the clocks check fails on 56 clock pins' slew and on the shift-mode arrival of the `lite_clk` registers, and the proof of the final netlist against the RTL reports 4,084 differing registers, not yet investigated. Power (168.9 mW), IR drop, equivalence with the synthesized netlist, the gate-level bench, mutants and coverage pass. The structure and crossings misses of that run (ignored inputs, the constant response bit and the shift-mode reset crossing) are listed in `signoff/zce.toml` since, and pass on the same database with `--only`. Each miss stands in `signoff/pending` with its figure.
+The design is not signed off. The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench, the mutation check and the coverage check under `signoff`. Run 7 (RTL of commit 4fbefb4) was the first routed GDS and the first whole `signoff run` in both modes at the slow, typical and fast corners, which ended SIGNOFF FAIL (runs/r07_route_signoff.rst).
 
-Run 8 takes the frozen RTL through global route and the new repair stage after it, which brings setup on global-route parasitics from -491.6 ps to -60.2 ps with hold at +8.5 ps. It has not been routed in detail.
+Run 9 is `ZCE_DROUTE_END_ITER=0 make signoff` from a clean checkout of commit 40c9324, which spreads placement to a density of 0.50 with one site of padding per side. It stopped in the repair stage after global route (GRT-0116), which was fixed twice (commits 3aacbea and cd4bc69) and resumed in the same checkout to the GDS. Its first detailed routing iteration took 32.9 minutes and left 50,168 violations against run 7's 51,142, so spreading did not cure the router's M2 end-of-line and short violations (runs/r08_spread_shift_proof.rst).
+
+Since run 7 the tree stage clocks the shift-mode lite registers together with the core tree (1,264 ps against a core mean of 469 ps before, 457 ps against 477 ps after, on placement parasitics), and synthesis keeps RTL register names, so that the proof of the netlist against the RTL pairs all 23,584 registers (`rtl` and `equiv` pass on run 11's placed database). The repair stage's closing full global route undoes part of its setup repair (-397.2 ps after it in run 9).
 
 RTL freeze is declared at commit 19015b3. That commit gives the register access from `lite_clk` two core cycles, which the run 7 global route called for (-320.6 ps on those paths in one cycle). From now on an RTL change needs a reason from a report, a review finding or a failing test. The frozen RTL gives the outline by the 52% rule: 13,786.8 um2 of standard cells at synthesis (run 8) and 24,598.5 um2 of macros over 0.52 make 73,818 um2, and at 1.6:1 with each side a multiple of 2.16 um the core is 343.44 x 213.84 um (52.3%, 1.606:1) and the die, with 4.32 um margins, 352.08 x 222.48 um, long edge south. The derivation is in the specification (Floorplan).
 
@@ -22,12 +24,12 @@ Open items:
 
 | item | state |
 |---|---|
-| Cell count | 94,552 at synthesis of the frozen RTL (run 8) against an estimate of about 50,000 (limit 100,000), see runs/r01_synthesis.rst |
-| Detailed route | run 7 stopped after the first iteration (70.2 min at 14 threads, 51,142 violations), because the second took 13 minutes for each tenth; the violations cover the logic mass around the two middle macro pairs (runs/route_drc.png), see runs/r07_route_signoff.rst |
-| Setup | -226.2 ps at SS on extracted parasitics in run 7 (sign-off), worst on the register access paths that the frozen RTL gives two core cycles; run 8 is at -60.2 ps after the repair stage on global-route parasitics, worst from `drain0_tready` and inside `u_zone_serializer` |
-| Hold | run 7 misses at every corner (FF -44.9 ps, 4,217 endpoints), since the flow repairs hold at the slow corner only, and in shift mode (-750.2 ps from functional inputs whose shift budget starts at 0 ns) |
-| Slew and load | 2,010 pins over the slew limit at SS in run 7, which had no repair on routed parasitics; `flow/grepair.tcl` now repairs them after global route |
-| LVS, DRC | 1,546 shorts and 22 failing DRC rules in run 7, from the unfinished detailed route |
+| Cell count | 94,568 at synthesis of the frozen RTL (ba1afb7, run 11) against an estimate of about 50,000 (limit 100,000); the routed run 9 holds 123,311 standard cells, about 18,000 of them hold buffers of the tree and repair stages, see runs/r08_spread_shift_proof.rst |
+| Detailed route | run 9 stopped after the first iteration by choice (32.9 min at 14 threads, 50,168 violations, mostly M2 end-of-line keep-out and M2 and M3 shorts, as in run 7); no whole route has been run, see runs/r08_spread_shift_proof.rst |
+| Setup | run 9 is at -397.2 ps on global-route parasitics after the repair stage, whose closing full global route moves the broadcast nets from the ingress crossbar to the bank hold registers again; before that route the setup repair had reached -101.4 ps. Run 7's sign-off was -226.2 ps at SS |
+| Hold | no stage repairs hold at the fast corner: run 7 missed at every corner (FF -44.9 ps, 4,217 endpoints), and a two-corner trial of the repair stage (run 10) did not get past its first report in 80 minutes, so it was stopped and not committed. The shift-mode misses of run 7 (-750.2 ps) came from the late lite registers, which the tree stage now clocks with the core tree |
+| Slew and load | 2,010 pins over the slew limit at SS in run 7, which had no repair on routed parasitics; the repair stage repairs them after global route (run 9: 455 slew and 11 load violations, 840 buffers) |
+| LVS, DRC | 1,546 shorts and 22 failing DRC rules in run 7, from the unfinished detailed route; run 9's route is as unfinished |
 | Hand-off | `make handoff` is written and was tried on the clock tree database only |
 
 ## Targets and measured results
@@ -36,22 +38,22 @@ Figures from placement have ideal clocks and placement parasitics. Those that re
 
 | target | specification | measured | commit and run |
 |---|---|---|---|
-| Core clock | 943 ps (1.06 GHz) at SS | WNS +1.29 ps, TNS 0 at 941.6 ps after placement with port buffers (estimate) | 4fbefb4, run 7, runs/r06_channels_drc.rst |
+| Core clock | 943 ps (1.06 GHz) at SS | WNS +4.25 ps, TNS 0 at 941.6 ps after placement with port buffers (estimate) | ba1afb7, run 11, runs/r08_spread_shift_proof.rst |
 | Core clock, routed and extracted | 943 ps at SS, setup and hold | setup -226.2 ps (1,004 endpoints, TNS -33.07 ns), hold -750.2 ps in shift mode and -44.9 ps at FF in func mode, whole sign-off run (estimates) | 4fbefb4 RTL, run 7, runs/r07_route_signoff.rst |
-| Core clock after the tree | 943 ps at SS, setup and hold | setup -39.6 ps (6 endpoints, TNS -118.5 ps) and hold +1.7 ps after the tree (run 7, 4fbefb4); setup -320.6 ps and hold -5.4 ps on global route parasitics with the flow's derating (run 7, 3772178 settings) (estimates) | runs/r06_channels_drc.rst |
+| Core clock after the tree | 943 ps at SS, setup and hold | setup -11.4 ps (14 endpoints, TNS -87.1 ps) and hold +5.2 ps after the tree; setup -286.6 ps and hold -20.2 ps on global-route parasitics (estimates) | ba1afb7, run 11, runs/r08_spread_shift_proof.rst |
 | Setup / hold uncertainty | 28 ps / 8 ps | in the constraints, plus 50 ps between the clocks | 6f916ce |
 | Port budgets | as doc/integration.rst | constraints pass `signoff --early` (sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3) | 4fbefb4, early run on the run 7 placement |
 | Outline | 1.6:1, long edge south, 52% starting utilization | core 343.44 x 213.84 um (1.606:1), 52.3%, die 352.08 x 222.48 um, from the frozen RTL | 19015b3, run 8 floorplan |
 | Bank pin channels | at least 4 um | 9.456 um each, 0.27 um left east of the row | b581aec, run 6, runs/r06_channels_drc.rst |
 | Signal layers | M2 to M7, power to M9 | M2 to M7 in global route, 0 overflow, 30% of resources used | 6f916ce, runs/r03_placement.rst |
-| SLVT share | at most 25% of cells | 1.08% of the routed run 7 (`make slvt` on final.def) | 4fbefb4, run 7, runs/r07_route_signoff.rst |
+| SLVT share | at most 25% of cells | 2.21% of the routed run 9 (2,725 of 123,311 standard cells, `scripts/check_slvt.py` on final.def) | 40c9324 and cd4bc69, run 9, runs/r08_spread_shift_proof.rst |
 | Static IR drop | within 3% per rail | ir passes in the whole sign-off run, fed over the 16 M9 pin shapes of each net (estimate: the macros' power is the locked figure) | 4e5cc7a, run 7, runs/r07_route_signoff.rst |
 | Drain read latency | at most 8 cycles, equal for every bank | 6 cycles from every bank | 6f916ce, bench latency run |
 | Drain throughput | 257 cycles per block per port | 257.00 on the workload run, and in every phase of two_links | 6f916ce, bench workload and two_links runs |
 | Back-to-back same-zone reservations | consecutive cycles | same_zone run passes | 6f916ce, bench |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.1% of branches | 6f916ce, signoff coverage |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20 | 6f916ce, signoff mutants |
-| Cells | about 50,000 (limit 100,000) | 94,393 synthesized, 96,305 placed with 1,263 port buffers | 4fbefb4, run 7, runs/r06_channels_drc.rst |
+| Cells | about 50,000 (limit 100,000) | 94,568 synthesized and 98,190 placed with 1,264 port buffers (run 11, ba1afb7); 123,311 standard cells in the routed run 9 (40c9324), with about 18,000 hold buffers | runs/r08_spread_shift_proof.rst |
 
 ## Tools
 

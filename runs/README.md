@@ -29,3 +29,13 @@ Timing is at the slow corner, in ps, with ideal clocks and placement parasitics 
 | run 8 grepair | 7efd5cb repair stage | repair after global route | -60.2 | -4,956.5 | +8.5 | not run | not run | not recorded | r07_route_signoff.rst |
 | run 7 route | 7_groute.odb, first iteration only | detailed route | | | | | 51,142 (router) | not recorded | r07_route_signoff.rst |
 | run 7 sign-off | 4e5cc7a checkout, whole run | extracted, all corners and modes | -226.2 | -33,070 | -750.2 (shift) | | 22 rules, 1,546 LVS shorts | not recorded | r07_route_signoff.rst |
+| run 9 place | 40c9324 clean checkout, density 0.50 and one site of padding | global route | +1.73 | 0.0 | not timed | 0 | not run | 41,380 | r08_spread_shift_proof.rst |
+| run 9 cts | same database | clock tree | -82.8 | -4,562.9 | +5.0 | not run | not run | not recorded | r08_spread_shift_proof.rst |
+| run 9 groute | same database | global route | -246.2 | -121,209.6 | -9.6 | 0 | not run | not recorded | r08_spread_shift_proof.rst |
+| run 9 grepair | cd4bc69 repair stage, one window and a full route after it | repair after global route | -397.2 | -82,180.3 | -4.0 | 0 | not run | not recorded | r08_spread_shift_proof.rst |
+| run 9 route | same database, first iteration only | detailed route | | | | | 50,168 (router) | not recorded | r08_spread_shift_proof.rst |
+| run 10 cts | 60b304a tree stage on the run 9 placement | clock tree | -76.2 | -743.7 | +5.0 | not run | not run | not recorded | r08_spread_shift_proof.rst |
+| run 10 groute | same database | global route | -283.2 | -151,044.0 | -9.8 | 0 | not run | not recorded | r08_spread_shift_proof.rst |
+| run 11 place | ba1afb7 clean checkout, synthesis that keeps register names | global route | +4.25 | 0.0 | not timed | 0 | not run | 41,014 | r08_spread_shift_proof.rst |
+| run 11 cts | same database | clock tree | -11.4 | -87.1 | +5.2 | not run | not run | not recorded | r08_spread_shift_proof.rst |
+| run 11 groute | same database | global route | -286.6 | -53,029.7 | -20.2 | 0 | not run | not recorded | r08_spread_shift_proof.rst |
