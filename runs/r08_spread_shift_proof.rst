@@ -86,3 +86,33 @@ All                   51,142    50,168
 ====================  ========  ========
 
 The marker map (``runs/route_drc_run9.png``) shows them over the whole logic area, which now fills the core, with vertical lines of markers at regular steps that have not been matched to the power straps or the tap columns yet. Whether later iterations clear them was not tried in this run: run 7's second iteration ran side by side with other stages and took 13 minutes a tenth, which says little about the router alone. The next step is a whole route in parts with ``ZCE_DROUTE_CONTINUE``, with nothing else running.
+
+Whole sign-off of run 9
+-----------------------
+
+``signoff run signoff/zce.toml -j 12`` ran on run 9's ``final.odb`` and ``final.gds`` in the checkout it was built in, with the same command that ``make signoff`` gives, once the GDS existed and while the flow's own extraction was still running. The checkout lay outside the project's usual place, so ``lock`` had no copy of the locked files to compare there and reported N/A. The project's scripts that ``make signoff`` runs after the sign-off command then ran on the same database:
+
+===========================  ================================  ================================
+Check                        run 7                             run 9
+===========================  ================================  ================================
+setup, func, SS              -226.2 ps, 1,004 endpoints        -199.9 ps, 867 endpoints
+setup, func, TT              passed                            -42.3 ps, 3 endpoints
+output setup, func, SS       -9.3 ps                           passed
+hold, func, SS / TT / FF     -12.9 / -21.8 / -44.9 ps          -12.6 / -24.5 / -47.1 ps
+hold, shift, SS              -750.2 ps                         -826.7 ps
+slew pins over, SS           2,010                             575
+clock slew, TT               99.7 ps, 56 pins                  132.4 ps, 38 pins
+port skew, func, SS          passed                            56.6 ps on 1 register (47.1 ps)
+LVS shorts                   1,546                             2,056
+DRC rules failing            22                                20
+scan shift simulation        all 16 chains                     all 16 chains
+hand-off check               not run                           every view passed
+bank slack                   bank 14 -131.9 ps                 bank 13 -199.9 ps
+===========================  ================================  ================================
+
+Run 9 still has the old synthesis and the old tree stage, so its shift-mode misses and the RTL proof misses are those that commits 60b304a and ba1afb7 address. The shift-mode hold misses come from the lite registers, which this tree clocks at 1.22 ns in shift mode.
+
+Hold at the fast corner
+-----------------------
+
+Run 9 misses hold at FF by 47.1 ps on 4,101 endpoints. On run 11's tree with placement parasitics, the FF misses are 3,676 scan inputs (worst -31.9 ps), 966 SRAM inputs (-38.6 ps) and 393 data inputs (-26.8 ps). A hold repair at the fast corner alone, on run 9's repaired database, found 14,109 endpoints within its 10 ps margin and had not reported past its first line after 25 minutes, so it was stopped. Run 12 tried a macro clock lead of 100 ps instead of 50 on run 11's placement: SRAM input misses fell to 443, but the tree's gated subtrees came out 20 ps later than the register tree and the misses rose to 8,398 in all, so the setting was not kept.

@@ -39,7 +39,7 @@ Figures from placement have ideal clocks and placement parasitics. Those that re
 | target | specification | measured | commit and run |
 |---|---|---|---|
 | Core clock | 943 ps (1.06 GHz) at SS | WNS +4.25 ps, TNS 0 at 941.6 ps after placement with port buffers (estimate) | ba1afb7, run 11, runs/r08_spread_shift_proof.rst |
-| Core clock, routed and extracted | 943 ps at SS, setup and hold | setup -226.2 ps (1,004 endpoints, TNS -33.07 ns), hold -750.2 ps in shift mode and -44.9 ps at FF in func mode, whole sign-off run (estimates) | 4fbefb4 RTL, run 7, runs/r07_route_signoff.rst |
+| Core clock, routed and extracted | 943 ps at SS, setup and hold | setup -199.9 ps at SS (867 endpoints, TNS -61.41 ns) and -42.3 ps at TT, hold -47.1 ps at FF in func mode and -826.7 ps in shift mode, whole sign-off run after one routing iteration (estimates) | 40c9324 with cd4bc69's repair stage, run 9, runs/r08_spread_shift_proof.rst |
 | Core clock after the tree | 943 ps at SS, setup and hold | setup -11.4 ps (14 endpoints, TNS -87.1 ps) and hold +5.2 ps after the tree; setup -286.6 ps and hold -20.2 ps on global-route parasitics (estimates) | ba1afb7, run 11, runs/r08_spread_shift_proof.rst |
 | Setup / hold uncertainty | 28 ps / 8 ps | in the constraints, plus 50 ps between the clocks | 6f916ce |
 | Port budgets | as doc/integration.rst | constraints pass `signoff --early` (sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3) | 4fbefb4, early run on the run 7 placement |
