@@ -12,7 +12,7 @@ The picture shows the placed design of run 7 (commit 4fbefb4, runs/r06_channels_
 
 The design is not signed off. The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench, the mutation check and the coverage check under `signoff`. Run 7 (RTL of commit 4fbefb4) was the first routed GDS and the first whole `signoff run` in both modes at the slow, typical and fast corners, which ended SIGNOFF FAIL (runs/r07_route_signoff.rst).
 
-Run 9 is `ZCE_DROUTE_END_ITER=0 make signoff` from a clean checkout of commit 40c9324, which spreads placement to a density of 0.50 with one site of padding per side. It stopped in the repair stage after global route (GRT-0116), which was fixed twice (commits 3aacbea and cd4bc69) and resumed in the same checkout to the GDS. Its first detailed routing iteration took 32.9 minutes and left 50,168 violations against run 7's 51,142, so spreading did not cure the router's M2 end-of-line and short violations (runs/r08_spread_shift_proof.rst).
+Run 9 is `ZCE_DROUTE_END_ITER=0 make signoff` from a clean checkout of commit 40c9324, which spreads placement to a density of 0.50 with one site of padding per side. It stopped in the repair stage after global route (GRT-0116), which was fixed twice (commits 3aacbea and cd4bc69) and resumed in the same checkout to the GDS. Its first detailed routing iteration took 32.9 minutes and left 50,168 violations against run 7's 51,142, so spreading did not cure the router's M2 end-of-line and short violations (runs/r08_spread_shift_proof.rst). The whole `signoff run` on run 9, in both modes at the slow, typical and fast corners, took 69 minutes at 12 jobs and gave SIGNOFF FAIL, with 20 checks passing. Setup misses by 199.9 ps at SS on a net that fans out to all 16 banks, hold misses at every corner (FF -47.1 ps) and in shift mode, and LVS (2,056 shorts), DRC, the router's checker, electrical and clocks fail. The RTL proof fails on run 9's older synthesis. The scan shift simulation, the floorplan check, the reset X-check, the SLVT share and the hand-off check pass on the same database. Each miss stands in `signoff/pending` with its figure.
 
 Since run 7 the tree stage clocks the shift-mode lite registers together with the core tree (1,264 ps against a core mean of 469 ps before, 457 ps against 477 ps after, on placement parasitics), and synthesis keeps RTL register names, so that the proof of the netlist against the RTL pairs all 23,584 registers (`rtl` and `equiv` pass on run 11's placed database). The repair stage's closing full global route undoes part of its setup repair (-397.2 ps after it in run 9).
 
@@ -30,7 +30,7 @@ Open items:
 | Hold | no stage repairs hold at the fast corner: run 7 missed at every corner (FF -44.9 ps, 4,217 endpoints), and a two-corner trial of the repair stage (run 10) did not get past its first report in 80 minutes, so it was stopped and not committed. The shift-mode misses of run 7 (-750.2 ps) came from the late lite registers, which the tree stage now clocks with the core tree |
 | Slew and load | 2,010 pins over the slew limit at SS in run 7, which had no repair on routed parasitics; the repair stage repairs them after global route (run 9: 455 slew and 11 load violations, 840 buffers) |
 | LVS, DRC | 1,546 shorts and 22 failing DRC rules in run 7, from the unfinished detailed route; run 9's route is as unfinished |
-| Hand-off | `make handoff` is written and was tried on the clock tree database only |
+| Hand-off | `make handoff` and its self-test pass on the routed run 9; its views rest on an unfinished route |
 
 ## Targets and measured results
 
@@ -47,7 +47,7 @@ Figures from placement have ideal clocks and placement parasitics. Those that re
 | Bank pin channels | at least 4 um | 9.456 um each, 0.27 um left east of the row | b581aec, run 6, runs/r06_channels_drc.rst |
 | Signal layers | M2 to M7, power to M9 | M2 to M7 in global route, 0 overflow, 30% of resources used | 6f916ce, runs/r03_placement.rst |
 | SLVT share | at most 25% of cells | 2.21% of the routed run 9 (2,725 of 123,311 standard cells, `scripts/check_slvt.py` on final.def) | 40c9324 and cd4bc69, run 9, runs/r08_spread_shift_proof.rst |
-| Static IR drop | within 3% per rail | ir passes in the whole sign-off run, fed over the 16 M9 pin shapes of each net (estimate: the macros' power is the locked figure) | 4e5cc7a, run 7, runs/r07_route_signoff.rst |
+| Static IR drop | within 3% per rail | ir passes in the whole sign-off runs of run 7 and run 9, fed over the 16 M9 pin shapes of each net, at 169.15 mW in run 9 (estimates: the macros' power is the locked figure) | 40c9324, run 9, runs/r08_spread_shift_proof.rst |
 | Drain read latency | at most 8 cycles, equal for every bank | 6 cycles from every bank | 6f916ce, bench latency run |
 | Drain throughput | 257 cycles per block per port | 257.00 on the workload run, and in every phase of two_links | 6f916ce, bench workload and two_links runs |
 | Back-to-back same-zone reservations | consecutive cycles | same_zone run passes | 6f916ce, bench |
