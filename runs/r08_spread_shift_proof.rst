@@ -116,3 +116,5 @@ Hold at the fast corner
 -----------------------
 
 Run 9 misses hold at FF by 47.1 ps on 4,101 endpoints. On run 11's tree with placement parasitics, the FF misses are 3,676 scan inputs (worst -31.9 ps), 966 SRAM inputs (-38.6 ps) and 393 data inputs (-26.8 ps). A hold repair at the fast corner alone, on run 9's repaired database, found 14,109 endpoints within its 10 ps margin and had not reported past its first line after 25 minutes, so it was stopped. Run 12 tried a macro clock lead of 100 ps instead of 50 on run 11's placement: SRAM input misses fell to 443, but the tree's gated subtrees came out 20 ps later than the register tree and the misses rose to 8,398 in all, so the setting was not kept.
+
+``runs/signoff.csv`` was renewed from run 9 with ``signoff run --record --only size,placement,parasitics,power,slack,clocks,exceptions,constrained``, which also passed the new ``signoff/pending`` rows for slack and clocks (both open, not failed). The wire length comes from the routing check, which was not run again, so the file still holds run 7's figure (1,545,280 um against run 9's 1,715,500 um), and the next whole run's record check will flag it.
