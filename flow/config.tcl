@@ -110,8 +110,9 @@ set grepair_slew_margin 10
 set grepair_cap_margin 10
 
 # Stop detailed routing after some iterations
-# ZCE_DROUTE_END_ITER cuts a long routing run into parts. A later run of
-# droute.tcl on 8_route.odb goes on from the routed wires.
+# ZCE_DROUTE_END_ITER ends detailed routing after the given iteration (0 for
+# the first only), so that a whole sign-off fits a working day; the route
+# then keeps the violations of that iteration.
 set droute_end_iter 64
 if {[info exists ::env(ZCE_DROUTE_END_ITER)]} {
   set droute_end_iter $::env(ZCE_DROUTE_END_ITER)

@@ -5,14 +5,14 @@ set_thread_count $route_thread_count
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# Go on from an earlier part of the run if asked
-if {[info exists ::env(ZCE_DROUTE_CONTINUE)]} {
-  read_db $build_dir/8_route.odb
-} else {
-  read_db $build_dir/7_repair.odb
-  if {![grt::have_routes]} {
-    error "7_repair.odb has no global routes"
-  }
+# Read the repaired design with its global routes
+# Detailed routing does not go on from the wires of an earlier run: given
+# run 9's routed 8_route.odb, it began again at iteration 0 and stopped
+# 12 minutes in with DRT-1231 (a pin without an access point). A route
+# therefore runs whole from 7_repair.odb.
+read_db $build_dir/7_repair.odb
+if {![grt::have_routes]} {
+  error "7_repair.odb has no global routes"
 }
 
 # Route in detail
