@@ -168,7 +168,7 @@ shift    1              free         ``clk`` at 100 MHz (10 ns) clocks all flops
 
 In ``shift`` mode ``zce_clock_mux`` clocks the ``lite_clk`` flops from ``clk``, so one scan clock serves all chains. The constraints of that mode leave ``scan_en`` free, so both the shift paths and the capture paths through the muxed clock are timed.
 
-Scan is full except for the reset synchronizers. After synthesis each ``DFFHQNx1`` flop is swapped for ``SDFHx1``, and the chains are stitched in placement order. There are 16 chains from ``scan_in[k]`` to ``scan_out[k]``, of balanced length, and the ``lite_clk`` flops form a chain of their own. No chain ends on the first stage of a synchronizer. The clock gates are ``ICGx*_ASAP7_75t_R`` cells behind ``zce_clock_gate``, with SE tied to ``scan_en``. Note that the ``SDFHx1`` cell has only a QN output, so the data are inverted at each stage of a chain.
+Scan is full except for the reset synchronizers. After synthesis each ``DFFHQNx1`` flop is swapped for ``SDFHx1``, and the chains are stitched in placement order, with the flops of each clock gate kept together, so that a chain changes clock subtree only about 160 times in 23,458 links. There are 16 chains from ``scan_in[k]`` to ``scan_out[k]``, of balanced length, and the ``lite_clk`` flops form a chain of their own. No chain ends on the first stage of a synchronizer. The clock gates are ``ICGx*_ASAP7_75t_R`` cells behind ``zce_clock_gate``, with SE tied to ``scan_en``. Note that the ``SDFHx1`` cell has only a QN output, so the data are inverted at each stage of a chain.
 
 Floorplan
 ---------

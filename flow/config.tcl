@@ -68,6 +68,11 @@ proc pad_cells {} {
 }
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* *_ASAP7_75t_R}
 set scan_chains 16
+# Scan order keeps each clock gate's flops together; ungated flops are
+# grouped by tiles of this size (um), and the groups snake up the core in
+# this many bands.
+set scan_cluster_tile 40
+set scan_cluster_bands 6
 set signal_layers M2-M7
 set clock_layers M4-M7
 

@@ -314,15 +314,28 @@ foreach pin $macro_pins {
     set x [expr {[$macro_box xMax] + $halo}]
   }
   set y [expr {min($pin_y, [$macro_box yMax] - $buffer_height)}]
+  set net [odb::dbNet_create $block macro_clock_net_$index]
+  $net setSigType CLOCK
+  $pin connect $net
   if {[faces_macro [expr {$x + $buffer_width / 2}] $y $macro]} {
+    # A bank pin faces the channel of its pair at the top of the bank, 87 um
+    # from the bank registers below. Driven from below, that wire ends on the
+    # pin's 25 fF and took 70 ps at FF in run 9, a delay that does not scale
+    # with the corner, so the SRAMs were clocked late at FF. A second buffer
+    # in the channel beside the pin drives the pin, and the long wire ends on
+    # its input.
+    set pin_buffer [odb::dbInst_create $block $buffer_master macro_clock_pin_buffer_$index]
+    [$pin_buffer findITerm Y] connect $net
+    $pin_buffer setLocation $x $y
+    $pin_buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block macro_clock_feed_$index]
+    $net setSigType CLOCK
+    [$pin_buffer findITerm A] connect $net
     set x [expr {$pin_x - $buffer_width / 2}]
     set y [expr {[$macro_box yMin] - $halo - $buffer_height}]
   }
   set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
-  set net [odb::dbNet_create $block macro_clock_net_$index]
-  $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
-  $pin connect $net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [pick_tap $x $y [expr {$macro_target - $cts_macro_clock_delay}] $radius]

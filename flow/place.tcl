@@ -58,27 +58,159 @@ foreach inst [$block getInsts] {
 }
 puts "Scan flops: [llength $core_flops] core, [llength $lite_flops] lite"
 
-# Split the core flops into horizontal bands of equal count
+# Find each scan flop's clock group
+# A group is the clock gate that clocks the flop, or the ungated clock. The
+# tree builder gives each gate a subtree of its own, and two neighbours on
+# different subtrees differ in clock arrival by up to 90 ps at SS and by more
+# at FF, where the wires of the gated subtrees do not speed up with the cells.
+# Run 11's band-ordered chains changed group on 15,154 of 23,544 links, which
+# took about 13,400 hold buffers at SS and still missed hold at FF on 3,677
+# scan inputs (placement parasitics).
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set next NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set next [$iterm getNet]
+        break
+      }
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set net $next
+  }
+  error "the clock of [$inst getName] is more than 64 cells deep"
+}
+
+# Cluster the core flops
+# A gated group is one cluster; the ungated flops form clusters by square
+# tiles of scan_cluster_tile.
+set tile [expr {round($scan_cluster_tile * [$block getDefUnits])}]
+set clusters [dict create]
+set groups [dict create]
+foreach entry $core_flops {
+  lassign $entry inst x y
+  set group [clock_group $inst]
+  dict set groups [$inst getName] $group
+  if {$group eq ""} {
+    set group "free [expr {$x / $tile}] [expr {$y / $tile}]"
+  }
+  dict lappend clusters $group $entry
+}
+
+# Order the clusters in horizontal bands by their centres
+# Even bands run east, odd bands west, so the order snakes up the core.
+set centres {}
+dict for {key members} $clusters {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach entry $members {
+    set sum_x [expr {$sum_x + [lindex $entry 1]}]
+    set sum_y [expr {$sum_y + [lindex $entry 2]}]
+  }
+  set count [llength $members]
+  lappend centres [list $key [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+set low [tcl::mathfunc::min {*}[lmap centre $centres {lindex $centre 2}]]
+set high [tcl::mathfunc::max {*}[lmap centre $centres {lindex $centre 2}]]
+set band_height [expr {($high - $low) / $scan_cluster_bands + 1.0}]
+set keyed {}
+foreach centre $centres {
+  lassign $centre key x y
+  set band [expr {int(($y - $low) / $band_height)}]
+  lappend keyed [list $key $band [expr {$band % 2 ? -$x : $x}]]
+}
+set keyed [lsort -real -index 2 $keyed]
+set keyed [lsort -integer -index 1 $keyed]
+
+# Walk each cluster from the nearest flop to the last one taken
+set sequence {}
+set core_box [$block getCoreArea]
+set last_x [$core_box xMin]
+set last_y $low
+foreach entry $keyed {
+  set rest [dict get $clusters [lindex $entry 0]]
+  while {[llength $rest]} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach flop $rest {
+      set distance [expr {abs([lindex $flop 1] - $last_x) + abs([lindex $flop 2] - $last_y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set flop [lindex $rest $best]
+    set rest [lreplace $rest $best $best]
+    lappend sequence $flop
+    lassign $flop -> last_x last_y
+  }
+}
+
+# Cut the sequence into chains of equal count
+# No chain may end on a synchronizer's first stage, so such a flop trades
+# places with the one before it.
 set chains {}
-set core_flops [lsort -integer -index 2 $core_flops]
 set core_chains [expr {$scan_chains - 1}]
-set total [llength $core_flops]
+set total [llength $sequence]
 for {set k 0} {$k < $core_chains} {incr k} {
   set first [expr {$k * $total / $core_chains}]
   set last [expr {($k + 1) * $total / $core_chains - 1}]
-  lappend chains [lrange $core_flops $first $last]
+  set chain [lrange $sequence $first $last]
+  set end [expr {[llength $chain] - 1}]
+  while {$end > 0 && [string match *sync* [[lindex $chain $end 0] getName]]} {
+    incr end -1
+  }
+  if {$end < [llength $chain] - 1} {
+    set tail [lindex $chain $end]
+    set chain [lreplace $chain $end $end]
+    lappend chain $tail
+  }
+  lappend chains $chain
 }
-lappend chains [lsort -integer -index 2 $lite_flops]
 
-# Stitch a chain from scan_in to scan_out
-# Each band runs east along its lower half and back west along its upper
-# half, so both ends sit near the scan pins on the west edge. SDFHx1 has only
-# QN, so every stage inverts the shifted data.
-proc stitch_chain {block index flops} {
-  set half [expr {[llength $flops] / 2}]
-  set order [concat \
-    [lsort -integer -index 1 [lrange $flops 0 [expr {$half - 1}]]] \
-    [lsort -integer -decreasing -index 1 [lrange $flops $half end]]]
+# Count the links that change clock group
+set changes 0
+set scan_wire 0.0
+foreach chain $chains {
+  foreach a [lrange $chain 0 end-1] b [lrange $chain 1 end] {
+    if {[dict get $groups [[lindex $a 0] getName]] ne [dict get $groups [[lindex $b 0] getName]]} {
+      incr changes
+    }
+    set scan_wire [expr {$scan_wire + abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}]
+  }
+}
+puts [format "Scan order: %d clusters, %d of %d links change clock group, %.0f um between flops" \
+  [dict size $clusters] $changes [expr {$total - $core_chains}] [expr {$scan_wire / [$block getDefUnits]}]]
+
+# The lite_clk registers run east along the lower half of their area and back
+# west along the upper half, so both ends sit near the scan pins.
+set lite_flops [lsort -integer -index 2 $lite_flops]
+set half [expr {[llength $lite_flops] / 2}]
+lappend chains [concat \
+  [lsort -integer -index 1 [lrange $lite_flops 0 [expr {$half - 1}]]] \
+  [lsort -integer -decreasing -index 1 [lrange $lite_flops $half end]]]
+
+# Stitch a chain from scan_in to scan_out in the given order
+# SDFHx1 has only QN, so every stage inverts the shifted data.
+proc stitch_chain {block index order} {
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set net [$scan_in getNet]
   if {$net eq "NULL"} {
