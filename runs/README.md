@@ -39,3 +39,14 @@ Timing is at the slow corner, in ps, with ideal clocks and placement parasitics 
 | run 11 place | ba1afb7 clean checkout, synthesis that keeps register names | global route | +4.25 | 0.0 | not timed | 0 | not run | 41,014 | r08_spread_shift_proof.rst |
 | run 11 cts | same database | clock tree | -11.4 | -87.1 | +5.2 | not run | not run | not recorded | r08_spread_shift_proof.rst |
 | run 11 groute | same database | global route | -286.6 | -53,029.7 | -20.2 | 0 | not run | not recorded | r08_spread_shift_proof.rst |
+| run 11 grepair | ba1afb7 repair stage | repair after global route | -229.9 | -136,505.0 | -23.7 | 0 | not run | not recorded | r09_clean_signoff_scan_order.rst |
+| grepair trial 10% | run 11 global route, closing route with 10% critical nets, 4 threads | repair after global route | -205.6 | -86,298.4 | -4.4 | 0 | not run | not recorded | r09_clean_signoff_scan_order.rst |
+| grepair trial 30% | same, 30% critical nets | repair after global route | -172.4 | -50,300.0 | -19.6 | 0 | not run | not recorded | r09_clean_signoff_scan_order.rst |
+| run 13 place | 0ea03e9 clean checkout, `ZCE_DROUTE_END_ITER=0 make signoff` | global route | +4.25 | 0.0 | not timed | 0 | not run | not recorded | r09_clean_signoff_scan_order.rst |
+| run 13 cts | same checkout | clock tree | -11.5 | -87.9 | +5.2 | not run | not run | not recorded | r09_clean_signoff_scan_order.rst |
+| run 13 groute | same checkout | global route | -189.7 | -114,377.9 | -6.7 | 0 | not run | not recorded | r09_clean_signoff_scan_order.rst |
+| run 13 grepair | same checkout | repair after global route | -167.9 | -59,101.2 | -22.4 | 0 | not run | not recorded | r09_clean_signoff_scan_order.rst |
+| run 13 route | same checkout, first iteration only | detailed route | | | | | 49,793 (router) | not recorded | r09_clean_signoff_scan_order.rst |
+| run 13 sign-off | same checkout, whole run | extracted, all corners and modes | -124.3 | -27,180 | -44.6 (FF) | | 21 rule groups, 1,676 LVS shorts | cell area 18,368 | r09_clean_signoff_scan_order.rst |
+| run 14 place | c82f077 on run 13's power grid, 6 threads | global route | +1.46 | 0.0 | not timed | 0 | not run | not recorded | r09_clean_signoff_scan_order.rst |
+| run 14 cts | same database | clock tree | +1.1 | 0.0 | +4.5 | not run | not run | not recorded | r09_clean_signoff_scan_order.rst |
