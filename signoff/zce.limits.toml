@@ -116,3 +116,10 @@ max = 8
 figure = "drain_latency_spread"
 value = "bench_drain_latency_max - bench_drain_latency_min"
 max = 0
+
+# Outline fixed at RTL freeze: die 352.08 x 222.48 um (core 343.44 x 213.84 um
+# at 1.6:1 with 4.32 um margins), from the 52% starting utilization rule
+[[goal]]
+figure = "die_area_um2"
+min = 78300
+max = 78340
