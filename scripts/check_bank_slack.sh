@@ -11,6 +11,7 @@ export FIGURES_SPEF=$ZCE_BUILD/final.spef
 export FIGURES_PARASITICS=spef
 export FIGURES_REPORT=$ZCE_BUILD/reports/bank_slack.txt
 export FIGURES_EXTRA_SDC=
+threads=${ZCE_THREADS:-8}
 
 while [ $# -gt 0 ]; do
     case $1 in
@@ -24,4 +25,38 @@ while [ $# -gt 0 ]; do
         *) echo "$usage"; exit 2 ;;
     esac
 done
-exec openroad -no_init -no_splash -exit -threads 8 scripts/check_bank_slack.tcl
+
+# Unpack the FF Liberty beside the SS copies
+# These are the files that the hand-off unpacks for its fast model, and the
+# same rule makes them when the hand-off has not run yet.
+status=0
+nldm=$FLOW_HOME/platforms/asap7/lib/NLDM
+for slow in "$ZCE_BUILD"/lib/asap7sc7p5t_*_SS_nldm_*.lib; do
+    [ -e "$slow" ] || continue
+    fast=${slow/_SS_nldm_/_FF_nldm_}
+    [ -e "$fast" ] && continue
+    name=$(basename "$fast")
+    echo "Unpacking $fast"
+    if [ -e "$nldm/$name.gz" ]; then
+        gunzip -c "$nldm/$name.gz" > "$fast.partial" && mv "$fast.partial" "$fast"
+    elif [ -e "$nldm/$name" ]; then
+        cp "$nldm/$name" "$fast"
+    else
+        echo "FAIL  bank slack: no FF Liberty $name in $nldm"
+        status=1
+    fi
+done
+
+# Time each corner in its own session
+for corner in slow fast; do
+    echo "=== bank slack, $corner corner"
+    start=$SECONDS
+    FIGURES_STEP=$corner openroad -no_init -no_splash -exit -threads "$threads" scripts/check_bank_slack.tcl \
+        || status=1
+    echo "$corner corner took $((SECONDS - start)) s"
+done
+
+# Merge the corners into the report
+echo "=== bank slack, table"
+FIGURES_STEP=table openroad -no_init -no_splash -exit -threads 1 scripts/check_bank_slack.tcl || status=1
+exit $status
