@@ -1,7 +1,7 @@
 Zapateado-ZCE integration notes
 ===============================
 
-Zapateado-ZCE is delivered as one flat hard block, ``zce_top``, for the ASAP7 PDK. The fabric router abuts its south edge, where all wide buses land, and the clocks, resets, scan and the AXI4-Lite register port come in on the west edge. The behaviour at the ports is given in *Zapateado-ZCE interface*. These notes give what you must provide around the block.
+Zapateado-ZCE is delivered as one flat hard block, ``zce_top``, for the ASAP7 PDK. The fabric router abuts its south edge, where all wide buses land, and the clocks, resets, scan and the AXI4-Lite register port come in on the west edge. The behaviour at the ports is given in *Zapateado-ZCE interface*.
 
 Clocks
 ------
@@ -18,11 +18,28 @@ The two clocks are timed together as related clocks, and the crossing between th
 Resets
 ------
 
-``rst_n`` resets the core and ``lite_rst_n`` the AXI4-Lite port. Both are active low. You may assert them asynchronously, and the block releases them internally on the second rising edge of their own clock.
+``rst_n`` resets the core and ``lite_rst_n`` the AXI4-Lite port. Both are active low. You may assert them asynchronously, and the block releases each on the second rising edge of its own clock after the pin rises. Every other flop resets synchronously at the first of those edges, so the clocks need not run while a pin is low, but they must run for the release.
 
-The stream ports follow the AXI rule that both ends of an interface share its reset. The router's ends of ``desc_``, ``app_``, ``drain0_`` and ``drain1_`` must therefore be reset with ``rst_n``, and the AXI4-Lite master with ``lite_rst_n``.
+At power-up you must assert both resets, because the register port passes accesses to the core through a request flop that only ``lite_rst_n`` clears. After that the two are independent. Either can be asserted alone at any time, and they can be released in either order.
 
-The flash back end behind ``rdreq_`` and the read-return links is not reset with the engine. It must watch ``rdreq_active`` instead. Within 12 cycles of that signal falling at the block's pins, the back end must drop the credits it holds, stop sending beats and discard every read request that the engine issued before. The engine keeps ``rdreq_active`` low for 16 cycles after its own reset ends, and gives each link its 8 credits again, one a cycle, from the cycle after the rise. Route ``rdreq_active`` and the credits with equal delay, so that the back end sees the rise before the first credit. A reset of the back end alone loses beats that the engine still waits for, so it must be accompanied by a core reset of the engine. Firmware must then reload the zone table, because every zone is marked not valid after a core reset.
+The stream ports follow the AXI rule that both ends of an interface share its reset. The router's ends of ``desc_``, ``app_``, ``drain0_`` and ``drain1_`` must therefore be reset with ``rst_n``, and the AXI4-Lite master with ``lite_rst_n``. A core reset marks every zone not valid, so firmware must reload the zone table after it.
+
+Flash back end
+--------------
+
+The flash back end behind ``rdreq_`` and the four read-return links is not reset with the engine. It must follow these rules, which *Zapateado-ZCE interface* states in full:
+
+* It answers every read request taken on ``rdreq_`` with exactly 257 beats for the request's slot, indexes 0 to 256, on any mix of links and in any order. A failed read is answered in full, with ``rtnN_error`` set on the failed beats.
+* It sends a beat on a link only while it holds a credit of that link, and each beat uses one. Each cycle with ``rtnN_credit`` high returns one credit. A link has 8 credits, and the back end holds none when the link opens.
+* Within 12 cycles of ``rdreq_active`` falling at the block's pins, it drops the credits it holds, stops sending beats and discards every read request that the engine issued before. The flight time of its last beat counts in the 12 cycles.
+* It takes credits again only after it has seen ``rdreq_active`` rise.
+
+The engine keeps ``rdreq_active`` low for 16 cycles after its own reset ends, and returns each link's 8 credits one a cycle from the cycle after the rise. Route ``rdreq_active`` and the credits with equal delay, so that the back end sees the rise before the first credit. A reset of the back end alone loses beats that the engine still waits for, so it must be accompanied by a core reset of the engine. The engine has no read timeout. A read that is never answered holds its slot until a core reset, and firmware can find it from the slot ages in ``SLOT_STATUS``.
+
+Router
+------
+
+The drain ports hold the ``tlast`` beat of a block until the other port has sent the ``tlast`` of the older block of the same zone. The receiver must therefore accept the two drain ports independently. A router that arbitrates by packet and keeps one port's ``tready`` low until it has seen ``tlast`` on the other port can stop both ports for good. It may stall either port for a while, as long as the stall does not wait on the other port.
 
 Pin order
 ---------
@@ -58,7 +75,7 @@ The south edge carries the router's buses in the router's port order, west to ea
      - ``tvalid``, ``tdata[127:0]``, ``tlast``, ``tuser[8:0]``, ``tready``
      - 2 x 140
 
-These are 1,185 pins. The west edge carries 145 pins, south to north, in this order:
+These are 1,185 pins on M5. The west edge carries 145 pins on M4, south to north, with the least significant bit of each bus at its south end, in this order:
 
 ==========  ===========================================================================================
 Order       Signals
@@ -72,60 +89,89 @@ Order       Signals
 23 to 26    ``s_axil_rvalid``, ``s_axil_rready``, ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]``
 ==========  ===========================================================================================
 
-Router
-------
-
-The drain ports hold the ``tlast`` beat of a block until the other port has sent the ``tlast`` of the older block of the same zone. The receiver must therefore accept the two drain ports independently. A router that arbitrates by packet and keeps one port's ``tready`` low until it has seen ``tlast`` on the other port can stop both ports for good. It may stall either port for a while, as long as the stall does not wait on the other port.
+On each edge the pins are spread evenly over the length of the core and snapped to the routing tracks. ``zce_top_pins.csv`` gives the position of every pin.
 
 Timing budgets
 --------------
 
-Each budget is the delay outside the block, counted from the mean clock arrival over all registers of the port's clock, as the sign-off computes it. ``make port-clocks`` reports the arrivals and skew of the port registers against that mean. Minimum delays are 0. The inputs are driven by a ``BUFx2_ASAP7_75t_R`` and the outputs carry 5 fF.
+Each budget is the delay outside the block, counted from the mean clock arrival over all registers of the port's clock, as the sign-off computes it. ``make port-clocks`` reports the arrivals and skew of the port registers against that mean. Minimum delays are 0 in every mode. The inputs are driven by a ``BUFx2_ASAP7_75t_R`` and the outputs carry 5 fF. In ``shift`` mode a single clock at 10 ns on ``clk`` times every port.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 15 15 15
+   :widths: 40 10 14 18 18
 
    * - Ports
      - Direction
-     - Budget
-     - Clock
+     - Clock in ``func``
+     - ``func`` budget
+     - ``shift`` budget
    * - ``rtnN_valid``, ``rtnN_slot``, ``rtnN_index``, ``rtnN_error``, ``rtnN_data``
      - in
-     - 400 ps
      - ``core_clk``
+     - 400 ps
+     - 3,000 ps
    * - ``rtnN_credit``
      - out
-     - 380 ps
      - ``core_clk``
+     - 380 ps
+     - 3,000 ps
    * - ``app_tvalid``, ``app_tdata``, ``app_tlast`` and the same of ``desc_``
      - in
-     - 470 ps
      - ``core_clk``
+     - 470 ps
+     - 3,000 ps
    * - ``app_tready``, ``desc_tready``
      - out
-     - 380 ps
      - ``core_clk``
+     - 380 ps
+     - 3,000 ps
    * - ``rdreq_valid``, ``rdreq_data``, ``rdreq_active``
      - out
-     - 380 ps
      - ``core_clk``
+     - 380 ps
+     - 3,000 ps
    * - ``rdreq_ready``
      - in
-     - 470 ps
      - ``core_clk``
+     - 470 ps
+     - 3,000 ps
    * - ``drainN_tvalid``, ``drainN_tdata``, ``drainN_tlast``, ``drainN_tuser``
      - out
-     - 380 ps
      - ``core_clk``
+     - 380 ps
+     - 3,000 ps
    * - ``drainN_tready``
      - in
-     - 470 ps
      - ``core_clk``
+     - 470 ps
+     - 3,000 ps
    * - ``s_axil_*``, ``irq``
      - in and out
-     - 950 ps
      - ``lite_clk``
+     - 950 ps
+     - 3,000 ps
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - in
+     - ``core_clk``
+     - 282.5 ps (30% of the period)
+     - 3,000 ps
+   * - ``scan_out``
+     - out
+     - ``core_clk``
+     - 282.5 ps (30% of the period)
+     - 3,000 ps
+   * - ``rst_n``
+     - in
+     - none
+     - 941.6 ps inside the block
+     - 10,000 ps inside the block
+   * - ``lite_rst_n``
+     - in
+     - none
+     - 1,883.2 ps inside the block
+     - 10,000 ps inside the block
+
+The reset rows bound only the wire from the pin to the synchronizer, and hold is not checked on them, because assertion is asynchronous and the synchronizer resolves the release. In ``func`` mode ``test_mode`` and ``scan_en`` are held at 0, so their budgets time nothing there.
 
 AXI4-Lite and interrupt
 -----------------------
@@ -135,68 +181,284 @@ The register port is an AXI4-Lite slave with 12-bit addresses and 32-bit data on
 Scan
 ----
 
-=============  ==============================================================
-Mode           Pins
-=============  ==============================================================
-Functional     ``test_mode`` = 0, ``scan_en`` = 0, both clocks at speed
-Shift          ``test_mode`` = 1, ``scan_en`` = 1, ``clk`` at up to 100 MHz
-Capture        ``test_mode`` = 1, ``scan_en`` = 0, ``clk``
-=============  ==============================================================
+=============  =============  ===========  ===================================================
+Mode           ``test_mode``  ``scan_en``  Clocks
+=============  =============  ===========  ===================================================
+Functional     0              0            Both clocks at speed
+Shift          1              1            ``clk`` at up to 100 MHz, ``lite_clk`` unused
+Capture        1              0            ``clk`` at up to 100 MHz, ``lite_clk`` unused
+=============  =============  ===========  ===================================================
 
-There are 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the ``core_clk`` flops and differ in length by at most one flop. Chain 15 holds only the ``lite_clk`` flops and is much shorter. While ``test_mode`` is 1, the ``lite_clk`` flops are clocked from ``clk``, so ``lite_clk`` need not toggle. The reset synchronizers are not scanned, so you must hold ``rst_n`` and ``lite_rst_n`` high during shift and capture. The scan flop has only an inverting output, so the data are inverted at each stage of a chain, and your pattern generator must take this from the netlist. The chain lengths are given with the netlist.
+``test_mode`` switches the ``lite_clk`` flops onto ``clk``, so one scan clock serves every chain. The switch is a plain AND-OR of the two clocks and can clip a ``lite_clk`` pulse, so change ``test_mode`` only with the clocks stopped, or reset the block after the change. ``scan_en`` selects the scan input of every flop and also opens every clock gate, so the whole design shifts. In capture the clock gates follow their own enables.
+
+There are 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the ``core_clk`` flops and differ in length by at most one flop. Chain 15 holds only the ``lite_clk`` flops and is much shorter. The four reset synchronizer flops are not scanned, so you must hold ``rst_n`` and ``lite_rst_n`` high during shift and capture, and assert both again before functional operation, because a test leaves every flop in an arbitrary state. The 20 SRAM macros are not covered by the chains, and the block has no memory self-test.
+
+The scan flop has only an inverting output, so the data are inverted at each stage of a chain. Take the chain order from the netlist. The scan chain list gives the length and clock of each chain and tells whether ``scan_out[k]`` carries the inverse of the bit shifted in at ``scan_in[k]``.
 
 Power
 -----
 
-The block's supply pins are its M9 straps, VDD and VSS, which run north to south. One pair of straps crosses each macro. Your grid must connect to all of them.
+The block's supply pins are its M9 straps, VDD and VSS, which run north to south, 16 shapes of each net. One pair of straps crosses each macro. Your grid must connect to all of them.
 
-The block holds its own static drop within 3% of the supply on each rail, measured from its M9 straps, with 3.5 mW for each staging macro and 1.5 mW for each other macro. The drop of the chip's grid down to those straps adds to this. In a hierarchy the IR-drop limit must therefore be shared out between the levels, so that the sum of the chip's drop to the straps and the block's own 3% stays within the chip's limit.
+The block takes 3% of the supply on each rail as its share of the static IR-drop limit (21 mV at the typical 0.7 V), counted from its M9 straps, with 3.5 mW for each staging macro and 1.5 mW for each other macro. The drop of your grid down to those straps adds to this, so it must stay within what your chip limit leaves after the block's 3%. In run 13 the sign-off IR check passed, with both nets fed over their 16 M9 shapes at 168.06 mW. Those figures are estimates, because the macro power is assumed and the macros have typical views only.
 
 Hand-off views
 --------------
 
-The views are delivered from the final routed database, one file each, and ``make handoff`` writes them into the ``handoff`` folder of the build. The target fails unless every view is present and not empty, and unless the abstract, the netlist, the timing models and the pin order carry exactly the ports of the database.
+The views come from the final routed database ``build/zce/final.odb``, one file each. ``make handoff`` writes them into ``build/zce/handoff/`` and then checks them. The target fails unless every view is present and not empty, and unless the abstract, the netlist, the timing models and the pin order carry exactly the ports of the database. ``make handoff-selftest`` runs the same check once on a broken copy, where it must fail. Deliver only views made with the default ``HANDOFF_PARASITICS=extracted``. The setting ``placement`` estimates the parasitics of a development database and is not for delivery.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 15 60
+   :widths: 20 10 40 30
 
    * - File
      - View
      - Content
+     - Made by
    * - ``zce_top.gds``
      - GDS
-     - Layout of the block
+     - Layout of the block. The fakeram macros have no layout, so each stands as an empty cell of its LEF name, to be replaced by the real memory.
+     - Streamed from ``final.def`` with KLayout by ``flow/gds.py`` in the finishing stage (``make final``), then copied
    * - ``zce_top.lef``
      - LEF
      - Abstract with the signal pins on M5 (south) and M4 (west), the M9 supply straps and the obstructions
+     - ``write_abstract_lef`` in ``flow/handoff.tcl``
    * - ``zce_top_slow.lib``
      - Liberty
      - Timing model at the slow corner (SS cells) in functional mode
+     - ``write_timing_model`` in ``flow/handoff_model.tcl``, one session per corner, on the delivered SPEF with the ``func`` and scan constraints
    * - ``zce_top_fast.lib``
      - Liberty
      - Timing model at the fast corner (FF cells) in functional mode
+     - As the slow model
    * - ``zce_top.v``
      - Netlist
      - Final scan-inserted Verilog netlist, without fillers, decaps and taps
+     - ``write_verilog`` in ``flow/handoff.tcl``, leaving out every master without a signal pin
    * - ``zce_top.spef``
      - SPEF
-     - Parasitics extracted from the final layout
+     - Parasitics extracted from the final layout at the platform's only RC corner
+     - ``extract_parasitics`` in the finishing stage, then copied
    * - ``zce_func.sdc``, ``zce_scan.sdc``
      - SDC
      - Functional mode, read in this order
+     - Copied from ``constraints/``
    * - ``zce_shift.sdc``, ``zce_scan.sdc``
      - SDC
      - Shift mode, read in this order
+     - Copied from ``constraints/``
    * - ``zce_top_pins.csv``
      - Pin order
      - Each signal port with its direction, edge, layer and the position of its centre along the edge in um, from the south-west corner
+     - ``flow/handoff.tcl`` from the port shapes of the database
+   * - ``zce_top_scan_chains.csv``
+     - Scan chain list
+     - For each chain its number, length, scan-in and scan-out ports, clock and whether its output is inverted
+     - ``flow/handoff.tcl``, which traces each chain from its ``scan_in`` port through the netlist
    * - ``zce_top_ir.txt``
      - IR drop
      - Static drop of VDD and VSS as reported by the finishing stage
+     - ``flow/handoff_ir.tcl`` from the finishing stage's log
 
 The constraints take their port budgets from ``at_mean_arrival``, which they source from the installation of the sign-off tool, so your timer must provide that command when it reads them.
 
-The timing models hold the functional mode with ``test_mode`` and ``scan_en`` at 0, so these two ports have no arcs, and shift mode must be timed on the netlist and the SPEF. Ports without a timing path, such as the unused descriptor bits and the constant ``s_axil_bresp[0]`` and ``s_axil_rresp[0]``, have no arcs either. Every arc starts at the block's pin and contains no driver outside it, because the models are written without the driving cells of the constraints. Your timer adds your own drivers against the pin capacitance in the model. The setup and hold values are single numbers, found with an ideal transition at the pin. They are counted from the clock pin, so they contain the clock tree's insertion delay, which the clock pins carry as minimum and maximum clock tree path arcs. Both models rest on the one SPEF, which is extracted at the platform's only RC corner. The models also list VDD and VSS as input pins without arcs.
+The timing models hold the functional mode with ``test_mode`` and ``scan_en`` at 0, so these two ports have no arcs, and shift mode must be timed on the netlist and the SPEF. Ports without a timing path, such as the unused descriptor bits, ``s_axil_wstrb`` and the constant ``s_axil_bresp[0]`` and ``s_axil_rresp[0]``, have no arcs either. Every arc starts at the block's pin and contains no driver outside it, because the models are written without the driving cells of the constraints. Your timer adds your own drivers against the pin capacitance in the model. The setup and hold values are single numbers, found with an ideal transition at the pin. They are counted from the clock pin, so they contain the clock tree's insertion delay, which the clock pins carry as minimum and maximum clock tree path arcs. Both models rest on the one SPEF. The models also list VDD and VSS as input pins without arcs.
 
 The SRAM macros have only a typical timing view, which both models use with the 10% derate of the constraints. Every path through a macro in either model is therefore an estimate.
+
+The IR report is the finishing stage's own analysis, which feeds the grid from the flow's default source points and leaves out the assumed macro power, so it is not the sign-off figure. In run 7 it read 6.89% on VDD and 7.85% on VSS at 166.5 mW, while the sign-off IR check, which feeds both nets over their M9 shapes, passed.
+
+Results of the final run
+------------------------
+
+These two tables hold the figures of the final run, taken from its RTL and its routed, extracted database.
+
+Drain latency per bank
+~~~~~~~~~~~~~~~~~~~~~~
+
+The latency run of the testbench sends one copy block at a time through a slot in each bank and measures, at the ports, the cycles from the block's last read-return beat to its first drain beat. The drain read latency ``L`` is that figure less the 6 cycles to the first staging read, and it must be the same for every bank and at most 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Bank
+     - Last return beat to first drain beat (cycles)
+     - Drain read latency ``L`` (cycles)
+   * - 0
+     -
+     -
+   * - 1
+     -
+     -
+   * - 2
+     -
+     -
+   * - 3
+     -
+     -
+   * - 4
+     -
+     -
+   * - 5
+     -
+     -
+   * - 6
+     -
+     -
+   * - 7
+     -
+     -
+   * - 8
+     -
+     -
+   * - 9
+     -
+     -
+   * - 10
+     -
+     -
+   * - 11
+     -
+     -
+   * - 12
+     -
+     -
+   * - 13
+     -
+     -
+   * - 14
+     -
+     -
+   * - 15
+     -
+     -
+
+Worst slack per bank
+~~~~~~~~~~~~~~~~~~~~
+
+``make bank-slack`` times ``final.odb`` with ``final.spef`` at the slow and fast corners and reports, for each staging bank, the worst slack of the request paths into the bank and of the return paths from the bank to the drains, in ``build/zce/reports/bank_slack.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 15 15 15 15
+
+   * - Bank
+     - Request setup SS (ps)
+     - Request hold SS (ps)
+     - Request hold FF (ps)
+     - Return setup SS (ps)
+     - Return hold SS (ps)
+     - Return hold FF (ps)
+   * - 0
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 1
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 2
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 3
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 4
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 5
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 6
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 7
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 8
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 9
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 10
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 11
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 12
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 13
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 14
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 15
+     -
+     -
+     -
+     -
+     -
+     -

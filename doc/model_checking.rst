@@ -2,7 +2,7 @@ Model checking
 ==============
 
 The message protocol of the zone copy engine and the pipeline of its zone
-serializer are checked in Murphi before their RTL is written. Both models
+serializer were checked in Murphi before their RTL was written. Both models
 use the smallest sizes at which requests collide. They are explored
 exhaustively by Rumur, which turns each model into a C program that is then
 compiled and run.
@@ -222,7 +222,8 @@ Results
 -------
 
 These figures come from ``make -f model/murphi/model.mk model`` on the
-project machine, which is what ``make model`` runs. Times are for the
+project machine at commit 25ac726, which added the models, and the models
+have not changed since. ``make model`` runs the same target. Times are for the
 verifier alone on four threads and vary with the load on the machine (the
 serializer took 110 s to 146 s in three runs). Compiling each verifier
 takes about 15 s more, and the whole target took 6 min 45 s.
@@ -385,8 +386,8 @@ Counterexamples and bench tests
 Each counterexample below was produced by the named model with the rule
 broken as in the seeded faults table. Every one is now a check of the
 top-level testbench (``tb/zce_tb.sv``). The last column names the run and
-the bench task. The first three are in the core_reset run; the first is
-also checked after the power-on reset in every run. The fourth, sixth and
+the bench task. The first three are in the core_reset run, and the first
+is also checked after the power-on reset in every run. The fourth, sixth and
 seventh are in same_zone, and the fifth is in errors.
 
 The AXI4-Lite port does not give the exact cycle of a firmware write. So the
@@ -461,9 +462,9 @@ must wait. It is then taken in the cycle after the copy's last extent.
        a zone with capacity 1000 and write pointer 990 is held after two
        ranges, which are granted. A 4-block append to the zone is offered
        and must wait. The last extent overruns, and the append is taken in
-       the next cycle. Checks: copy status 3 with first LBA at 990; append
-       status 0 at 995, with its record right after the copy's; write
-       pointer 999 and the zone still open. A last append then fills the
+       the next cycle. The checks are copy status 3 with first LBA 990,
+       append status 0 at 995 with its record right after the copy's, and
+       write pointer 999 with the zone still open. A last append then fills the
        zone. The scoreboard also checks the drained blocks.
    * - Firmware rewrites a zone with a new start and capacity. An append
        that read the table before the write takes the write pointer from

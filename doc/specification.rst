@@ -168,7 +168,7 @@ shift    1              free         ``clk`` at 100 MHz (10 ns) clocks all flops
 
 In ``shift`` mode ``zce_clock_mux`` clocks the ``lite_clk`` flops from ``clk``, so one scan clock serves all chains. The constraints of that mode leave ``scan_en`` free, so both the shift paths and the capture paths through the muxed clock are timed.
 
-Scan is full except for the reset synchronizers. After synthesis each ``DFFHQNx1`` flop is swapped for ``SDFHx1``, and the chains are stitched in placement order, with the flops of each clock gate kept together, so that a chain changes clock subtree only about 160 times in 23,458 links. There are 16 chains from ``scan_in[k]`` to ``scan_out[k]``, of balanced length, and the ``lite_clk`` flops form a chain of their own. No chain ends on the first stage of a synchronizer. The clock gates are ``ICGx*_ASAP7_75t_R`` cells behind ``zce_clock_gate``, with SE tied to ``scan_en``. Note that the ``SDFHx1`` cell has only a QN output, so the data are inverted at each stage of a chain.
+Scan is full except for the reset synchronizers. After synthesis each ``DFFHQNx1`` flop is swapped for ``SDFHx1``, and the chains are stitched in placement order, with the flops of each clock gate kept together, so that few links of a chain change clock group (162 in run 14). There are 16 chains from ``scan_in[k]`` to ``scan_out[k]``, of balanced length, and the ``lite_clk`` flops form a chain of their own. No chain ends on the first stage of a synchronizer. The clock gates are ``ICGx*_ASAP7_75t_R`` cells behind ``zce_clock_gate``, with SE tied to ``scan_en``. Note that the ``SDFHx1`` cell has only a QN output, so the data are inverted at each stage of a chain.
 
 Floorplan
 ---------
@@ -196,7 +196,7 @@ Die                    352.08 x 222.48 um, core at (4.32, 4.32)
 Bank row
 ~~~~~~~~
 
-The staging banks stand in one row along the north edge in index order, bank 0 at the west end, as eight mirrored pairs. In each pair the west bank is placed MY and the east bank R0, so their pin edges face a shared channel. The channels carry soft placement blockages only, because a repair buffer over the bank row may have no other legal row within the legalizer's reach. The placer does not keep logic out of a soft blockage, so the channels also hold cells (5,693 in run 6), beside the bank pins that most of them serve. The channels take the width that the macros leave, at least 4 um each, so the row runs from end to end of the core. At the synthesized size the core is 343.44 um wide, which gives channels of (343.44 - 16 x 16.72) / 8 = 9.49 um, rounded down to 9.456 um on the 48 nm track pitch. With 4 um channels the row was 299.5 um long, and the placer filled the pocket east of it with bank registers up to 275 um from their banks. At 52% the row alone fits only with at least 4,560 um2 of cells (a core width of 299.5 um). If the first synthesis gives a die that is too narrow, the floorplan is redesigned before placement, for example by moving the westmost pair below the row at its west end.
+The staging banks stand in one row along the north edge in index order, bank 0 at the west end, as eight mirrored pairs. In each pair the west bank is placed MY and the east bank R0, so their pin edges face a shared channel. The channels carry soft placement blockages only, because a repair buffer over the bank row may have no other legal row within the legalizer's reach. The placer does not keep logic out of a soft blockage, so the channels also hold cells (5,693 in run 6), beside the bank pins that most of them serve. The channels take the width that the macros leave, at least 4 um each, so the row runs from end to end of the core. At the synthesized size the core is 343.44 um wide, which gives channels of (343.44 - 16 x 16.72) / 8 = 9.49 um, rounded down to 9.456 um on the 48 nm track pitch. With 4 um channels the row was 299.5 um long, and in run 3 the placer filled the pocket east of it with bank registers up to 275 um from their banks. At 52% the row alone fits only with at least 4,560 um2 of cells (a core width of 299.5 um). If the first synthesis gives a die that is too narrow, the floorplan is redesigned before placement, for example by moving the westmost pair below the row at its west end.
 
 The macros obstruct M1 to M4 only, so their nets leave over the banks on M5 to M7. The read data pins of a bank are at its south end and its write data pins in the middle. The fakeram inputs need about 50 ps of hold at every corner, which takes about five buffers for each input, and these are placed in the band below the row.
 
