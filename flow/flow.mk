@@ -21,12 +21,13 @@ LIB_SOURCES := $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap
   $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(group)_$(vt)_SS_nldm_*.lib*))))
 LIB_COPIES := $(patsubst %.gz,%,$(addprefix $(ZCE_BUILD)/lib/,$(notdir $(LIB_SOURCES))))
 
-.PHONY: synth floorplan scan pdn place clean-zce
+.PHONY: synth floorplan scan pdn gplace place clean-zce
 
 synth: $(ZCE_BUILD)/synth.v
 floorplan: $(ZCE_BUILD)/2_floorplan.odb
 scan: $(ZCE_BUILD)/3_scan.odb
 pdn: $(ZCE_BUILD)/4_pdn.odb
+gplace: $(ZCE_BUILD)/5_1_gplace.odb
 place: $(ZCE_BUILD)/5_place.odb
 
 $(ZCE_BUILD)/lib/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib.gz
@@ -50,7 +51,10 @@ $(ZCE_BUILD)/3_scan.odb: $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD
 $(ZCE_BUILD)/4_pdn.odb: $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/3_scan.odb
 	$(OPENROAD) -no_init -exit -threads $(ZCE_THREADS) -log $(ZCE_BUILD)/4_pdn.log $<
 
-$(ZCE_BUILD)/5_place.odb: $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/4_pdn.odb $(SDC_FILES)
+$(ZCE_BUILD)/5_1_gplace.odb: $(FLOW_DIR)/gplace.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/4_pdn.odb $(SDC_FILES)
+	$(OPENROAD) -no_init -exit -threads $(ZCE_THREADS) -log $(ZCE_BUILD)/5_1_gplace.log $<
+
+$(ZCE_BUILD)/5_place.odb: $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/5_1_gplace.odb $(SDC_FILES)
 	$(OPENROAD) -no_init -exit -threads $(ZCE_THREADS) -log $(ZCE_BUILD)/5_place.log $<
 
 clean-zce:
