@@ -12,6 +12,7 @@ all: place
 -include flow/checks.mk
 -include flow/handoff.mk
 -include flow/figures.mk
+-include tb/latency.mk
 -include model/murphi/model.mk
 
 # Reference model tests

@@ -40,6 +40,10 @@ check port-clocks make port-clocks
 check bank-slack make bank-slack
 check figures-self-test make figures-self-test
 
+# Measure the drain read latency from every bank
+check drain-latency make drain-latency
+check drain-latency-self-test make drain-latency-self-test
+
 # Write and check the hand-off views
 check handoff make handoff
 check handoff-self-test make handoff-selftest
