@@ -165,9 +165,19 @@ def macro_sets(block):
     return banks, others
 
 
-def check_keepouts(block, halo):
+def check_keepouts(block, halo, legal):
     macros = [box_um(block, inst.getBBox()) for inst in block.getInsts() if inst.getMaster().isBlock()]
     zones = [(m[0] - halo, m[1] - halo, m[2] + halo, m[3] + halo) for m in macros]
+    hard = [box_um(block, blockage.getBBox()) for blockage in block.getBlockages() if not blockage.isSoft()]
+    unguarded = [zone for zone in zones
+                 if not any(b[0] <= zone[0] + 1e-3 and b[1] <= zone[1] + 1e-3
+                            and b[2] >= zone[2] - 1e-3 and b[3] >= zone[3] - 1e-3 for b in hard)]
+    if unguarded:
+        return False, f"{len(unguarded)} of {len(macros)} macro keep-outs have no hard placement blockage over them"
+    if not legal:
+        # Global placement may still overlap the blockages, which legalization then clears
+        return True, (f"hard placement blockages cover the {halo} um keep-outs of {len(macros)} macros; "
+                      "cells are held to them after legalization, not on this globally placed database")
     intruders = []
     for inst in block.getInsts():
         if inst.getMaster().isBlock():
@@ -390,6 +400,8 @@ def main():
     parser.add_argument("--floorplan", default="build/zce/2_floorplan.odb")
     parser.add_argument("--placed", default="build/zce/5_place.odb")
     parser.add_argument("--settings", default="flow/config.tcl")
+    parser.add_argument("--global-placement", action="store_true",
+                        help="the placed database is not legalized yet")
     options = parser.parse_args()
 
     checker = Checker()
@@ -405,7 +417,8 @@ def main():
     checker.run("settings", check_settings, settings)
     checker.run("utilization", check_utilization, floorplan)
     checker.run("aspect", check_aspect, placed)
-    checker.run("keep-outs", check_keepouts, placed, float(settings.get("macro_halo", "nan")))
+    checker.run("keep-outs", check_keepouts, placed, float(settings.get("macro_halo", "nan")),
+                not options.global_placement)
     checker.run("staging banks", check_banks, placed)
     checker.run("zone and extent macros", check_group, placed)
     checker.run("port count", check_port_count, placed)

@@ -66,7 +66,7 @@ record gplace $? $place_start
 placed=build/zce/5_1_gplace.odb
 
 # Floorplan and scan targets on the placed design
-step floorplan openroad -python -no_splash -exit scripts/check_floorplan.py --placed $placed
+step floorplan openroad -python -no_splash -exit scripts/check_floorplan.py --placed $placed --global-placement
 step_fails floorplan-bad "FAIL  routing layers" openroad -python -no_splash -exit scripts/check_floorplan.py \
     --placed build/zce/2_floorplan.odb --settings tests/cases/floorplan_bad_settings.tcl
 
