@@ -257,8 +257,8 @@ The views come from the final routed database ``build/zce/final.odb``, one file 
      - ``flow/handoff.tcl``, which traces each chain from its ``scan_in`` port through the netlist
    * - ``zce_top_ir.txt``
      - IR drop
-     - Static drop of VDD and VSS as reported by the finishing stage
-     - ``flow/handoff_ir.tcl`` from the finishing stage's log
+     - Worst and average static drop of VDD and VSS as a share of 0.63 V, with the macro powers and the activity that it rests on
+     - ``flow/handoff_ir.tcl``, OpenROAD's static analysis on the delivered SPEF, fed from the 16 M9 pin shapes of each net
 
 The constraints take their port budgets from ``at_mean_arrival``, which they source from the installation of the sign-off tool, so your timer must provide that command when it reads them.
 
@@ -266,7 +266,7 @@ The timing models hold the functional mode with ``test_mode`` and ``scan_en`` at
 
 The SRAM macros have only a typical timing view, which both models use with the 10% derate of the constraints. Every path through a macro in either model is therefore an estimate.
 
-The IR report is the finishing stage's own analysis, which feeds the grid from the flow's default source points and leaves out the assumed macro power, so it is not the sign-off figure. In run 7 it read 6.89% on VDD and 7.85% on VSS at 166.5 mW, while the sign-off IR check, which feeds both nets over their M9 shapes, passed.
+The IR report is the flow's own analysis, not the sign-off figure. It takes the macro powers of the specification (62 mW in all) and the timer's default activity, because no activity file of the workload run is read, so it is an estimate. On the routed database of run 9 it read 7.39% on VDD and 7.75% on VSS of 0.63 V at 177 mW, with the worst points on the M1 rails along the east edge of the core, beyond the last strap pair, while the sign-off IR check passed on the same grid in runs 9 and 13. The cause of the difference is not settled, and the block is held to the sign-off figure.
 
 Results of the final run
 ------------------------

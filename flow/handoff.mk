@@ -17,9 +17,10 @@ endif
 export ZCE_BUILD FLOW_HOME HANDOFF_PARASITICS
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,zce_top.gds zce_top.lef zce_top_slow.lib zce_top_fast.lib \
-  zce_top.v zce_top.spef zce_func.sdc zce_shift.sdc zce_scan.sdc zce_top_pins.csv zce_top_ir.txt)
+  zce_top.v zce_top.spef zce_func.sdc zce_shift.sdc zce_scan.sdc zce_top_pins.csv zce_top_scan_chains.csv \
+  zce_top_ir.txt)
 
-.PHONY: handoff handoff-selftest
+.PHONY: handoff handoff-selftest pin-order
 
 handoff: $(HANDOFF_VIEWS)
 	$(OPENROAD) -no_init -exit -threads 1 -log $(ZCE_BUILD)/10_handoff_check.log $(FLOW_DIR)/handoff_check.tcl
@@ -53,9 +54,10 @@ $(HANDOFF_SETTING):
 	@mkdir -p $(@D)
 	echo $(HANDOFF_PARASITICS) > $@
 
-# Write the abstract, the netlist and the pin order
+# Write the abstract, the netlist, the pin order and the scan chains
 # With placement parasitics the same session writes the estimated SPEF.
-HANDOFF_SESSION := $(HANDOFF)/zce_top.lef $(HANDOFF)/zce_top.v $(HANDOFF)/zce_top_pins.csv
+HANDOFF_SESSION := $(HANDOFF)/zce_top.lef $(HANDOFF)/zce_top.v $(HANDOFF)/zce_top_pins.csv \
+  $(HANDOFF)/zce_top_scan_chains.csv
 ifeq ($(HANDOFF_PARASITICS),placement)
 HANDOFF_SESSION += $(HANDOFF)/zce_top.spef
 $(HANDOFF_SESSION): $(HANDOFF_SLOW_LIBS) $(HANDOFF_SETTING)
@@ -79,14 +81,13 @@ $(HANDOFF)/zce_top_%.lib: $(FLOW_DIR)/handoff_model.tcl $(FLOW_DIR)/config.tcl $
     $(HANDOFF)/zce_top.spef constraints/zce_func.sdc constraints/zce_scan.sdc
 	ZCE_CORNER=$* $(OPENROAD) -no_init -exit -threads $(HANDOFF_THREADS) -log $(ZCE_BUILD)/10_handoff_$*.log $<
 
-# Take the IR drop of both nets from the finishing log
-# finish.tcl prints the drop only to its log, and the files that it names in
-# reports/ are written only for a grid with unconnected shapes.
-$(HANDOFF)/zce_top_ir.txt: $(FLOW_DIR)/handoff_ir.tcl $(ZCE_BUILD)/9_finish.log | $(HANDOFF_SLOW_LIBS)
-	$(OPENROAD) -no_init -exit -threads 1 $<
-
-$(ZCE_BUILD)/9_finish.log: $(ZCE_BUILD)/final.odb
-	@test -s $@ || { echo "$@ is missing, and the IR drop is found only there"; exit 1; }
+# Analyse the static IR drop of both nets
+# The finishing stage takes the macros' Liberty power, so the hand-off runs
+# its own analysis with the locked macro powers.
+$(HANDOFF)/zce_top_ir.txt: $(FLOW_DIR)/handoff_ir.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/final.odb \
+    $(HANDOFF)/zce_top.spef signoff/zce.limits.toml constraints/zce_func.sdc constraints/zce_scan.sdc \
+    $(HANDOFF_SLOW_LIBS)
+	$(OPENROAD) -no_init -exit -threads $(HANDOFF_THREADS) -log $(ZCE_BUILD)/10_handoff_ir.log $<
 
 # Copy the layout and the constraints
 $(HANDOFF)/zce_top.gds: $(ZCE_BUILD)/final.gds
@@ -97,17 +98,28 @@ $(HANDOFF)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Write the pin order table of the documents
+# The table is committed, so it is rewritten only on request, and the check
+# of the hand-off fails once it no longer agrees with the pin order view.
+PIN_ORDER_TABLE ?= doc/pin_order.csv
+
+pin-order: $(ZCE_BUILD)/final.odb
+	PIN_ORDER_DB=$< PIN_ORDER_TABLE=$(PIN_ORDER_TABLE) $(OPENROAD) -no_init -exit -threads 1 scripts/pin_order.tcl
+
 # Run the check once on a broken copy of the hand-off
-# The copy links every view and the case replaces a few of them, so the
-# check must report exactly the failures that the case lists.
+# The copy links every view and the case replaces a few of them, writes a
+# moved pin into a copy of the pin order table and cuts a scan chain in a
+# copy of the database, so the check must report exactly the failures that
+# the case lists.
 HANDOFF_BAD := $(ZCE_BUILD)/handoff_bad
 
 handoff-selftest: $(HANDOFF_VIEWS)
 	rm -rf $(HANDOFF_BAD)
 	mkdir -p $(HANDOFF_BAD)
 	ln -s $(abspath $(HANDOFF_VIEWS)) $(HANDOFF_BAD)/
-	HANDOFF_DIR=$(HANDOFF_BAD) $(OPENROAD) -no_init -exit tests/cases/handoff_bad_views.tcl
-	HANDOFF_DIR=$(HANDOFF_BAD) $(OPENROAD) -no_init -exit -threads 1 $(FLOW_DIR)/handoff_check.tcl \
+	HANDOFF_DIR=$(HANDOFF_BAD) $(OPENROAD) -no_init -exit -threads 1 tests/cases/handoff_bad_views.tcl
+	HANDOFF_DIR=$(HANDOFF_BAD) HANDOFF_DATABASE=$(HANDOFF_BAD)/final.odb HANDOFF_PIN_TABLE=$(HANDOFF_BAD)/pin_order.csv \
+	  $(OPENROAD) -no_init -exit -threads 1 $(FLOW_DIR)/handoff_check.tcl \
 	  > $(HANDOFF_BAD)/check.log 2>&1; status=$$?; cat $(HANDOFF_BAD)/check.log; \
 	if [ $$status -eq 0 ]; then echo "FAIL  the check passed a broken hand-off"; exit 1; fi
 	@while read -r pattern; do \

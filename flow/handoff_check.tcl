@@ -71,7 +71,7 @@ proc compare_ports {view expected found} {
 puts "Checking $handoff_dir"
 set views [list $design_top.gds $design_top.lef ${design_top}_slow.lib ${design_top}_fast.lib \
   $design_top.v $design_top.spef zce_func.sdc zce_shift.sdc zce_scan.sdc ${design_top}_pins.csv \
-  ${design_top}_ir.txt]
+  ${design_top}_scan_chains.csv ${design_top}_ir.txt]
 foreach view $views {
   set path $handoff_dir/$view
   if {![file exists $path]} {
@@ -84,12 +84,19 @@ foreach view $views {
 }
 
 # List the database's ports
-read_db $build_dir/final.odb
+set database $build_dir/final.odb
+if {[info exists ::env(HANDOFF_DATABASE)]} {
+  set database $::env(HANDOFF_DATABASE)
+}
+read_db $database
 set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDefUnits]
 set all_ports {}
 set signal_ports {}
 set supply_ports {}
 set port_layers {}
+set port_centres {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set direction [string tolower [$bterm getIoType]]
@@ -103,6 +110,9 @@ foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       lappend layers [[$box getTechLayer] getName]
+      dict set port_centres $name [list \
+        [expr {(([$box xMin] + [$box xMax]) / 2.0 - [$die xMin]) / $dbu}] \
+        [expr {(([$box yMin] + [$box yMax]) / 2.0 - [$die yMin]) / $dbu}]]
     }
   }
   dict set port_layers $name [lsort -unique $layers]
@@ -220,6 +230,7 @@ foreach corner {slow fast} {
 
 # Compare the pin order
 set path $handoff_dir/${design_top}_pins.csv
+set pin_rows {}
 if {[usable $path]} {
   set lines [split [string trim [read_file $path]] \n]
   verdict [string match "# *flow/handoff.tcl*" [lindex $lines 0]] \
@@ -230,6 +241,7 @@ if {[usable $path]} {
   foreach line [lrange $lines 2 end] {
     lassign [split $line ,] name direction edge layer position
     dict set csv_ports $name $direction
+    dict set pin_rows $name [list $edge $layer $position]
     if {[dict exists $last $edge] && $position <= [dict get $last $edge]} {
       lappend unordered $name
     }
@@ -237,6 +249,220 @@ if {[usable $path]} {
   }
   compare_ports ${design_top}_pins.csv $signal_ports $csv_ports
   verdict [expr {![llength $unordered]}] "${design_top}_pins.csv is in order along each edge"
+}
+
+# Compare the pin order table of the documents
+# The table gives the centre of each pin, the pin order view its position
+# along the edge.
+set table doc/pin_order.csv
+if {[info exists ::env(HANDOFF_PIN_TABLE)]} {
+  set table $::env(HANDOFF_PIN_TABLE)
+}
+set table_name [file tail $table]
+if {![usable $table]} {
+  verdict 0 "$table is missing or empty"
+} else {
+  set table_rows {}
+  foreach line [split [string trim [read_file $table]] \n] {
+    if {[string match #* $line] || $line eq "pin,edge,layer,x_um,y_um"} {
+      continue
+    }
+    lassign [split $line ,] name edge layer x y
+    dict set table_rows $name [list $edge $layer $x $y]
+  }
+  set differ {}
+  dict for {name row} $table_rows {
+    lassign $row edge layer x y
+    if {![dict exists $pin_rows $name]} {
+      lappend differ "$name not in the view"
+      continue
+    }
+    lassign [dict get $pin_rows $name] view_edge view_layer position
+    set along [expr {$edge in {south north} ? $x : $y}]
+    if {$edge ne $view_edge || $layer ne $view_layer || abs($along - $position) > 0.0005} {
+      lappend differ "$name at $edge $layer $along against $view_edge $view_layer $position"
+    }
+  }
+  dict for {name row} $pin_rows {
+    if {![dict exists $table_rows $name]} {
+      lappend differ "$name not in the table"
+    }
+  }
+  verdict [expr {[dict size $pin_rows] && ![llength $differ]}] \
+    "$table_name agrees with ${design_top}_pins.csv on [dict size $table_rows] pins[expr {[llength $differ] ? ", [llength $differ] differ: [join [lrange $differ 0 2] {, }]" : ""}]"
+  set moved {}
+  dict for {name row} $table_rows {
+    lassign $row edge layer x y
+    if {![dict exists $port_centres $name]} {
+      lappend moved "$name not a port"
+      continue
+    }
+    lassign [dict get $port_centres $name] port_x port_y
+    if {abs($x - $port_x) > 0.0005 || abs($y - $port_y) > 0.0005} {
+      lappend moved [format "%s at (%s %s) against (%.3f %.3f)" $name $x $y $port_x $port_y]
+    }
+  }
+  verdict [expr {[dict size $table_rows] && ![llength $moved]}] \
+    "$table_name pin centres match the database[expr {[llength $moved] ? ", [llength $moved] differ: [join [lrange $moved 0 2] {, }]" : ""}]"
+}
+
+# Tell buffers and inverters by name
+proc passes_scan {master} {
+  regexp {^(BUF|INV|HB)} [$master getName]
+}
+
+# Step from a net to the scan inputs and scan-out ports behind its repeaters
+proc scan_steps {net inverted} {
+  set steps {}
+  foreach bterm [$net getBTerms] {
+    if {[regexp {^scan_out\[\d+\]$} [$bterm getName]]} {
+      lappend steps [list [$bterm getName] "" $inverted]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend steps [list "" $inst $inverted]
+    } elseif {[passes_scan [$inst getMaster]]} {
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        set flip [string match INV* [[$inst getMaster] getName]]
+        lappend steps {*}[scan_steps [$output getNet] [expr {$inverted ^ $flip}]]
+      }
+    }
+  }
+  return $steps
+}
+
+# Find the clock of a flop from its clock pin back to a port
+# The test leg of the lite clock mux brings clk to every flop, so lite_clk
+# takes precedence.
+proc flop_clock {inst} {
+  set nets [list [[$inst findITerm CLK] getNet]]
+  set ports {}
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    if {[info exists ::net_clock($net)]} {
+      lappend ports {*}$::net_clock($net)
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set gate_clock [$driver findITerm CLK]
+      foreach input [expr {$gate_clock ne "NULL" ? [list $gate_clock] : [$driver getITerms]}] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  set clock [expr {"lite_clk" in $ports ? "lite_clk" : "clk" in $ports ? "clk" : "none"}]
+  set ::net_clock([[$inst findITerm CLK] getNet]) [list $clock]
+  return $clock
+}
+
+# Hold the scan chains to the database
+# Each chain is traced from its scan-in port through its flops and the
+# repeaters between them, and must end at the scan-out port that it lists.
+set path $handoff_dir/${design_top}_scan_chains.csv
+if {[usable $path]} {
+  set chain_rows {}
+  foreach line [lrange [split [string trim [read_file $path]] \n] 2 end] {
+    lassign [split $line ,] chain length scan_in scan_out clock inverted
+    dict set chain_rows $scan_in [list $chain $length $scan_out $clock $inverted]
+  }
+  set database_inputs {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[\d+\]$} [$bterm getName]]} {
+      lappend database_inputs [$bterm getName]
+    }
+  }
+  set unlisted {}
+  foreach port [lsort -dictionary $database_inputs] {
+    if {![dict exists $chain_rows $port]} {
+      lappend unlisted $port
+    }
+  }
+  set unknown {}
+  foreach port [dict keys $chain_rows] {
+    if {$port ni $database_inputs} {
+      lappend unknown $port
+    }
+  }
+  verdict [expr {[llength $database_inputs] && ![llength $unlisted] && ![llength $unknown]}] \
+    "${design_top}_scan_chains.csv lists [dict size $chain_rows] chains for [llength $database_inputs] scan-in ports[expr {[llength $unlisted] ? ", missing [join $unlisted]" : ""}][expr {[llength $unknown] ? ", not ports [join $unknown]" : ""}]"
+
+  set unreached {}
+  set wrong_lengths {}
+  set wrong_clocks {}
+  set flops 0
+  dict for {scan_in row} $chain_rows {
+    lassign $row chain length scan_out clock inverted
+    set bterm [$block findBTerm $scan_in]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    set parity 0
+    set count 0
+    set clocks {}
+    set end ""
+    while {$count <= $logical_cells} {
+      set steps [scan_steps $net $parity]
+      if {[llength $steps] != 1} {
+        set end "[llength $steps] successors after $count flops"
+        break
+      }
+      lassign [lindex $steps 0] port flop parity
+      if {$port ne ""} {
+        set end $port
+        break
+      }
+      incr count
+      dict set clocks [flop_clock $flop] 1
+      set output [$flop findITerm QN]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        set end "no scan output on [$flop getName]"
+        break
+      }
+      set parity [expr {!$parity}]
+      set net [$output getNet]
+    }
+    if {$end ne $scan_out} {
+      lappend unreached "chain $chain ends at [expr {$end eq "" ? "a loop" : $end}]"
+      continue
+    }
+    incr flops $count
+    if {$count != $length} {
+      lappend wrong_lengths "chain $chain has $count, not $length"
+    }
+    set traced [join [lsort [dict keys $clocks]] " "]
+    set traced_inversion [expr {$parity ? "yes" : "no"}]
+    if {$traced ne $clock || $traced_inversion ne $inverted} {
+      lappend wrong_clocks "chain $chain is $traced, inverted $traced_inversion"
+    }
+  }
+  verdict [expr {![llength $unreached]}] \
+    "${design_top}_scan_chains.csv chains reach their scan-out ports[expr {[llength $unreached] ? ", [join [lrange $unreached 0 3] {, }]" : ""}]"
+  verdict [expr {![llength $wrong_lengths]}] \
+    "${design_top}_scan_chains.csv lengths match the database, $flops flops traced[expr {[llength $wrong_lengths] ? ", [join [lrange $wrong_lengths 0 3] {, }]" : ""}]"
+  verdict [expr {![llength $wrong_clocks]}] \
+    "${design_top}_scan_chains.csv clocks and inversion match the database[expr {[llength $wrong_clocks] ? ", [join [lrange $wrong_clocks 0 3] {, }]" : ""}]"
 }
 
 # Warn of estimated parasitics

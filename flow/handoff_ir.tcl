@@ -4,48 +4,144 @@ source [file dirname [info script]]/config.tcl
 set handoff_dir $build_dir/handoff
 file mkdir $handoff_dir
 
-# Collect the IR reports of the finishing log
-# The finishing stage prints the drop of each net only to its log. The error
-# files that it names in reports/ hold connectivity faults and are not written
-# for a connected grid.
-set log $build_dir/9_finish.log
-set handle [open $log]
-set lines [split [read $handle] \n]
+# Read the locked macro powers
+# The IR budget of the specification assumes a fixed power for each SRAM
+# macro, so the power of the fakeram Liberty views is replaced.
+set limits signoff/zce.limits.toml
+set handle [open $limits]
+set section ""
+set macro_mw {}
+foreach line [split [read $handle] \n] {
+  if {[regexp {^\s*\[([^\]]+)\]} $line -> section]} {
+    continue
+  }
+  if {$section eq "power.macro_mw" && [regexp {^\s*(\w+)\s*=\s*([0-9.]+)} $line -> master mw]} {
+    dict set macro_mw $master $mw
+  }
+  if {$section eq "limits" && [regexp {^\s*ir_drop_pct\s*=\s*([0-9.]+)} $line -> ir_limit]} {
+    set ir_drop_limit $ir_limit
+  }
+}
 close $handle
-set report "# $design_top static IR drop, written by flow/handoff_ir.tcl from [file tail $log]\n"
+foreach master $macro_masters {
+  if {![dict exists $macro_mw $master]} {
+    error "$limits gives no power for $master"
+  }
+}
+if {![info exists ir_drop_limit]} {
+  error "$limits gives no ir_drop_pct"
+}
+
+# Read the design and its parasitics
+suppress_message STA 1212
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty $lib
+}
+read_db $build_dir/final.odb
+read_spef $handoff_dir/$design_top.spef
+set block [ord::get_db_block]
+set parasitics extracted
+if {[info exists ::env(HANDOFF_PARASITICS)]} {
+  set parasitics $::env(HANDOFF_PARASITICS)
+}
+
+# Read the functional constraints on the built tree
+# test_mode and scan_en stay at 0 as in operation.
+set ::clock_tree_built 1
+utl::teeStringBegin
+foreach sdc $func_sdc {
+  read_sdc $sdc
+}
+set sdc_messages [utl::teeStringEnd]
+if {[regexp -line {^.*(Warning|Error|WARNING|ERROR).*$} $sdc_messages line]} {
+  error "the SDC did not read cleanly: $line"
+}
+set_propagated_clock [all_clocks]
+
+# Give the grid its resistances
+# The platform's RC table stops at M7, so M8 and M9 take the values of the
+# finishing stage.
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Fix the power of every macro
+set macro_count {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $macro_mw $master]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $macro_mw $master] * 1e-3}]
+    dict incr macro_count $master
+  }
+}
+set macro_total 0.0
+set macro_text {}
+foreach master $macro_masters {
+  set count [dict get $macro_count $master]
+  set mw [dict get $macro_mw $master]
+  set macro_total [expr {$macro_total + $count * $mw}]
+  lappend macro_text "$count $master at $mw mW"
+}
+
+# Analyse both nets
+# The analysis feeds each net at its pins, which are the M9 straps.
+set_pdnsim_net_voltage -net VDD -voltage $supply_voltage
+set_pdnsim_net_voltage -net VSS -voltage 0
+set results {}
+set blocks {}
 foreach net {VDD VSS} {
-  if {[lsearch -exact $lines "\[INFO PSM-0040\] All shapes on net $net are connected."] < 0} {
-    error "$log does not report that every shape of $net is connected"
-  }
-  set blocks {}
-  for {set index 0} {$index < [llength $lines]} {incr index} {
-    if {![string match "#*IR report*" [lindex $lines $index]]} {
-      continue
-    }
-    set last [lsearch -start [expr {$index + 1}] -regexp $lines {^#+$}]
-    if {$last < 0} {
-      error "$log has an IR report without its closing line"
-    }
-    set block [lrange $lines $index $last]
-    if {[lsearch -regexp $block "^Net\\s+: $net\$"] >= 0} {
-      lappend blocks [join $block \n]
-    }
-    set index $last
-  }
-  if {[llength $blocks] != 1} {
-    error "$log has [llength $blocks] IR reports of $net, expected one"
-  }
-  foreach field {{Worstcase IR drop} {Percentage drop}} {
-    if {![regexp -line "^$field\\s*: \\S+" [lindex $blocks 0]]} {
-      error "the IR report of $net in $log has no '$field' line"
+  set shapes 0
+  foreach bterm [[$block findNet $net] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M9"} {
+          error "$net has a pin shape on [[$box getTechLayer] getName], expected M9 only"
+        }
+        incr shapes
+      }
     }
   }
-  append report [lindex $blocks 0] \n
-  puts [lindex $blocks 0]
+  dict set results $net shapes $shapes
+  utl::teeStringBegin
+  analyze_power_grid -net $net
+  set text [utl::teeStringEnd]
+  if {![string match "*All shapes on net $net are connected*" $text]} {
+    error "the grid of $net has unconnected shapes"
+  }
+  foreach {field key} {{Total power} power {Worstcase IR drop} worst {Average IR drop} average
+      {Percentage drop} share} {
+    if {![regexp -line "^$field\\s*: (\\S+) (W|V|%)\$" $text -> value]} {
+      error "the IR report of $net has no '$field' line"
+    }
+    dict set results $net $key $value
+  }
+  if {abs([dict get $results $net share] - 100.0 * [dict get $results $net worst] / $supply_voltage) > 0.05} {
+    error "the percentage drop of $net is not a share of $supply_voltage V"
+  }
+  set first [string first "##########" $text]
+  lappend blocks [string trim [string range $text $first end]]
 }
 
 # Write the report
-set handle [open $handoff_dir/${design_top}_ir.txt w]
-puts -nonewline $handle $report
-close $handle
-puts "Wrote $handoff_dir/${design_top}_ir.txt"
+set total_mw [expr {[dict get $results VDD power] * 1e3}]
+set report [open $handoff_dir/${design_top}_ir.txt w]
+puts $report "# $design_top static IR drop, written by flow/handoff_ir.tcl from final.odb and $design_top.spef"
+puts $report "# Estimate: the SRAM macros have typical views only, and their power is the assumed figure below."
+puts $report ""
+puts $report [format "Supply          %.2f V at the slow corner (SS cells), %s parasitics" $supply_voltage $parasitics]
+puts $report "Sources         the M9 pins, [dict get $results VDD shapes] shapes of VDD and [dict get $results VSS shapes] of VSS"
+puts $report [format "Macro power     %s, %.1f mW in all (%s)" [join $macro_text ", "] $macro_total $limits]
+puts $report "Logic activity  the timer's default activity in functional mode, not the workload run, since no activity file of that run is read"
+puts $report [format "Logic power     %.1f mW" [expr {$total_mw - $macro_total}]]
+puts $report [format "Total power     %.1f mW" $total_mw]
+puts $report "Limit           $ir_drop_limit % of the supply on each rail ($limits)"
+puts $report ""
+puts $report [format "%-4s %-11s %-16s %s" Net "Worst drop" "Share of $supply_voltage V" "Average drop"]
+foreach net {VDD VSS} {
+  puts $report [format "%-4s %-11s %-16s %.1f mV" $net [format "%.1f mV" [expr {[dict get $results $net worst] * 1e3}]] \
+    "[dict get $results $net share] %" [expr {[dict get $results $net average] * 1e3}]]
+}
+puts $report ""
+puts $report [join $blocks \n]
+close $report
+puts [exec cat $handoff_dir/${design_top}_ir.txt]
