@@ -566,5 +566,19 @@ create_ndr -name clock_double -width *1 \
   -spacing [list M1:M9 *1 [string map {- :} $cts_route_layers] *2]
 assign_ndr -ndr clock_double -all_clocks
 
+# Keep the completion queue's record clocks at default spacing
+# Its 64 gated records pack 880 short clock nets (median 21 um) into one
+# area. With the rule on them, global route left overflow there and then
+# took the rule off one net per ten extra iterations, for 45 minutes in run
+# 13 and a varying count of rounds from run to run.
+set record_clock_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && [string match *u_completion_queue.gen_record* [$net getName]]} {
+    $net setNonDefaultRule NULL
+    incr record_clock_nets
+  }
+}
+puts "Record clock nets at default spacing: $record_clock_nets"
+
 write_db $build_dir/6_cts.odb
 puts "Wrote $build_dir/6_cts.odb"
