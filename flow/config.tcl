@@ -114,6 +114,12 @@ if {[info exists ::env(ZCE_ROUTE_THREADS)]} {
 set grepair_slew_margin 10
 set grepair_cap_margin 10
 
+# Repair rounds on the final global routes
+set grepair_final_rounds 1
+
+# Hold margin of the post-route repair at FF
+set eco_hold_margin 5
+
 # Stop detailed routing after some iterations
 # ZCE_DROUTE_END_ITER ends detailed routing after the given iteration (0 for
 # the first only), so that a whole sign-off fits a working day; the route

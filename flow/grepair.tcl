@@ -71,6 +71,27 @@ if {[catch {global_route -congestion_report_file $report_dir/7_repair_congestion
 }
 puts [format "global_route %.1f min, no overflow" [expr {([clock seconds] - $start) / 60.0}]]
 
+# Repair again on the routes that detailed routing gets
+# The full route moves long nets off the routes that the repairs saw: run 13
+# went from -1.0 ps after setup repair to -167.9 ps after it. Each round
+# repairs on the current routes and reroutes only the nets it touched.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+for {set round 1} {$round <= $grepair_final_rounds} {incr round} {
+  set start [clock seconds]
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $grepair_slew_margin -cap_margin $grepair_cap_margin
+  repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100
+  repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $report_dir/7_repair_round${round}_congestion.rpt
+  estimate_parasitics -global_routing
+  puts [format "final repair round %d %.1f min" $round [expr {([clock seconds] - $start) / 60.0}]]
+  report_worst_slack -max -digits 1
+}
+
 # Report timing and skew at the slow corner
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/7_repair_electrical.txt
