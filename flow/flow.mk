@@ -61,12 +61,13 @@ clean-zce:
 	rm -rf $(ZCE_BUILD)
 
 # Clock tree, routing and finishing
-.PHONY: cts groute grepair route final
+.PHONY: cts groute grepair route eco final
 
 cts: $(ZCE_BUILD)/6_cts.odb
 groute: $(ZCE_BUILD)/7_groute.odb
 grepair: $(ZCE_BUILD)/7_repair.odb
 route: $(ZCE_BUILD)/8_route.odb
+eco: $(ZCE_BUILD)/8_eco.odb
 final: $(ZCE_BUILD)/final.odb $(ZCE_BUILD)/final.gds
 
 $(ZCE_BUILD)/6_cts.odb: $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/5_place.odb $(SDC_FILES)
@@ -80,6 +81,15 @@ $(ZCE_BUILD)/7_repair.odb: $(FLOW_DIR)/grepair.tcl $(FLOW_DIR)/scan_enable.tcl $
 
 $(ZCE_BUILD)/8_route.odb: $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/7_repair.odb
 	$(OPENROAD) -no_init -exit -threads $(ZCE_ROUTE_THREADS) -log $(ZCE_BUILD)/8_route.log $<
+
+# Post-route repair, at FF and then at SS, each with its own detailed route
+FAST_LIB_COPIES := $(subst _SS_nldm_,_FF_nldm_,$(LIB_COPIES))
+
+$(ZCE_BUILD)/8_eco_fast.odb: $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/8_route.odb $(SDC_FILES) $(FAST_LIB_COPIES)
+	ZCE_ECO_CORNER=fast $(OPENROAD) -no_init -exit -threads $(ZCE_ROUTE_THREADS) -log $(ZCE_BUILD)/8_eco_fast.log $<
+
+$(ZCE_BUILD)/8_eco.odb: $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/8_eco_fast.odb $(SDC_FILES)
+	ZCE_ECO_CORNER=slow $(OPENROAD) -no_init -exit -threads $(ZCE_ROUTE_THREADS) -log $(ZCE_BUILD)/8_eco.log $<
 
 # finish.tcl writes the database, the DEF and the GDS in one run
 $(ZCE_BUILD)/final.odb $(ZCE_BUILD)/final.gds &: $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/8_route.odb $(SDC_FILES)
