@@ -42,6 +42,13 @@ proc legalize {pass} {
   }
 }
 
+# Give every tie load a tie cell of its own
+# Synthesis leaves one TIELO for 72 loads across the die. Its net kept 1.1 ns
+# of slew after the repair stage of run 15 and reached 3.41 ns in run 13's
+# sign-off, because repair_design only buffers it.
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
+
 # Repair and legalize
 estimate_parasitics -placement
 repair_design

@@ -65,16 +65,17 @@ The project needs the machine's `signoff` command, which is the sign-off (only S
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement and global route, `scripts/check_floorplan.py`, the scan shift simulation and the reset X-check (each also once on a bad input), and `signoff run --early` on the placed database; it takes about 80 minutes, most of it in placement |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, and beside it the flow through global placement and scan stitching (`make gplace`); then `scripts/check_floorplan.py` on that database, and side by side the scan shift simulation and the reset X-check (each also once on a bad input) and `signoff run --early`; it took 23.6 minutes at 6 threads in CI test 16 (commit c89fa07), beside run 16's flow at 8 threads, 20.6 of them in synthesis and global placement |
 | `make model-test` | the reference model's unit tests |
 | `make bench` | every run of the top-level testbench in Verilator |
 | `make model` | the Murphi protocol and pipeline models (outside CI) |
-| `make place` | synthesis, floorplan, scan flop swap, power grid, placement and global route into `build/zce/` |
+| `make gplace`, `make place` | synthesis, floorplan, scan flop swap, power grid and global placement with scan stitching and port buffers (`5_1_gplace.odb`), then timing repair, legalization and a congestion route (`5_place.odb`), into `build/zce/` |
 | `make final` | clock trees, global route, the repair stage, detailed routing, filler, extraction, power and the GDS into `build/zce/` |
 | `make signoff` | every stage to GDS, then `signoff run signoff/zce.toml -j 12`, the floorplan check, the scan shift simulation, the reset X-check, the three figure checks and their self-test, and the hand-off, with one summary of their verdicts; `ZCE_DROUTE_END_ITER=0 make signoff` stops detailed routing after its first iteration, and took 3 hours 46 minutes from a clean checkout in run 13 |
 | `make scan-sim`, `make reset-xcheck` | the scan shift simulation on a database and the four-state reset simulation on the synthesized netlist |
-| `make slvt`, `make port-clocks`, `make bank-slack` | the SLVT share of `final.def`, the clock arrivals and skew at the port registers, and the worst setup and hold slack per staging bank on `final.odb` with `final.spef`, reports in `build/zce/reports/` (`FIGURES_OPTIONS=--placement-parasitics` times a development database, and its figures are not sign-off figures) |
+| `make slvt`, `make port-clocks`, `make bank-slack` | the SLVT share of `final.def`, the clock arrivals and skew at the port registers, and the worst setup (SS) and hold (SS and FF, one session per corner) slack of each staging bank's request and return paths on `final.odb` with `final.spef`, reports in `build/zce/reports/` (`FIGURES_OPTIONS=--placement-parasitics` times a development database, and its figures are not sign-off figures) |
+| `make drain-latency` | the drain read latency from every bank on the RTL and on the scan netlist of `final.odb` (`LATENCY_DB` names another database), one line per bank; `make drain-latency-self-test` runs it on a late bank and on a recorded uneven log, where it must fail |
 | `make figures-self-test` | each of those three checks on its bad input in `tests/cases/`, where it must fail |
-| `make handoff` | the hand-off views of `build/zce/final.odb` into `build/zce/handoff/`, checked against the database; `make handoff-selftest` runs the check once on a broken copy |
+| `make handoff` | the hand-off views of `build/zce/final.odb` into `build/zce/handoff/` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes and the scan ports, pin order, scan chain list and IR report), checked against the database; `make handoff-selftest` runs the check once on a broken copy; `make pin-order` writes `doc/pin_order.csv` from the database |
 
 The stages run at 8 threads and detailed routing at 14, which `ZCE_THREADS` and `ZCE_ROUTE_THREADS` override for runs side by side. A stage repeats exactly only at the same count. `ZCE_DROUTE_END_ITER` ends detailed routing after the given iteration (0 for the first only). A route cannot be continued from `8_route.odb`: tried on run 9's routed database, the router began again at iteration 0 and stopped 12 minutes in with DRT-1231 (a pin without an access point), so that option was removed. `build/` holds every result and is never committed. Every stage depends on `flow/config.tcl`, so a change there rebuilds from synthesis.

@@ -50,3 +50,7 @@ Timing is at the slow corner, in ps, with ideal clocks and placement parasitics 
 | run 13 sign-off | same checkout, whole run | extracted, all corners and modes | -124.3 | -27,180 | -44.6 (FF) | | 21 rule groups, 1,676 LVS shorts | cell area 18,368 | r09_clean_signoff_scan_order.rst |
 | run 14 place | c82f077 on run 13's power grid, 6 threads | global route | +1.46 | 0.0 | not timed | 0 | not run | not recorded | r09_clean_signoff_scan_order.rst |
 | run 14 cts | same database | clock tree | +1.1 | 0.0 | +4.5 | not run | not run | not recorded | r09_clean_signoff_scan_order.rst |
+| run 15 groute | c82f077 tree database of run 14, clock rule change of 3934564 applied by script | global route | -114.5 | -44,244.8 | -21.4 | 0 | not run | not recorded | r10_whole_route.rst |
+| run 15 grepair | eade0f8 repair stage with its final round | repair after global route | -65.4 | -8,468.4 | -9.2 | not recorded | not run | not recorded | r10_whole_route.rst |
+| run 15 route | same database, whole route at 14 threads | detailed route, cut off about 10 minutes in when its machine stopped | | | | | not reached | not recorded | r10_whole_route.rst |
+| CI test 16 | c89fa07 clean clone, 6 threads, beside run 16 | `.ci/run` to global placement, 10 of 10 checks pass in 23.6 min | | | | | | | r10_whole_route.rst |
