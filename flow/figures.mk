@@ -2,6 +2,7 @@
 
 ZCE_BUILD ?= build/zce
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 FIGURES_DEF ?= $(ZCE_BUILD)/final.def
 FIGURES_DB ?= $(ZCE_BUILD)/final.odb
 FIGURES_SPEF ?= $(ZCE_BUILD)/final.spef
@@ -10,7 +11,7 @@ FIGURES_SPEF ?= $(ZCE_BUILD)/final.spef
 FIGURES_OPTIONS ?=
 FIGURES_SELF_TEST = $(ZCE_BUILD)/reports/figures_self_test
 
-.PHONY: slvt port-clocks bank-slack figures-self-test
+.PHONY: slvt port-clocks bank-slack figures-self-test layout-picture
 
 # SLVT share of the standard cells, at most 25%
 slvt:
@@ -52,3 +53,7 @@ figures-self-test:
 	    --extra-sdc tests/cases/bank_slack_no_request.sdc --report $(FIGURES_SELF_TEST)/bank_slack.txt; \
 	if [ $$failed -ne 0 ]; then echo "FAIL  figures self-test"; exit 1; fi; \
 	echo "PASS  figures self-test: each check fails on its bad input"
+
+# Small picture of the routed layout for the README
+layout-picture:
+	$(PYTHON_EXE) scripts/layout_picture.py --gds $(ZCE_BUILD)/final.gds --def $(FIGURES_DEF) --out runs/final_layout.png
