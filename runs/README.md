@@ -53,4 +53,8 @@ Timing is at the slow corner, in ps, with ideal clocks and placement parasitics 
 | run 15 groute | c82f077 tree database of run 14, clock rule change of 3934564 applied by script | global route | -114.5 | -44,244.8 | -21.4 | 0 | not run | not recorded | r10_whole_route.rst |
 | run 15 grepair | eade0f8 repair stage with its final round | repair after global route | -65.4 | -8,468.4 | -9.2 | not recorded | not run | not recorded | r10_whole_route.rst |
 | run 15 route | same database, whole route at 14 threads | detailed route, cut off about 10 minutes in when its machine stopped | | | | | not reached | not recorded | r10_whole_route.rst |
+| run 16 place | 097ce2b clean build, 8 threads | placement | +1.74 | 0.0 | not timed | not recorded | not run | not recorded | r11_whole_route_signoff.rst |
+| run 16 cts | same build | clock tree | -5.0 | -26.9 | +8.1 | not run | not run | not recorded | r11_whole_route_signoff.rst |
+| run 16 groute | same build | global route | -270.2 | -24,469.2 | -1.6 | 0 | not run | not recorded | r11_whole_route_signoff.rst |
+| run 16 grepair | same build | repair after global route | -23.6 | -256.7 | +10.1 | not recorded | not run | not recorded | r11_whole_route_signoff.rst |
 | CI test 16 | c89fa07 clean clone, 6 threads, beside run 16 | `.ci/run` to global placement, 10 of 10 checks pass in 23.6 min | | | | | | | r10_whole_route.rst |
