@@ -15,15 +15,15 @@ switch $corner {
   fast {
     set input $build_dir/8_route.odb
     set output $build_dir/8_eco_fast.odb
-    set libs {}
+    set corner_libs {}
     foreach lib $slow_libs {
-      lappend libs [string map {_SS_nldm_ _FF_nldm_} $lib]
+      lappend corner_libs [string map {_SS_nldm_ _FF_nldm_} $lib]
     }
   }
   slow {
     set input $build_dir/8_eco_fast.odb
     set output $build_dir/8_eco.odb
-    set libs $slow_libs
+    set corner_libs $slow_libs
   }
   default {
     error "ZCE_ECO_CORNER is '$corner', expected fast or slow"
@@ -32,7 +32,7 @@ switch $corner {
 
 # Read the design
 suppress_message STA 1212
-foreach lib [concat $libs $macro_libs] {
+foreach lib [concat $corner_libs $macro_libs] {
   if {![file exists $lib]} {
     error "missing Liberty $lib"
   }
