@@ -34,4 +34,12 @@ Iteration  Violations   Time (min)
 0          49,720       28.5
 1          6,226        39.0
 2          4,534        22.3
+3          241          11.8
+4          43           2.8
+5, 6       38, 38       0.6 each
+7          10           15.9 (first stubborn-tile pass)
+8 to 27    6 down to 1  0.0 to 2.7 each
+28         0            0.8
 =========  ===========  ==============
+
+Detailed routing ended after iteration 28 with 0 violations, in 135.4 minutes at a peak of 36.7 GB, and the antenna check found 0 pin violations. The M2 end-of-line and M2 and M3 short markers of run 13's first iteration (49,793) were the ordinary work of the first iterations, and the markers at the M7 strap via stacks cleared with them, so the grid keeps its M7 straps. The last markers before iteration 7 were 23 M3 spacing and 12 M3 short violations, which the stubborn-tile passes cleared.
