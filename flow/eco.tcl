@@ -124,7 +124,13 @@ dict for {name net} $nets {
   }
 }
 puts "ECO: [llength $changed] cells new, moved or resized, [dict size $nets] nets to route again"
-global_route -end_incremental
+
+# Route the touched nets globally
+# Without -allow_congestion the fast round stopped here with GRT-0116 on run
+# 16's routes after 1,664 hold buffers and moves, since the incremental
+# router has no congestion iterations. The detailed router clears what is
+# left.
+global_route -end_incremental -allow_congestion
 
 # Route the touched nets
 set_routing_layers -signal $signal_layers -clock $cts_route_layers

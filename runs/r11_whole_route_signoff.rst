@@ -43,3 +43,12 @@ Iteration  Violations   Time (min)
 =========  ===========  ==============
 
 Detailed routing ended after iteration 28 with 0 violations, in 135.4 minutes at a peak of 36.7 GB, and the antenna check found 0 pin violations. The M2 end-of-line and M2 and M3 short markers of run 13's first iteration (49,793) were the ordinary work of the first iterations, and the markers at the M7 strap via stacks cleared with them, so the grid keeps its M7 straps. The last markers before iteration 7 were 23 M3 spacing and 12 M3 short violations, which the stubborn-tile passes cleared.
+
+Post-route repair, fast round
+-----------------------------
+
+The fast round of ``flow/eco.tcl`` ran as a trial on a copy of run 16's ``8_route.odb`` at 3 threads, beside the sign-off. Its first attempt stopped at once on a Tcl name clash (``libs`` is an array in the settings). The second extracted the routes and timed them at FF: setup +262.8 ps, hold -84.0 ps on 1,214 endpoints, worst ``u_regs.s_axil_rdata[19]``. Hold repair took 7.6 minutes and reached +5.0 ps in its own view, at +0.3% of area, leaving 1,664 cells new, moved or resized and 3,260 nets to route again. The incremental global route then ended with congestion, which stopped that attempt with GRT-0116::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The stage now closes the incremental route with ``-allow_congestion`` and leaves the rest to the detailed router. The third attempt got past that point (GRT-0115 as a warning), and its incremental detailed route had done 20% of the first pass after 22 minutes at 3 threads, with 0 violations so far, when it was stopped to give the sign-off its memory (the round held 26.8 GB). The slow round has not run, and ``make final`` still reads ``8_route.odb``.
