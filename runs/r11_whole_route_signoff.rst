@@ -52,3 +52,31 @@ The fast round of ``flow/eco.tcl`` ran as a trial on a copy of run 16's ``8_rout
     [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
 The stage now closes the incremental route with ``-allow_congestion`` and leaves the rest to the detailed router. The third attempt got past that point (GRT-0115 as a warning), and its incremental detailed route had done 20% of the first pass after 22 minutes at 3 threads, with 0 violations so far, when it was stopped to give the sign-off its memory (the round held 26.8 GB). The slow round has not run, and ``make final`` still reads ``8_route.odb``.
+
+Sign-off of the whole route
+---------------------------
+
+``make final`` on the routed database, and then ``signoff run signoff/zce.toml -j 12 --record`` as part of ``scripts/signoff_all.sh`` (the ``--record`` option was added for this run only, to renew ``runs/signoff.csv``), from 22:05 to 23:04::
+
+    SIGNOFF FAIL zce (not signed off): 21 passed; failed: routing, drc, lvs, slack, record; open: clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Routing, DRC, LVS and the record failed only on pending rows under which nothing failed any more, and those rows are removed. The checks read:
+
+======================  ===========================================  =============================================
+Check                   Run 13 (one routing iteration)               Run 16 (whole route)
+======================  ===========================================  =============================================
+routing                 37 of 41 items fail, 49,793 router markers    0 violations, 0 shorts, 0 of 109,272 nets open
+drc                     21 of 24 rule groups fail                     0 beyond the 17 rules that stock blocks break (99,602 markers there), deck on 166 of 828 windows
+lvs                     1,676 shorts                                  0 shorts, 0 of 109,274 nets open
+setup, func, SS         -124.3 ps, 677 endpoints                      -7.2 ps, 5 endpoints (TNS -14.7 ps)
+hold, func, SS/TT/FF    -26.3 / -38.9 / -44.6 ps                      -2.3 / -8.7 / -21.0 ps (3 / 46 / 431 endpoints)
+hold, shift, SS/TT/FF   -26.3 / -38.9 / -44.6 ps                      -4.2 / -8.7 / -17.7 ps (7 / 22 / 412 endpoints)
+output hold, func, FF   passed                                        -8.0 ps at ``scan_out[15]``
+slew, SS/TT/FF          299 / 141 / 121 pins                          207 / 81 / 74 pins, worst 555 ps
+clock slew, TT          104.7 ps, 22 pins                             118.6 ps, 12 pins
+IR drop VDD / VSS       passed                                        2.10% / 2.64% of 0.7 V (estimates)
+cell area               18,368 um2                                    17,588.5 um2
+wire length             1,671,412 um                                  1,710,182 um
+======================  ===========================================  =============================================
+
+The worst setup path runs inside drain 0, from a tag slot register to a protection guard register. The fast-corner hold misses start at the lite register read path (``u_config.access_read_data[7]`` to ``u_regs.s_axil_rdata[7]``) and at bank hold registers into their SRAM's write-data pins, which the tree stage and the repair stage do not see, since they time SS only. The slew misses lie on long select nets in the band under the SRAM row. The antenna check is not applicable, since the kit has no antenna rules; the router's own antenna check found 0 pin violations. The IR figures rest on the macros' assumed power and typical-only views.

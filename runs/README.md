@@ -57,4 +57,7 @@ Timing is at the slow corner, in ps, with ideal clocks and placement parasitics 
 | run 16 cts | same build | clock tree | -5.0 | -26.9 | +8.1 | not run | not run | not recorded | r11_whole_route_signoff.rst |
 | run 16 groute | same build | global route | -270.2 | -24,469.2 | -1.6 | 0 | not run | not recorded | r11_whole_route_signoff.rst |
 | run 16 grepair | same build | repair after global route | -23.6 | -256.7 | +10.1 | not recorded | not run | not recorded | r11_whole_route_signoff.rst |
+| run 16 route | same build, 14 threads | detailed route, whole, 29 iterations in 135.4 min | | | | | 0 (router) | | r11_whole_route_signoff.rst |
+| run 16 sign-off | same build | extracted, all corners and modes | -7.2 | -14.7 | -21.0 (FF) | | 0 beyond stock rules, 0 LVS shorts | cell area 17,588.5 | r11_whole_route_signoff.rst |
 | CI test 16 | c89fa07 clean clone, 6 threads, beside run 16 | `.ci/run` to global placement, 10 of 10 checks pass in 23.6 min | | | | | | | r10_whole_route.rst |
+| CI test 17 | 5633b91 clean clone, 4 threads at nice 10, beside run 16's route and sign-off | `.ci/run` to global placement, 10 of 10 checks pass in 47.2 min | | | | | | | r11_whole_route_signoff.rst |
