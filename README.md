@@ -4,19 +4,28 @@ Zapateado-ZCE is the zone copy engine of a ZNS NVMe SSD controller. It executes 
 
 The interface is specified in [doc/interface.rst](doc/interface.rst), the design in [doc/specification.rst](doc/specification.rst), and integration in [doc/integration.rst](doc/integration.rst).
 
-![Placed design](runs/place.png)
+![Routed layout of run 16](runs/final_layout.png)
 
-The picture shows the placed design of run 7 (commit 4fbefb4, runs/r06_channels_drc.rst), made by `scripts/place_picture.py`: the 16 staging banks along the north edge, mirrored in pairs around 9.456 um pin channels that also hold cells, the two zone tables and the two extent queue halves in the middle, and standard-cell density in grey.
+The picture shows the routed GDS of run 16 (commit 097ce2b, runs/r11_whole_route_signoff.rst), drawn by `make layout-picture`: the 16 staging bank SRAMs (B0 to B15) along the north edge, the zone tables and the extent queue halves in the middle, and the routed logic as a pale tint.
 
 ## Status
 
-The design is not signed off. The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench, the mutation check and the coverage check under `signoff`. Run 7 (RTL of commit 4fbefb4) was the first routed GDS and the first whole `signoff run` in both modes at the slow, typical and fast corners, which ended SIGNOFF FAIL (runs/r07_route_signoff.rst).
+The design is not signed off. Run 16 builds commit 097ce2b from synthesis on a clean build folder, routes every iteration of detailed routing and runs the whole `signoff run` in both modes at the slow, typical and fast corners (runs/r11_whole_route_signoff.rst). It ends SIGNOFF FAIL with routing, DRC and LVS clean and with misses in timing, slew and clock slew:
 
-Run 13 is `ZCE_DROUTE_END_ITER=0 make signoff` from a clean checkout of commit 0ea03e9, beside the locked files. It ran through in one go in 3 hours 46 minutes, to the GDS (`runs/final_run13.png`), the whole `signoff run` in both modes at the slow, typical and fast corners, and the project's scripts, with one summary (runs/r09_clean_signoff_scan_order.rst). Detailed routing stopped after its first iteration by that setting (25.6 minutes, 49,793 router violations). The sign-off gave SIGNOFF FAIL with 22 checks passing: setup misses by 124.3 ps at SS (677 endpoints), hold by 26.3, 38.9 and 44.6 ps at SS, TT and FF, 299 pins break the slew limit, 22 clock pins the clock slew limit at TT, and the record's figures moved; routing, DRC (21 rule groups) and LVS (1,676 shorts) are open from the unfinished route. The floorplan check, the scan shift simulation, the reset X-check, the SLVT share, the port clocks and the hand-off pass on the same database; bank slack fails. Each miss stands in `signoff/pending` with its figure.
+| check | run 16 |
+|---|---|
+| detailed route | 0 violations after 29 iterations, 135.4 minutes at 14 threads |
+| routing, LVS | 0 violations, 0 shorts, 0 open nets |
+| DRC | no error outside the 17 rules that stock ASAP7 blocks break, deck on 166 of 828 windows |
+| setup at SS | -7.2 ps on 5 endpoints (TNS -14.7 ps) |
+| hold at SS / TT / FF | -2.3 / -8.7 / -21.0 ps in `func`, -4.2 / -8.7 / -17.7 ps in `shift` |
+| slew | 207 pins over 320 ps at SS, worst 555 ps |
+| clock slew at TT | 118.6 ps against 60 ps on 12 clock pins |
+| static IR drop | 2.10% on VDD and 2.64% on VSS (estimates) |
 
-Since run 13, placement stitches the scan chains by clock group and the tree stage buffers each bank SRAM's clock pin in its channel (commit c82f077). On run 14, taken to the tree only, the tree's hold buffers fell from 13,499 to 3,491 and the fast-corner hold misses from 5,035 endpoints to 1,306 (placement parasitics, estimates); no routed run rests on that commit yet.
+The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench, the mutation check and the coverage check under `signoff`. Each miss stands in `signoff/pending` with its figure.
 
-Since run 7 the tree stage clocks the shift-mode lite registers together with the core tree (1,264 ps against a core mean of 469 ps before, 457 ps against 477 ps after, on placement parasitics), and synthesis keeps RTL register names, so that the proof of the netlist against the RTL pairs all 23,584 registers (`rtl` and `equiv` pass in run 13's sign-off). The repair stage's closing full global route undoes its setup repair (run 13: -1.0 ps after setup repair, -167.9 ps after that route).
+The post-route repair stage (`make eco`) exists but has not run through. On run 16's routes its fast round repaired FF hold from -84.0 ps to +5.0 ps in its own view and was stopped in its incremental detailed route, so `make final` still reads the detailed route's database and `make signoff` does not yet include it.
 
 RTL freeze is declared at commit 19015b3. That commit gives the register access from `lite_clk` two core cycles, which the run 7 global route called for (-320.6 ps on those paths in one cycle). From now on an RTL change needs a reason from a report, a review finding or a failing test. The frozen RTL gives the outline by the 52% rule: 13,786.8 um2 of standard cells at synthesis (run 8) and 24,598.5 um2 of macros over 0.52 make 73,818 um2, and at 1.6:1 with each side a multiple of 2.16 um the core is 343.44 x 213.84 um (52.3%, 1.606:1) and the die, with 4.32 um margins, 352.08 x 222.48 um, long edge south. The derivation is in the specification (Floorplan).
 
@@ -26,13 +35,14 @@ Open items:
 
 | item | state |
 |---|---|
-| Cell count | 94,548 at synthesis in run 13 (0ea03e9) against an estimate of about 50,000 (limit 100,000); run 13's tree stage added 13,499 hold buffers, most of them on scan links between clock subtrees, which the scan order of c82f077 cut to 3,491 on run 14 (runs/r09_clean_signoff_scan_order.rst) |
-| Detailed route | run 13 stopped after the first iteration by choice (25.6 min at 14 threads, 49,793 violations, mostly M2 end-of-line keep-out and M2 and M3 shorts spread evenly, plus lines at the M7 strap via stacks); no whole route has been run, and a route cannot be continued from `8_route.odb` |
-| Setup | run 13 signs off at -124.3 ps at SS; its repair stage reached -1.0 ps before the closing full global route moved long nets again (-167.9 ps); weighting critical nets in that route gave -205.6 and -172.4 ps in two trials, not committed |
-| Hold | no stage repairs hold at the fast corner: run 13 misses at SS, TT and FF (-44.6 ps, 3,895 endpoints), mostly bank hold registers into scan inputs; run 14's scan order and SRAM clock buffers cut the FF misses at the tree from 5,035 to 1,306 (placement parasitics); the shift-mode misses of runs 7 and 9 are gone |
-| Slew and load | 299 pins over the slew limit at SS in run 13 (worst 3.41 ns), after repair on global-route parasitics and one routing iteration; no capacitance misses |
-| LVS, DRC | 1,676 shorts and 21 failing DRC rule groups in run 13, from the unfinished detailed route |
-| Hand-off | `make handoff` and its self-test pass on the routed run 13; its views rest on an unfinished route |
+| Setup | -7.2 ps at SS on 5 endpoints in run 16, worst inside drain 0 (`tag_slot[4][2]` to `protection_guard[13]`); the repair stage ended at -23.6 ps on global-route parasitics, after its final round on the final routes; the clock gate enables of the link ingress and ingress writers were its worst endpoints |
+| Hold | no stage before the post-route repair times FF: run 16 misses by 21.0 ps at FF (431 endpoints in `func`), on the lite register read path and on bank hold registers into their SRAM's write-data pins, and by 8.0 ps at `scan_out[15]`; the post-route repair's fast round reached +5.0 ps in its own view |
+| Slew | 207 pins over the limit at SS in run 16 (worst 555 ps), on long select nets in the band under the SRAM row that the final reroute of the repair stage detoured; the single tie net behind run 13's 3.41 ns is split by placement |
+| Clock slew | 118.6 ps at TT against 60 ps on 12 clock pins (link ingress head entries), run 16 |
+| Post-route repair | `make eco` stopped in its incremental detailed route on run 16 (3 threads, 22 minutes, 20% of the first pass) to free memory for sign-off; its slow round has not run, and `make final` does not read its result yet |
+| Cell count | 94,548 at synthesis against an estimate of about 50,000 (limit 100,000); 107,428 placed cells in run 16 |
+| Bank slack | the per-bank setup and hold figures of run 16 are in doc/integration.rst; see `signoff/pending` for the banks that miss |
+| Run time | run 16 reached the end of `signoff run` 4 hours 58 minutes after synthesis began (detailed route 135 minutes, sign-off 59 minutes), beside a CI test and the post-route repair trial; CI took 23.6 minutes at 6 threads in CI test 16 against an aim of 20 |
 
 ## Targets and measured results
 
@@ -40,22 +50,24 @@ Figures from placement have ideal clocks and placement parasitics. Those that re
 
 | target | specification | measured | commit and run |
 |---|---|---|---|
-| Core clock | 943 ps (1.06 GHz) at SS | WNS +4.25 ps, TNS 0 at 941.6 ps after placement with port buffers (estimate) | ba1afb7, run 11, runs/r08_spread_shift_proof.rst |
-| Core clock, routed and extracted | 943 ps at SS, setup and hold | setup -124.3 ps at SS (677 endpoints, TNS -27.18 ns), hold -26.3 / -38.9 / -44.6 ps at SS / TT / FF in both modes, whole sign-off run after one routing iteration (estimates) | 0ea03e9, run 13, runs/r09_clean_signoff_scan_order.rst |
-| Core clock after the tree | 943 ps at SS, setup and hold | setup +1.1 ps and hold +4.5 ps after the tree, with 3,491 hold buffers (estimates); run 13 (0ea03e9): -11.5 ps after the tree and -189.7 ps on global-route parasitics | c82f077, run 14, runs/r09_clean_signoff_scan_order.rst |
+| Core clock | 943 ps (1.06 GHz) at SS | WNS +1.74 ps, TNS 0 at 941.6 ps after placement with port buffers (estimate) | 097ce2b, run 16, runs/r11_whole_route_signoff.rst |
+| Core clock, routed and extracted | 943 ps at SS, setup and hold | setup -7.2 ps at SS (5 endpoints, TNS -14.7 ps); hold -2.3 / -8.7 / -21.0 ps at SS / TT / FF in `func` and -4.2 / -8.7 / -17.7 ps in `shift`, whole route and whole sign-off run (estimates) | 097ce2b, run 16, runs/r11_whole_route_signoff.rst |
+| Core clock after the tree | 943 ps at SS, setup and hold | setup -5.0 ps and hold +8.1 ps after the tree, with 3,165 hold buffers (estimates); -270.2 ps on global-route parasitics and -23.6 ps after the repair stage | 097ce2b, run 16, runs/r11_whole_route_signoff.rst |
 | Setup / hold uncertainty | 28 ps / 8 ps | in the constraints, plus 50 ps between the clocks | 6f916ce |
 | Port budgets | as doc/integration.rst | constraints pass `signoff --early` (sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3) | 4fbefb4, early run on the run 7 placement |
 | Outline | 1.6:1, long edge south, 52% starting utilization | core 343.44 x 213.84 um (1.606:1), 52.3%, die 352.08 x 222.48 um, from the frozen RTL | 19015b3, run 8 floorplan |
 | Bank pin channels | at least 4 um | 9.456 um each, 0.27 um left east of the row | b581aec, run 6, runs/r06_channels_drc.rst |
-| Signal layers | M2 to M7, power to M9 | M2 to M7 in global route, 0 overflow, 30% of resources used | 6f916ce, runs/r03_placement.rst |
+| Signal layers | M2 to M7, power to M9 | signals on M2 to M7 in the whole route (0 nets above M7, 73,312 um of 1,710,182 um on M7); M7 also carries supply straps under the M9 straps | 097ce2b, run 16, runs/r11_whole_route_signoff.rst |
+| Routing, DRC, LVS | clean; no DRC class beyond a stock ASAP7 block's | 0 router violations, 0 shorts and opens, no DRC error outside the 17 rules that stock blocks break (deck on 166 of 828 windows) | 097ce2b, run 16, runs/r11_whole_route_signoff.rst |
+| Slew and clock slew | 320 ps, and 60 ps on clock pins at TT | 207 pins over at SS (worst 555 ps); 118.6 ps on 12 clock pins at TT | 097ce2b, run 16, runs/r11_whole_route_signoff.rst |
 | SLVT share | at most 25% of cells | 1.26% of the routed run 13 (1,485 of 118,175 standard cells, `scripts/check_slvt.py` on final.def) | 0ea03e9, run 13, runs/r09_clean_signoff_scan_order.rst |
-| Static IR drop | within 3% per rail | ir passes in the whole sign-off runs of runs 7, 9 and 13, fed over the 16 M9 pin shapes of each net, at 168.06 mW in run 13 (estimates: the macros' power is the locked figure) | 0ea03e9, run 13, runs/r09_clean_signoff_scan_order.rst |
-| Drain read latency | at most 8 cycles, equal for every bank | 6 cycles from every bank | 6f916ce, bench latency run |
+| Static IR drop | within 3% per rail | 2.10% on VDD and 2.64% on VSS, fed over the 16 M9 pin shapes of each net, at 167.8 mW on the workload run (estimates: the macros' power is the locked figure) | 097ce2b, run 16, runs/r11_whole_route_signoff.rst |
+| Drain read latency | at most 8 cycles, equal for every bank | 6 cycles from every bank on the bench (`signoff` bench figures) | 097ce2b, run 16 sign-off |
 | Drain throughput | 257 cycles per block per port | 257.00 on the workload run, and in every phase of two_links | 6f916ce, bench workload and two_links runs |
 | Back-to-back same-zone reservations | consecutive cycles | same_zone run passes | 6f916ce, bench |
-| Coverage | 90% of lines and branches | 99.6% of lines, 98.1% of branches | 6f916ce, signoff coverage |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20 | 6f916ce, signoff mutants |
-| Cells | about 50,000 (limit 100,000) | 94,548 synthesized in run 13 (0ea03e9); 118,175 standard cells in the routed run 13, about 13,500 of them hold buffers of the tree stage, which the scan order of c82f077 cut to 3,491 at the tree on run 14 | runs/r09_clean_signoff_scan_order.rst |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches | 097ce2b, run 16 sign-off |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | 097ce2b, run 16 sign-off |
+| Cells | about 50,000 (limit 100,000) | 94,548 synthesized; 107,428 in the sign-off's placement count of the routed run 16, which took 3,165 hold buffers at the tree stage | 097ce2b, run 16, runs/r11_whole_route_signoff.rst |
 
 ## Tools
 
@@ -71,11 +83,13 @@ The project needs the machine's `signoff` command, which is the sign-off (only S
 | `make model` | the Murphi protocol and pipeline models (outside CI) |
 | `make gplace`, `make place` | synthesis, floorplan, scan flop swap, power grid and global placement with scan stitching and port buffers (`5_1_gplace.odb`), then timing repair, legalization and a congestion route (`5_place.odb`), into `build/zce/` |
 | `make final` | clock trees, global route, the repair stage, detailed routing, filler, extraction, power and the GDS into `build/zce/` |
-| `make signoff` | every stage to GDS, then `signoff run signoff/zce.toml -j 12`, the floorplan check, the scan shift simulation, the reset X-check, the three figure checks and their self-test, and the hand-off, with one summary of their verdicts; `ZCE_DROUTE_END_ITER=0 make signoff` stops detailed routing after its first iteration, and took 3 hours 46 minutes from a clean checkout in run 13 |
+| `make eco` | the post-route repair on `8_route.odb`: extraction, hold repair at FF, then setup, slew and hold repair at SS, each round with legalization of the changed cells and an incremental detailed route, into `8_eco_fast.odb` and `8_eco.odb`; not yet run through, and not yet read by `make final` |
+| `make signoff` | every stage to GDS, then `signoff run signoff/zce.toml -j 12`, the floorplan check, the scan shift simulation, the reset X-check, the three figure checks and their self-test, the drain latency check and the hand-off, with one summary of their verdicts; run 16 reached the end of `signoff run` 4 hours 58 minutes after synthesis began, with a whole detailed route of 135 minutes; `ZCE_DROUTE_END_ITER=0` stops detailed routing after its first iteration, for development only |
 | `make scan-sim`, `make reset-xcheck` | the scan shift simulation on a database and the four-state reset simulation on the synthesized netlist |
 | `make slvt`, `make port-clocks`, `make bank-slack` | the SLVT share of `final.def`, the clock arrivals and skew at the port registers, and the worst setup (SS) and hold (SS and FF, one session per corner) slack of each staging bank's request and return paths on `final.odb` with `final.spef`, reports in `build/zce/reports/` (`FIGURES_OPTIONS=--placement-parasitics` times a development database, and its figures are not sign-off figures) |
 | `make drain-latency` | the drain read latency from every bank on the RTL and on the scan netlist of `final.odb` (`LATENCY_DB` names another database), one line per bank; `make drain-latency-self-test` runs it on a late bank and on a recorded uneven log, where it must fail |
 | `make figures-self-test` | each of those three checks on its bad input in `tests/cases/`, where it must fail |
 | `make handoff` | the hand-off views of `build/zce/final.odb` into `build/zce/handoff/` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes and the scan ports, pin order, scan chain list and IR report), checked against the database; `make handoff-selftest` runs the check once on a broken copy; `make pin-order` writes `doc/pin_order.csv` from the database |
+| `make layout-picture` | the small picture of the routed GDS in `runs/final_layout.png` |
 
 The stages run at 8 threads and detailed routing at 14, which `ZCE_THREADS` and `ZCE_ROUTE_THREADS` override for runs side by side. A stage repeats exactly only at the same count. `ZCE_DROUTE_END_ITER` ends detailed routing after the given iteration (0 for the first only). A route cannot be continued from `8_route.odb`: tried on run 9's routed database, the router began again at iteration 0 and stopped 12 minutes in with DRT-1231 (a pin without an access point), so that option was removed. `build/` holds every result and is never committed. Every stage depends on `flow/config.tcl`, so a change there rebuilds from synthesis.
