@@ -337,7 +337,9 @@ The latency run of the testbench sends one copy block at a time through a slot i
 Worst slack per bank
 ~~~~~~~~~~~~~~~~~~~~
 
-``make bank-slack`` times ``final.odb`` with ``final.spef`` at the slow and fast corners and reports, for each staging bank, the worst slack of the request paths into the bank and of the return paths from the bank to the drains, in ``build/zce/reports/bank_slack.txt``.
+``make bank-slack`` times ``final.odb`` with ``final.spef`` in ``func`` mode, in one session at SS (setup and hold) and one at FF (hold), and reports for each staging bank the worst slack of its request and return paths in ``build/zce/reports/bank_slack.txt``. The request columns cover every path into the bank's input registers (``input_store``, ``input_read``, ``input_read_address``, ``hold_address``, ``hold_data``), the enable of its hold clock gate and its SRAM's input pins. The return columns cover the paths into ``read_owner``, from the SRAM read data and ``read_owner`` into the egress group registers, and from those registers to the drain input registers, a stage that the four banks of a group share. The hold columns include the scan inputs of these registers, which sign-off also times. A figure marked with an asterisk ends at an SRAM pin, whose view is typical only, so it is an estimate.
+
+The table is run 16 (commit 097ce2b, runs/r11_whole_route_signoff.rst), taken from the detailed route before any post-route repair. Setup is met on every path. Hold at FF misses in banks 2, 5, 8, 9, 12, 14 and 15 on the request side (down to -17.7 ps at bank 9's SRAM write data) and in banks 4 to 7 on the return side (-15.8 ps at a drain 1 scan input), and the script fails on them.
 
 .. list-table::
    :header-rows: 1
@@ -351,114 +353,114 @@ Worst slack per bank
      - Return hold SS (ps)
      - Return hold FF (ps)
    * - 0
-     -
-     -
-     -
-     -
-     -
-     -
+     - 159.4
+     - 24.5
+     - 4.2
+     - 146.0
+     - 46.9
+     - 7.6
    * - 1
-     -
-     -
-     -
-     -
-     -
-     -
+     - 228.9
+     - 22.9
+     - 1.7
+     - 136.9
+     - 42.1
+     - 7.6
    * - 2
-     -
-     -
-     -
-     -
-     -
-     -
+     - 147.2
+     - 17.9
+     - -1.0
+     - 142.4
+     - 42.3
+     - 7.6
    * - 3
-     -
-     -
-     -
-     -
-     -
-     -
+     - 147.7
+     - 25.6
+     - 3.1
+     - 139.0
+     - 42.9
+     - 7.6
    * - 4
-     -
-     -
-     -
-     -
-     -
-     -
+     - 259.0
+     - 27.9
+     - 6.9
+     - 193.1
+     - 5.0
+     - -15.8
    * - 5
-     -
-     -
-     -
-     -
-     -
-     -
+     - 112.7
+     - 18.5
+     - -11.0
+     - 285.9
+     - 5.0
+     - -15.8
    * - 6
-     -
-     -
-     -
-     -
-     -
-     -
+     - 160.5
+     - 27.8
+     - 5.6
+     - 293.4
+     - 5.0
+     - -15.8
    * - 7
-     -
-     -
-     -
-     -
-     -
-     -
+     - 89.5
+     - 25.4
+     - 4.1
+     - 281.9
+     - 5.0
+     - -15.8
    * - 8
-     -
-     -
-     -
-     -
-     -
-     -
+     - 190.9
+     - 20.9
+     - -1.2
+     - 288.6
+     - 40.1
+     - 4.8
    * - 9
-     -
-     -
-     -
-     -
-     -
-     -
+     - 190.8
+     - 26.8
+     - -17.7*
+     - 241.5
+     - 30.7
+     - 4.8
    * - 10
-     -
-     -
-     -
-     -
-     -
-     -
+     - 216.8
+     - 24.5
+     - 2.6
+     - 155.5
+     - 22.5
+     - 1.8
    * - 11
-     -
-     -
-     -
-     -
-     -
-     -
+     - 167.0
+     - 23.1
+     - 5.0
+     - 231.8
+     - 41.2
+     - 4.8
    * - 12
-     -
-     -
-     -
-     -
-     -
-     -
+     - 212.2
+     - 29.2
+     - -7.9*
+     - 59.1
+     - 42.5
+     - 4.6
    * - 13
-     -
-     -
-     -
-     -
-     -
-     -
+     - 154.2
+     - 26.1
+     - 0.8
+     - 56.5
+     - 40.7
+     - 4.6
    * - 14
-     -
-     -
-     -
-     -
-     -
-     -
+     - 121.2
+     - 18.3
+     - -6.8*
+     - 59.8
+     - 27.7
+     - 4.6
    * - 15
-     -
-     -
-     -
-     -
-     -
-     -
+     - 97.9
+     - 20.7
+     - -2.9*
+     - 57.2
+     - 43.5
+     - 4.6

@@ -60,7 +60,7 @@ Figures from placement have ideal clocks and placement parasitics. Those that re
 | Signal layers | M2 to M7, power to M9 | signals on M2 to M7 in the whole route (0 nets above M7, 73,312 um of 1,710,182 um on M7); M7 also carries supply straps under the M9 straps | 097ce2b, run 16, runs/r11_whole_route_signoff.rst |
 | Routing, DRC, LVS | clean; no DRC class beyond a stock ASAP7 block's | 0 router violations, 0 shorts and opens, no DRC error outside the 17 rules that stock blocks break (deck on 166 of 828 windows) | 097ce2b, run 16, runs/r11_whole_route_signoff.rst |
 | Slew and clock slew | 320 ps, and 60 ps on clock pins at TT | 207 pins over at SS (worst 555 ps); 118.6 ps on 12 clock pins at TT | 097ce2b, run 16, runs/r11_whole_route_signoff.rst |
-| SLVT share | at most 25% of cells | 1.26% of the routed run 13 (1,485 of 118,175 standard cells, `scripts/check_slvt.py` on final.def) | 0ea03e9, run 13, runs/r09_clean_signoff_scan_order.rst |
+| SLVT share | at most 25% of cells | 1.59% of the routed run 16 (1,713 of 107,428 standard cells, `scripts/check_slvt.py` on final.def) | 097ce2b, run 16, runs/r11_whole_route_signoff.rst |
 | Static IR drop | within 3% per rail | 2.10% on VDD and 2.64% on VSS, fed over the 16 M9 pin shapes of each net, at 167.8 mW on the workload run (estimates: the macros' power is the locked figure) | 097ce2b, run 16, runs/r11_whole_route_signoff.rst |
 | Drain read latency | at most 8 cycles, equal for every bank | 6 cycles from every bank on the bench (`signoff` bench figures) | 097ce2b, run 16 sign-off |
 | Drain throughput | 257 cycles per block per port | 257.00 on the workload run, and in every phase of two_links | 6f916ce, bench workload and two_links runs |
