@@ -271,68 +271,68 @@ The IR report is the flow's own analysis, not the sign-off figure. It takes the 
 Results of the final run
 ------------------------
 
-These two tables hold the figures of the final run, taken from its RTL and its routed, extracted database.
+These two tables hold the figures of run 16, the first whole route, taken from its RTL and its routed, extracted database before any post-route repair. The design is not signed off, so they are not yet the final figures.
 
 Drain latency per bank
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The latency run of the testbench sends one copy block at a time through a slot in each bank and measures, at the ports, the cycles from the block's last read-return beat to its first drain beat. The drain read latency ``L`` is that figure less the 6 cycles to the first staging read, and it must be the same for every bank and at most 8.
+``make drain-latency`` runs the latency test of the testbench on the RTL and on the scan-inserted netlist of ``final.odb`` (test controls held off). For every staging read that a drain issues, it checks that the read word is valid at the drain port exactly ``L`` cycles later, and it reports ``L`` per bank. It fails if a bank is over 8 cycles, if the banks differ, or if any word at the port in that cycle is not the one read. The table is run 16 (commit 097ce2b, runs/r11_whole_route_signoff.rst), with 256 timed reads per bank in each simulation.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
    * - Bank
-     - Last return beat to first drain beat (cycles)
-     - Drain read latency ``L`` (cycles)
+     - ``L`` on the RTL (cycles)
+     - ``L`` on the netlist (cycles)
    * - 0
-     -
-     -
+     - 6
+     - 6
    * - 1
-     -
-     -
+     - 6
+     - 6
    * - 2
-     -
-     -
+     - 6
+     - 6
    * - 3
-     -
-     -
+     - 6
+     - 6
    * - 4
-     -
-     -
+     - 6
+     - 6
    * - 5
-     -
-     -
+     - 6
+     - 6
    * - 6
-     -
-     -
+     - 6
+     - 6
    * - 7
-     -
-     -
+     - 6
+     - 6
    * - 8
-     -
-     -
+     - 6
+     - 6
    * - 9
-     -
-     -
+     - 6
+     - 6
    * - 10
-     -
-     -
+     - 6
+     - 6
    * - 11
-     -
-     -
+     - 6
+     - 6
    * - 12
-     -
-     -
+     - 6
+     - 6
    * - 13
-     -
-     -
+     - 6
+     - 6
    * - 14
-     -
-     -
+     - 6
+     - 6
    * - 15
-     -
-     -
+     - 6
+     - 6
 
 Worst slack per bank
 ~~~~~~~~~~~~~~~~~~~~

@@ -62,7 +62,7 @@ Figures from placement have ideal clocks and placement parasitics. Those that re
 | Slew and clock slew | 320 ps, and 60 ps on clock pins at TT | 207 pins over at SS (worst 555 ps); 118.6 ps on 12 clock pins at TT | 097ce2b, run 16, runs/r11_whole_route_signoff.rst |
 | SLVT share | at most 25% of cells | 1.59% of the routed run 16 (1,713 of 107,428 standard cells, `scripts/check_slvt.py` on final.def) | 097ce2b, run 16, runs/r11_whole_route_signoff.rst |
 | Static IR drop | within 3% per rail | 2.10% on VDD and 2.64% on VSS, fed over the 16 M9 pin shapes of each net, at 167.8 mW on the workload run (estimates: the macros' power is the locked figure) | 097ce2b, run 16, runs/r11_whole_route_signoff.rst |
-| Drain read latency | at most 8 cycles, equal for every bank | 6 cycles from every bank on the bench (`signoff` bench figures) | 097ce2b, run 16 sign-off |
+| Drain read latency | at most 8 cycles, equal for every bank | 6 cycles from every bank on the RTL and on the scan netlist of the routed run 16 (`make drain-latency`, 256 timed reads per bank), and on the bench | 097ce2b, run 16, doc/integration.rst |
 | Drain throughput | 257 cycles per block per port | 257.00 on the workload run, and in every phase of two_links | 6f916ce, bench workload and two_links runs |
 | Back-to-back same-zone reservations | consecutive cycles | same_zone run passes | 6f916ce, bench |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches | 097ce2b, run 16 sign-off |
