@@ -277,7 +277,7 @@ M8        horizontal   Supply straps
 M9        vertical     Supply straps, which are the block's supply pins
 ========  ===========  ============================================
 
-The rails climb to M7 straps under the M9 straps, and the M7, M8 and M9 straps are joined by via arrays. The M7 straps are needed because a stack from a rail straight to M9 would cross the M8 straps of the other net, and because the macros' stacks must end on M7 (see below). A VDD and a VSS strap of 0.544 um repeat every 21.45 um, so with a track of spacing on each side they take about 21 of the 335 M7 tracks in each repeat, or 6%. The M2 to M7 stacks under them also block M3 to M6 locally, and in run 9 the detailed router's markers were denser along them (about 7.7% of all markers). The M4 supply pins of each macro are joined by stacks to the M7 straps over it. A stack on through V8 at the macro stacks' cut pitch would break the V8 spacing rule. One VDD and one VSS strap cross each macro at a fixed offset, so that no macro falls between two straps. Only the pitch between the macros is set by the IR analysis.
+The rails climb to M7 straps under the M9 straps, and the M7, M8 and M9 straps are joined by via arrays. The M7 straps are needed because a stack from a rail straight to M9 would cross the M8 straps of the other net, and because the macros' stacks must end on M7 (see below). A VDD and a VSS strap of 0.544 um repeat every 21.45 um, so with a track of spacing on each side they take about 21 of the 335 M7 tracks in each repeat, or 6%. The M2 to M7 stacks under them also block M3 to M6 locally, and in run 9 the detailed router's first iteration left denser markers along them (about 7.7% of all markers). A whole route (run 16) cleared them with the rest, ending with 0 violations. The M4 supply pins of each macro are joined by stacks to the M7 straps over it. A stack on through V8 at the macro stacks' cut pitch would break the V8 spacing rule. One VDD and one VSS strap cross each macro at a fixed offset, so that no macro falls between two straps. Only the pitch between the macros is set by the IR analysis.
 
 The static drop must stay within 3% of the supply on each rail, taking 3.5 mW for each staging macro and 1.5 mW for each other macro. At the typical 0.7 V supply that is 21 mV. The macros draw 16 x 3.5 + 4 x 1.5 = 62 mW, or 89 mA, of which each staging macro takes 5 mA through its own strap pair. The logic adds the power of the workload run, which the power check measures. Because the macro powers are assumed and their views are typical only, the drop figures are estimates.
 
