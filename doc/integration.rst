@@ -200,7 +200,7 @@ Power
 
 The block's supply pins are its M9 straps, VDD and VSS, which run north to south, 16 shapes of each net. One pair of straps crosses each macro. Your grid must connect to all of them.
 
-The block takes 3% of the supply on each rail as its share of the static IR-drop limit (21 mV at the typical 0.7 V), counted from its M9 straps, with 3.5 mW for each staging macro and 1.5 mW for each other macro. The drop of your grid down to those straps adds to this, so it must stay within what your chip limit leaves after the block's 3%. In run 13 the sign-off IR check passed, with both nets fed over their 16 M9 shapes at 168.06 mW. Those figures are estimates, because the macro power is assumed and the macros have typical views only.
+The block takes 3% of the supply on each rail as its share of the static IR-drop limit (21 mV at the typical 0.7 V), counted from its M9 straps, with 3.5 mW for each staging macro and 1.5 mW for each other macro. The drop of your grid down to those straps adds to this, so it must stay within what your chip limit leaves after the block's 3%. In run 16 the sign-off IR check read 2.10% on VDD and 2.64% on VSS, with both nets fed over their 16 M9 shapes at 167.8 mW. Those figures are estimates, because the macro power is assumed and the macros have typical views only.
 
 Hand-off views
 --------------
@@ -266,7 +266,7 @@ The timing models hold the functional mode with ``test_mode`` and ``scan_en`` at
 
 The SRAM macros have only a typical timing view, which both models use with the 10% derate of the constraints. Every path through a macro in either model is therefore an estimate.
 
-The IR report is the flow's own analysis, not the sign-off figure. It takes the macro powers of the specification (62 mW in all) and the timer's default activity, because no activity file of the workload run is read, so it is an estimate. On the routed database of run 9 it read 7.39% on VDD and 7.75% on VSS of 0.63 V at 177 mW, with the worst points on the M1 rails along the east edge of the core, beyond the last strap pair, while the sign-off IR check passed on the same grid in runs 9 and 13. The cause of the difference is not settled, and the block is held to the sign-off figure.
+The IR report is the flow's own analysis, not the sign-off figure. It takes the macro powers of the specification (62 mW in all) and the timer's default activity, because no activity file of the workload run is read, so it is an estimate. On the routed database of run 16 it read 6.25% on VDD and 4.59% on VSS of 0.63 V at 190 mW, while the sign-off IR check read 2.10% and 2.64% of 0.7 V at 167.8 mW on the workload run of the same database (run 9: 7.39% and 7.75% at 177 mW, with the worst points on the M1 rails along the east edge of the core). The cause of the difference is not settled, and the block is held to the sign-off figure.
 
 Results of the final run
 ------------------------

@@ -23,7 +23,7 @@ The design is not signed off. Run 16 builds commit 097ce2b from synthesis on a c
 | clock slew at TT | 118.6 ps against 60 ps on 12 clock pins |
 | static IR drop | 2.10% on VDD and 2.64% on VSS (estimates) |
 
-The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench, the mutation check and the coverage check under `signoff`. Each miss stands in `signoff/pending` with its figure.
+The project's scripts ran on the same database: the floorplan check, the scan shift simulation (16 chains), the reset X-check, the SLVT share (1.59%), the port clocks, the drain latency (6 cycles from every bank on the RTL and the scan netlist), the hand-off and the self-tests pass; the per-bank slack fails on hold at FF (down to -17.7 ps). The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench, the mutation check and the coverage check under `signoff`. Each miss stands in `signoff/pending` with its figure.
 
 The post-route repair stage (`make eco`) exists but has not run through. On run 16's routes its fast round repaired FF hold from -84.0 ps to +5.0 ps in its own view and was stopped in its incremental detailed route, so `make final` still reads the detailed route's database and `make signoff` does not yet include it.
 
@@ -41,8 +41,8 @@ Open items:
 | Clock slew | 118.6 ps at TT against 60 ps on 12 clock pins (link ingress head entries), run 16 |
 | Post-route repair | `make eco` stopped in its incremental detailed route on run 16 (3 threads, 22 minutes, 20% of the first pass) to free memory for sign-off; its slow round has not run, and `make final` does not read its result yet |
 | Cell count | 94,548 at synthesis against an estimate of about 50,000 (limit 100,000); 107,428 placed cells in run 16 |
-| Bank slack | the per-bank setup and hold figures of run 16 are in doc/integration.rst; see `signoff/pending` for the banks that miss |
-| Run time | run 16 reached the end of `signoff run` 4 hours 58 minutes after synthesis began (detailed route 135 minutes, sign-off 59 minutes), beside a CI test and the post-route repair trial; CI took 23.6 minutes at 6 threads in CI test 16 against an aim of 20 |
+| Bank slack | setup met in every bank; hold at FF misses in banks 2, 4 to 9, 12, 14 and 15, down to -17.7 ps at bank 9's SRAM write data (estimate), run 16, table in doc/integration.rst |
+| Run time | run 16 took 5 hours 24 minutes from synthesis to the summary of `scripts/signoff_all.sh` (detailed route 135 minutes, finish, sign-off and scripts 88 minutes), beside CI tests and the post-route repair trial, and without the post-route repair; CI took 23.6 minutes at 6 threads in CI test 16 against an aim of 20 |
 
 ## Targets and measured results
 
@@ -84,7 +84,7 @@ The project needs the machine's `signoff` command, which is the sign-off (only S
 | `make gplace`, `make place` | synthesis, floorplan, scan flop swap, power grid and global placement with scan stitching and port buffers (`5_1_gplace.odb`), then timing repair, legalization and a congestion route (`5_place.odb`), into `build/zce/` |
 | `make final` | clock trees, global route, the repair stage, detailed routing, filler, extraction, power and the GDS into `build/zce/` |
 | `make eco` | the post-route repair on `8_route.odb`: extraction, hold repair at FF, then setup, slew and hold repair at SS, each round with legalization of the changed cells and an incremental detailed route, into `8_eco_fast.odb` and `8_eco.odb`; not yet run through, and not yet read by `make final` |
-| `make signoff` | every stage to GDS, then `signoff run signoff/zce.toml -j 12`, the floorplan check, the scan shift simulation, the reset X-check, the three figure checks and their self-test, the drain latency check and the hand-off, with one summary of their verdicts; run 16 reached the end of `signoff run` 4 hours 58 minutes after synthesis began, with a whole detailed route of 135 minutes; `ZCE_DROUTE_END_ITER=0` stops detailed routing after its first iteration, for development only |
+| `make signoff` | every stage to GDS, then `signoff run signoff/zce.toml -j 12`, the floorplan check, the scan shift simulation, the reset X-check, the three figure checks and their self-test, the drain latency check and the hand-off, with one summary of their verdicts; run 16 took 5 hours 24 minutes from synthesis to the summary, with a whole detailed route of 135 minutes; `ZCE_DROUTE_END_ITER=0` stops detailed routing after its first iteration, for development only |
 | `make scan-sim`, `make reset-xcheck` | the scan shift simulation on a database and the four-state reset simulation on the synthesized netlist |
 | `make slvt`, `make port-clocks`, `make bank-slack` | the SLVT share of `final.def`, the clock arrivals and skew at the port registers, and the worst setup (SS) and hold (SS and FF, one session per corner) slack of each staging bank's request and return paths on `final.odb` with `final.spef`, reports in `build/zce/reports/` (`FIGURES_OPTIONS=--placement-parasitics` times a development database, and its figures are not sign-off figures) |
 | `make drain-latency` | the drain read latency from every bank on the RTL and on the scan netlist of `final.odb` (`LATENCY_DB` names another database), one line per bank; `make drain-latency-self-test` runs it on a late bank and on a recorded uneven log, where it must fail |
