@@ -51,7 +51,12 @@ The fast round of ``flow/eco.tcl`` ran as a trial on a copy of run 16's ``8_rout
 
     [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
-The stage now closes the incremental route with ``-allow_congestion`` and leaves the rest to the detailed router. The third attempt got past that point (GRT-0115 as a warning), and its incremental detailed route had done 20% of the first pass after 22 minutes at 3 threads, with 0 violations so far, when it was stopped to give the sign-off its memory (the round held 26.8 GB). The slow round has not run, and ``make final`` still reads ``8_route.odb``.
+The stage now closes the incremental route with ``-allow_congestion`` and leaves the rest to the detailed router. The third attempt got past that point (GRT-0115 as a warning), and its incremental detailed route had done 20% of the first pass after 22 minutes at 3 threads, with 0 violations so far, when it was stopped to give the sign-off its memory (the round held 26.8 GB). After the sign-off, a fourth attempt ran the fast round at 14 threads, the stage's own count. Its repairs took 4.8 minutes and touched the same 1,664 cells and 3,260 nets. Its incremental detailed route then read 2,328,630 violations at 30% of its first pass, six minutes in, with many "marker bloat" warnings on M2, and it was stopped::
+
+    Completing 30% with 2328630 violations.
+    elapsed time = 00:06:21, memory = 27539.18 (MB).
+
+At 3 threads the same route had shown 0 violations at 20%, so the count rises in the part of the die that the route reached later. The cause has not been found. One possibility is that the router treats the kept wires of untouched nets around the new cells as its own work. Another is the congested incremental guides. The slow round has not run, and ``make final`` still reads ``8_route.odb``.
 
 Sign-off of the whole route
 ---------------------------

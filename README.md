@@ -25,7 +25,7 @@ The design is not signed off. Run 16 builds commit 097ce2b from synthesis on a c
 
 The project's scripts ran on the same database: the floorplan check, the scan shift simulation (16 chains), the reset X-check, the SLVT share (1.59%), the port clocks, the drain latency (6 cycles from every bank on the RTL and the scan netlist), the hand-off and the self-tests pass; the per-bank slack fails on hold at FF (down to -17.7 ps). The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench, the mutation check and the coverage check under `signoff`. Each miss stands in `signoff/pending` with its figure.
 
-The post-route repair stage (`make eco`) exists but has not run through. On run 16's routes its fast round repaired FF hold from -84.0 ps to +5.0 ps in its own view and was stopped in its incremental detailed route, so `make final` still reads the detailed route's database and `make signoff` does not yet include it.
+The post-route repair stage (`make eco`) exists but does not yet work. On run 16's routes its fast round repaired FF hold from -84.0 ps to +5.0 ps in its own view, and its incremental detailed route then diverged (2,328,630 violations at 30% of its first pass) and was stopped. `make final` still reads the detailed route's database, and `make signoff` does not include the repair.
 
 RTL freeze is declared at commit 19015b3. That commit gives the register access from `lite_clk` two core cycles, which the run 7 global route called for (-320.6 ps on those paths in one cycle). From now on an RTL change needs a reason from a report, a review finding or a failing test. The frozen RTL gives the outline by the 52% rule: 13,786.8 um2 of standard cells at synthesis (run 8) and 24,598.5 um2 of macros over 0.52 make 73,818 um2, and at 1.6:1 with each side a multiple of 2.16 um the core is 343.44 x 213.84 um (52.3%, 1.606:1) and the die, with 4.32 um margins, 352.08 x 222.48 um, long edge south. The derivation is in the specification (Floorplan).
 
@@ -39,7 +39,7 @@ Open items:
 | Hold | no stage before the post-route repair times FF: run 16 misses by 21.0 ps at FF (431 endpoints in `func`), on the lite register read path and on bank hold registers into their SRAM's write-data pins, and by 8.0 ps at `scan_out[15]`; the post-route repair's fast round reached +5.0 ps in its own view |
 | Slew | 207 pins over the limit at SS in run 16 (worst 555 ps), on long select nets in the band under the SRAM row that the final reroute of the repair stage detoured; the single tie net behind run 13's 3.41 ns is split by placement |
 | Clock slew | 118.6 ps at TT against 60 ps on 12 clock pins (link ingress head entries), run 16 |
-| Post-route repair | `make eco` stopped in its incremental detailed route on run 16 (3 threads, 22 minutes, 20% of the first pass) to free memory for sign-off; its slow round has not run, and `make final` does not read its result yet |
+| Post-route repair | `make eco` does not yet work: on run 16's routes its fast round repairs FF hold (-84.0 to +5.0 ps in its own view), but its incremental detailed route read 2,328,630 violations at 30% of the first pass at 14 threads and was stopped; the cause is not found, its slow round has not run, and `make final` does not read its result |
 | Cell count | 94,548 at synthesis against an estimate of about 50,000 (limit 100,000); 107,428 placed cells in run 16 |
 | Bank slack | setup met in every bank; hold at FF misses in banks 2, 4 to 9, 12, 14 and 15, down to -17.7 ps at bank 9's SRAM write data (estimate), run 16, table in doc/integration.rst |
 | Run time | run 16 took 5 hours 24 minutes from synthesis to the summary of `scripts/signoff_all.sh` (detailed route 135 minutes, finish, sign-off and scripts 88 minutes), beside CI tests and the post-route repair trial, and without the post-route repair; CI took 23.6 minutes at 6 threads in CI test 16 against an aim of 20 |
@@ -83,7 +83,7 @@ The project needs the machine's `signoff` command, which is the sign-off (only S
 | `make model` | the Murphi protocol and pipeline models (outside CI) |
 | `make gplace`, `make place` | synthesis, floorplan, scan flop swap, power grid and global placement with scan stitching and port buffers (`5_1_gplace.odb`), then timing repair, legalization and a congestion route (`5_place.odb`), into `build/zce/` |
 | `make final` | clock trees, global route, the repair stage, detailed routing, filler, extraction, power and the GDS into `build/zce/` |
-| `make eco` | the post-route repair on `8_route.odb`: extraction, hold repair at FF, then setup, slew and hold repair at SS, each round with legalization of the changed cells and an incremental detailed route, into `8_eco_fast.odb` and `8_eco.odb`; not yet run through, and not yet read by `make final` |
+| `make eco` | the post-route repair on `8_route.odb`: extraction, hold repair at FF, then setup, slew and hold repair at SS, each round with legalization of the changed cells and an incremental detailed route, into `8_eco_fast.odb` and `8_eco.odb`; its incremental detailed route diverged on run 16, so it is not read by `make final` |
 | `make signoff` | every stage to GDS, then `signoff run signoff/zce.toml -j 12`, the floorplan check, the scan shift simulation, the reset X-check, the three figure checks and their self-test, the drain latency check and the hand-off, with one summary of their verdicts; run 16 took 5 hours 24 minutes from synthesis to the summary, with a whole detailed route of 135 minutes; `ZCE_DROUTE_END_ITER=0` stops detailed routing after its first iteration, for development only |
 | `make scan-sim`, `make reset-xcheck` | the scan shift simulation on a database and the four-state reset simulation on the synthesized netlist |
 | `make slvt`, `make port-clocks`, `make bank-slack` | the SLVT share of `final.def`, the clock arrivals and skew at the port registers, and the worst setup (SS) and hold (SS and FF, one session per corner) slack of each staging bank's request and return paths on `final.odb` with `final.spef`, reports in `build/zce/reports/` (`FIGURES_OPTIONS=--placement-parasitics` times a development database, and its figures are not sign-off figures) |
