@@ -1,95 +1,97 @@
 # Zapateado-ZCE
 
-Zapateado-ZCE is the zone copy engine of a ZNS NVMe SSD controller. It executes NVMe Simple Copy commands and host zone appends into zoned namespaces: it reserves a contiguous destination range for each command in a 256-zone table, reads copy data from the flash back end over four out-of-order credit links, stages every 4 KB block in 16 SRAM banks, and drains finished blocks on two AXI4-Stream ports in write-pointer order, checking each block's CRC-16 guard and rewriting its reference tag. It is one flat ASAP7 block, `zce` (top module `zce_top`), with a 943 ps core clock (constrained at 941.6 ps), about 50,000 cells and 20 SRAM macros.
+Zapateado-ZCE is the zone copy engine of a ZNS NVMe SSD controller. It executes NVMe Simple Copy commands and host zone appends into zoned namespaces. For each command it reserves a contiguous destination range in a 256-zone table and reads the copy data from the flash back end over four out-of-order credit links. Every 4 KB block is staged in 16 SRAM banks, and finished blocks drain on two AXI4-Stream ports in write-pointer order. On the way out the CRC-16 guard of each block is checked and its reference tag is rewritten. The engine is one flat ASAP7 block, `zce` (top module `zce_top`), with a 943 ps core clock (constrained at 941.6 ps), about 50,000 cells and 20 SRAM macros.
 
-The interface is specified in [doc/interface.rst](doc/interface.rst), the design in [doc/specification.rst](doc/specification.rst), and integration in [doc/integration.rst](doc/integration.rst).
+The interface is specified in [*Zapateado-ZCE interface*](doc/interface.rst), the design in [*Zapateado-ZCE specification*](doc/specification.rst) and the integration in [*Zapateado-ZCE integration notes*](doc/integration.rst). [*Runs*](runs/README.md) lists the runs of the flow and their records.
 
 ![Routed layout of run 16](runs/final_layout.png)
 
-The picture shows the routed GDS of run 16 (commit 097ce2b, runs/r11_whole_route_signoff.rst), drawn by `make layout-picture`: the 16 staging bank SRAMs (B0 to B15) along the north edge, the zone tables and the extent queue halves in the middle, and the routed logic as a pale tint.
+The picture shows the routed GDS of run 16 (commit 097ce2b), drawn by `make layout-picture`. The 16 staging bank SRAMs (B0 to B15) are placed along the north edge, and the zone tables and the extent queue halves in the middle. The routed logic shows as a pale tint.
 
 ## Status
 
-The design is not signed off. Run 16 builds commit 097ce2b from synthesis on a clean build folder, routes every iteration of detailed routing and runs the whole `signoff run` in both modes at the slow, typical and fast corners (runs/r11_whole_route_signoff.rst). It ends SIGNOFF FAIL with routing, DRC and LVS clean and with misses in timing, slew and clock slew:
+The design is not signed off. Run 16 builds commit 097ce2b from synthesis on a clean build folder, routes every iteration of detailed routing and runs the whole `signoff run` in both modes at the slow, typical and fast corners. It is recorded in [*First whole detailed route and its sign-off*](runs/r11_whole_route_signoff.rst). The run ends SIGNOFF FAIL, with routing, DRC and LVS clean and with misses in timing, slew and clock slew.
 
 | check | run 16 |
 |---|---|
 | detailed route | 0 violations after 29 iterations, 135.4 minutes at 14 threads |
 | routing, LVS | 0 violations, 0 shorts, 0 open nets |
-| DRC | no error outside the 17 rules that stock ASAP7 blocks break, deck on 166 of 828 windows |
+| DRC | no error outside the 17 rules that stock ASAP7 blocks break (deck on 166 of 828 windows) |
 | setup at SS | -7.2 ps on 5 endpoints (TNS -14.7 ps) |
 | hold at SS / TT / FF | -2.3 / -8.7 / -21.0 ps in `func`, -4.2 / -8.7 / -17.7 ps in `shift` |
 | slew | 207 pins over 320 ps at SS, worst 555 ps |
 | clock slew at TT | 118.6 ps against 60 ps on 12 clock pins |
 | static IR drop | 2.10% on VDD and 2.64% on VSS (estimates) |
 
-The project's scripts ran on the same database: the floorplan check, the scan shift simulation (16 chains), the reset X-check, the SLVT share (1.59%), the port clocks, the drain latency (6 cycles from every bank on the RTL and the scan netlist), the hand-off and the self-tests pass; the per-bank slack fails on hold at FF (down to -17.7 ps). The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench, the mutation check and the coverage check under `signoff`. Each miss stands in `signoff/pending` with its figure.
+The project's scripts ran on the same database. The floorplan check, the scan shift simulation (16 chains), the reset X-check, the SLVT share (1.59%), the port clocks, the drain latency (6 cycles from every bank on the RTL and the scan netlist), the hand-off and the self-tests pass. The per-bank slack fails on hold at FF (down to -17.7 ps). The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench, the mutation check and the coverage check under `signoff`. Each miss is listed in `signoff/pending` with its figure.
 
-The post-route repair stage (`make eco`) exists but does not yet work. On run 16's routes its fast round repaired FF hold from -84.0 ps to +5.0 ps in its own view, and its incremental detailed route then diverged (2,328,630 violations at 30% of its first pass) and was stopped. `make final` still reads the detailed route's database, and `make signoff` does not include the repair.
+The post-route repair stage (`make eco`) exists but does not yet work. On the routes of run 16 its fast round repaired FF hold from -84.0 ps to +5.0 ps in its own view. Its incremental detailed route then diverged (2,328,630 violations at 30% of its first pass) and was stopped. `make final` still reads the database of the detailed route, and `make signoff` does not include the repair.
 
-RTL freeze is declared at commit 19015b3. That commit gives the register access from `lite_clk` two core cycles, which the run 7 global route called for (-320.6 ps on those paths in one cycle). From now on an RTL change needs a reason from a report, a review finding or a failing test. The frozen RTL gives the outline by the 52% rule: 13,786.8 um2 of standard cells at synthesis (run 8) and 24,598.5 um2 of macros over 0.52 make 73,818 um2, and at 1.6:1 with each side a multiple of 2.16 um the core is 343.44 x 213.84 um (52.3%, 1.606:1) and the die, with 4.32 um margins, 352.08 x 222.48 um, long edge south. The derivation is in the specification (Floorplan).
+RTL freeze is declared at commit 19015b3. That commit gives the register access from `lite_clk` two core cycles, which the global route of run 7 called for (-320.6 ps on those paths in one cycle). From now on an RTL change needs a reason from a report, a review finding or a failing test.
+
+The frozen RTL sets the outline by the 52% rule. It synthesizes to 13,786.8 um2 of standard cells (run 8), and with 24,598.5 um2 of macros over 0.52 this makes 73,818 um2. At 1.6:1, with each side a multiple of 2.16 um, the core is 343.44 x 213.84 um (52.3%, 1.606:1). With 4.32 um margins the die is 352.08 x 222.48 um, with the long edge south. The derivation is in *Zapateado-ZCE specification*, section Floorplan.
 
 The design is flat, so there is no timing across a hierarchy to check.
 
-Open items:
+## Open items
 
 | item | state |
 |---|---|
-| Setup | -7.2 ps at SS on 5 endpoints in run 16, worst inside drain 0 (`tag_slot[4][2]` to `protection_guard[13]`); the repair stage ended at -23.6 ps on global-route parasitics, after its final round on the final routes; the clock gate enables of the link ingress and ingress writers were its worst endpoints |
-| Hold | no stage before the post-route repair times FF: run 16 misses by 21.0 ps at FF (431 endpoints in `func`), on the lite register read path and on bank hold registers into their SRAM's write-data pins, and by 8.0 ps at `scan_out[15]`; the post-route repair's fast round reached +5.0 ps in its own view |
-| Slew | 207 pins over the limit at SS in run 16 (worst 555 ps), on long select nets in the band under the SRAM row that the final reroute of the repair stage detoured; the single tie net behind run 13's 3.41 ns is split by placement |
-| Clock slew | 118.6 ps at TT against 60 ps on 12 clock pins (link ingress head entries), run 16 |
-| Post-route repair | `make eco` does not yet work: on run 16's routes its fast round repairs FF hold (-84.0 to +5.0 ps in its own view), but its incremental detailed route read 2,328,630 violations at 30% of the first pass at 14 threads and was stopped; the cause is not found, its slow round has not run, and `make final` does not read its result |
-| Cell count | 94,548 at synthesis against an estimate of about 50,000 (limit 100,000); 107,428 placed cells in run 16 |
-| Bank slack | setup met in every bank; hold at FF misses in banks 2, 4 to 9, 12, 14 and 15, down to -17.7 ps at bank 9's SRAM write data (estimate), run 16, table in doc/integration.rst |
-| Run time | run 16 took 5 hours 24 minutes from synthesis to the summary of `scripts/signoff_all.sh` (detailed route 135 minutes, finish, sign-off and scripts 88 minutes), beside CI tests and the post-route repair trial, and without the post-route repair; CI took 23.6 minutes at 6 threads in CI test 16 against an aim of 20 |
+| Setup | Run 16 reads -7.2 ps at SS on 5 endpoints, the worst inside drain 0 (`tag_slot[4][2]` to `protection_guard[13]`). The repair stage ended at -23.6 ps on global-route parasitics, after its final round on the final routes. Its worst endpoints were the clock gate enables of the link ingress and ingress writers. |
+| Hold | No stage before the post-route repair times FF. Run 16 misses by 21.0 ps at FF (431 endpoints in `func`) on the lite register read path and on bank hold registers into the write-data pins of their SRAMs, and by 8.0 ps at `scan_out[15]`. The fast round of the post-route repair reached +5.0 ps in its own view. |
+| Slew | In run 16, 207 pins are over the specification's limit at SS (worst 555 ps). They lie in the band under the SRAM row, on long select nets that the final reroute of the repair stage detoured. The single tie net behind the 3.41 ns of run 13 is split by placement. |
+| Clock slew | Run 16 reads 118.6 ps at TT against 60 ps on 12 clock pins (link ingress head entries). |
+| Post-route repair | `make eco` does not yet work. On the routes of run 16 its fast round repairs FF hold (-84.0 to +5.0 ps in its own view), but its incremental detailed route read 2,328,630 violations at 30% of the first pass at 14 threads and was stopped. The cause is not found, its slow round has not run, and `make final` does not read its result. |
+| Cell count | Synthesis gives 94,548 cells against an estimate of about 50,000 and the specification's limit of 100,000. Run 16 has 107,428 placed cells. |
+| Bank slack | Setup is met in every bank. In run 16 hold at FF misses in banks 2, 4 to 9, 12, 14 and 15, down to -17.7 ps at the SRAM write data of bank 9 (an estimate). The table is in *Zapateado-ZCE integration notes*, section Worst slack per bank. |
+| Run time | Run 16 took 5 hours 24 minutes from synthesis to the summary of `scripts/signoff_all.sh` (detailed route 135 minutes, finish, sign-off and scripts 88 minutes). It ran beside CI tests and the post-route repair trial, and without the post-route repair. CI took 23.6 minutes at 6 threads in CI test 16 against an aim of 20. |
 
 ## Targets and measured results
 
-Figures from placement have ideal clocks and placement parasitics. Those that rest on the SRAM macros' typical-only views are estimates.
+Figures from placement have ideal clocks and placement parasitics. Those that rest on the typical-only views of the SRAM macros are estimates. The figures of run 16 are recorded in *First whole detailed route and its sign-off*.
 
 | target | specification | measured | commit and run |
 |---|---|---|---|
-| Core clock | 943 ps (1.06 GHz) at SS | WNS +1.74 ps, TNS 0 at 941.6 ps after placement with port buffers (estimate) | 097ce2b, run 16, runs/r11_whole_route_signoff.rst |
-| Core clock, routed and extracted | 943 ps at SS, setup and hold | setup -7.2 ps at SS (5 endpoints, TNS -14.7 ps); hold -2.3 / -8.7 / -21.0 ps at SS / TT / FF in `func` and -4.2 / -8.7 / -17.7 ps in `shift`, whole route and whole sign-off run (estimates) | 097ce2b, run 16, runs/r11_whole_route_signoff.rst |
-| Core clock after the tree | 943 ps at SS, setup and hold | setup -5.0 ps and hold +8.1 ps after the tree, with 3,165 hold buffers (estimates); -270.2 ps on global-route parasitics and -23.6 ps after the repair stage | 097ce2b, run 16, runs/r11_whole_route_signoff.rst |
+| Core clock | 943 ps (1.06 GHz) at SS | WNS +1.74 ps, TNS 0 at 941.6 ps after placement with port buffers (estimate) | 097ce2b, run 16 |
+| Core clock, routed and extracted | 943 ps at SS, setup and hold | Setup -7.2 ps at SS (5 endpoints, TNS -14.7 ps). Hold -2.3 / -8.7 / -21.0 ps at SS / TT / FF in `func` and -4.2 / -8.7 / -17.7 ps in `shift`. Both come from the whole route and the whole sign-off run (estimates). | 097ce2b, run 16 |
+| Core clock after the tree | 943 ps at SS, setup and hold | Setup -5.0 ps and hold +8.1 ps after the tree, with 3,165 hold buffers (estimates). Then -270.2 ps on global-route parasitics and -23.6 ps after the repair stage. | 097ce2b, run 16 |
 | Setup / hold uncertainty | 28 ps / 8 ps | in the constraints, plus 50 ps between the clocks | 6f916ce |
-| Port budgets | as doc/integration.rst | constraints pass `signoff --early` (sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3) | 4fbefb4, early run on the run 7 placement |
+| Port budgets | as in *Zapateado-ZCE integration notes*, section Timing budgets | constraints pass `signoff --early` (sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3) | 4fbefb4, early run on the run 7 placement |
 | Outline | 1.6:1, long edge south, 52% starting utilization | core 343.44 x 213.84 um (1.606:1), 52.3%, die 352.08 x 222.48 um, from the frozen RTL | 19015b3, run 8 floorplan |
-| Bank pin channels | at least 4 um | 9.456 um each, 0.27 um left east of the row | b581aec, run 6, runs/r06_channels_drc.rst |
-| Signal layers | M2 to M7, power to M9 | signals on M2 to M7 in the whole route (0 nets above M7, 73,312 um of 1,710,182 um on M7); M7 also carries supply straps under the M9 straps | 097ce2b, run 16, runs/r11_whole_route_signoff.rst |
-| Routing, DRC, LVS | clean; no DRC class beyond a stock ASAP7 block's | 0 router violations, 0 shorts and opens, no DRC error outside the 17 rules that stock blocks break (deck on 166 of 828 windows) | 097ce2b, run 16, runs/r11_whole_route_signoff.rst |
-| Slew and clock slew | 320 ps, and 60 ps on clock pins at TT | 207 pins over at SS (worst 555 ps); 118.6 ps on 12 clock pins at TT | 097ce2b, run 16, runs/r11_whole_route_signoff.rst |
-| SLVT share | at most 25% of cells | 1.59% of the routed run 16 (1,713 of 107,428 standard cells, `scripts/check_slvt.py` on final.def) | 097ce2b, run 16, runs/r11_whole_route_signoff.rst |
-| Static IR drop | within 3% per rail | 2.10% on VDD and 2.64% on VSS, fed over the 16 M9 pin shapes of each net, at 167.8 mW on the workload run (estimates: the macros' power is the locked figure) | 097ce2b, run 16, runs/r11_whole_route_signoff.rst |
-| Drain read latency | at most 8 cycles, equal for every bank | 6 cycles from every bank on the RTL and on the scan netlist of the routed run 16 (`make drain-latency`, 256 timed reads per bank), and on the bench | 097ce2b, run 16, doc/integration.rst |
-| Drain throughput | 257 cycles per block per port | 257.00 on the workload run, and in every phase of two_links | 6f916ce, bench workload and two_links runs |
-| Back-to-back same-zone reservations | consecutive cycles | same_zone run passes | 6f916ce, bench |
+| Bank pin channels | at least 4 um | 9.456 um each, 0.27 um left east of the row | b581aec, run 6 |
+| Signal layers | M2 to M7, power to M9 | Signals on M2 to M7 in the whole route (0 nets above M7, 73,312 um of 1,710,182 um on M7). M7 also carries supply straps under the M9 straps. | 097ce2b, run 16 |
+| Routing, DRC, LVS | clean, and no DRC class beyond those of a stock ASAP7 block | 0 router violations, 0 shorts and opens, no DRC error outside the 17 rules that stock blocks break (deck on 166 of 828 windows) | 097ce2b, run 16 |
+| Slew and clock slew | 320 ps, and 60 ps on clock pins at TT | 207 pins over at SS (worst 555 ps), and 118.6 ps on 12 clock pins at TT | 097ce2b, run 16 |
+| SLVT share | at most 25% of cells | 1.59% of the routed run 16 (1,713 of 107,428 standard cells, `scripts/check_slvt.py` on final.def) | 097ce2b, run 16 |
+| Static IR drop | within 3% per rail | 2.10% on VDD and 2.64% on VSS, fed over the 16 M9 pin shapes of each net, at 167.8 mW on the workload run. These are estimates, because the macro power is the locked figure. | 097ce2b, run 16 |
+| Drain read latency | at most 8 cycles, equal for every bank | 6 cycles from every bank on the RTL and on the scan netlist of the routed run 16 (`make drain-latency`, 256 timed reads per bank), and on the testbench | 097ce2b, run 16, *Zapateado-ZCE integration notes* |
+| Drain throughput | 257 cycles per block per port | 257.00 on the workload run, and in every phase of two_links | 6f916ce, testbench workload and two_links runs |
+| Back-to-back same-zone reservations | consecutive cycles | same_zone run passes | 6f916ce, testbench |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches | 097ce2b, run 16 sign-off |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | 097ce2b, run 16 sign-off |
-| Cells | about 50,000 (limit 100,000) | 94,548 synthesized; 107,428 in the sign-off's placement count of the routed run 16, which took 3,165 hold buffers at the tree stage | 097ce2b, run 16, runs/r11_whole_route_signoff.rst |
+| Cells | about 50,000 (the specification's limit is 100,000) | 94,548 synthesized, and 107,428 in the placement count of the sign-off on the routed run 16, which took 3,165 hold buffers at the tree stage | 097ce2b, run 16 |
 
 ## Tools
 
-The project needs the machine's `signoff` command, which is the sign-off (only SIGNOFF PASS signs the design off), and Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and KLayout with the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`). `make model` also needs Debian's `rumur`.
+You need the machine's `signoff` command, which is the sign-off (only SIGNOFF PASS signs the design off). You also need Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and KLayout, with the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`). `make model` also needs the Debian package `rumur`.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, and beside it the flow through global placement and scan stitching (`make gplace`); then `scripts/check_floorplan.py` on that database, and side by side the scan shift simulation and the reset X-check (each also once on a bad input) and `signoff run --early`; it took 23.6 minutes at 6 threads in CI test 16 (commit c89fa07), beside run 16's flow at 8 threads, 20.6 of them in synthesis and global placement |
-| `make model-test` | the reference model's unit tests |
-| `make bench` | every run of the top-level testbench in Verilator |
-| `make model` | the Murphi protocol and pipeline models (outside CI) |
-| `make gplace`, `make place` | synthesis, floorplan, scan flop swap, power grid and global placement with scan stitching and port buffers (`5_1_gplace.odb`), then timing repair, legalization and a congestion route (`5_place.odb`), into `build/zce/` |
-| `make final` | clock trees, global route, the repair stage, detailed routing, filler, extraction, power and the GDS into `build/zce/` |
-| `make eco` | the post-route repair on `8_route.odb`: extraction, hold repair at FF, then setup, slew and hold repair at SS, each round with legalization of the changed cells and an incremental detailed route, into `8_eco_fast.odb` and `8_eco.odb`; its incremental detailed route diverged on run 16, so it is not read by `make final` |
-| `make signoff` | every stage to GDS, then `signoff run signoff/zce.toml -j 12`, the floorplan check, the scan shift simulation, the reset X-check, the three figure checks and their self-test, the drain latency check and the hand-off, with one summary of their verdicts; run 16 took 5 hours 24 minutes from synthesis to the summary, with a whole detailed route of 135 minutes; `ZCE_DROUTE_END_ITER=0` stops detailed routing after its first iteration, for development only |
-| `make scan-sim`, `make reset-xcheck` | the scan shift simulation on a database and the four-state reset simulation on the synthesized netlist |
-| `make slvt`, `make port-clocks`, `make bank-slack` | the SLVT share of `final.def`, the clock arrivals and skew at the port registers, and the worst setup (SS) and hold (SS and FF, one session per corner) slack of each staging bank's request and return paths on `final.odb` with `final.spef`, reports in `build/zce/reports/` (`FIGURES_OPTIONS=--placement-parasitics` times a development database, and its figures are not sign-off figures) |
-| `make drain-latency` | the drain read latency from every bank on the RTL and on the scan netlist of `final.odb` (`LATENCY_DB` names another database), one line per bank; `make drain-latency-self-test` runs it on a late bank and on a recorded uneven log, where it must fail |
-| `make figures-self-test` | each of those three checks on its bad input in `tests/cases/`, where it must fail |
-| `make handoff` | the hand-off views of `build/zce/final.odb` into `build/zce/handoff/` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes and the scan ports, pin order, scan chain list and IR report), checked against the database; `make handoff-selftest` runs the check once on a broken copy; `make pin-order` writes `doc/pin_order.csv` from the database |
-| `make layout-picture` | the small picture of the routed GDS in `runs/final_layout.png` |
+| `make ci` | The test command. It runs the model tests, then `signoff run --only lock,design,bench,mutants,coverage` with the flow through global placement and scan stitching (`make gplace`) beside it. It then runs `scripts/check_floorplan.py` on that database, and side by side the scan shift simulation, the reset X-check (each also once on a bad input) and `signoff run --early`. In CI test 16 (commit c89fa07) it took 23.6 minutes at 6 threads, 20.6 of them in synthesis and global placement, beside the flow of run 16 at 8 threads. |
+| `make model-test` | Runs the unit tests of the reference model. |
+| `make bench` | Runs the top-level testbench in Verilator, every run. |
+| `make model` | Runs the Murphi protocol and pipeline models (outside CI). |
+| `make gplace`, `make place` | Run synthesis, floorplan, scan flop swap, power grid and global placement with scan stitching and port buffers (`5_1_gplace.odb`), then timing repair, legalization and a congestion route (`5_place.odb`), into `build/zce/`. |
+| `make final` | Runs the clock trees, global route, the repair stage, detailed routing, filler, extraction, power and the GDS into `build/zce/`. |
+| `make eco` | Runs the post-route repair on `8_route.odb` into `8_eco_fast.odb` and `8_eco.odb`. It extracts, repairs hold at FF, and then repairs setup, slew and hold at SS. Each round ends with legalization of the changed cells and an incremental detailed route. That route diverged on run 16, so `make final` does not read the result. |
+| `make signoff` | Builds every stage to GDS, then runs `signoff run signoff/zce.toml -j 12`, the floorplan check, the scan shift simulation, the reset X-check, the three figure checks and their self-test, the drain latency check and the hand-off, and prints one summary of their verdicts. Run 16 took 5 hours 24 minutes from synthesis to the summary, with a whole detailed route of 135 minutes. `ZCE_DROUTE_END_ITER=0` stops detailed routing after its first iteration, for development only. |
+| `make scan-sim`, `make reset-xcheck` | Run the scan shift simulation on a database and the four-state reset simulation on the synthesized netlist. |
+| `make slvt`, `make port-clocks`, `make bank-slack` | Report the SLVT share of `final.def`, the clock arrivals and skew at the port registers, and the worst setup (SS) and hold (SS and FF, one session per corner) slack of the request and return paths of each staging bank on `final.odb` with `final.spef`. The reports go to `build/zce/reports/`. `FIGURES_OPTIONS=--placement-parasitics` times a development database, and its figures are not sign-off figures. |
+| `make drain-latency` | Measures the drain read latency from every bank on the RTL and on the scan netlist of `final.odb` (`LATENCY_DB` names another database) and prints one line per bank. `make drain-latency-self-test` runs it on a late bank and on a recorded uneven log, where it must fail. |
+| `make figures-self-test` | Runs each of the three figure checks (`slvt`, `port-clocks`, `bank-slack`) on its bad input in `tests/cases/`, where it must fail. |
+| `make handoff` | Writes the hand-off views of `build/zce/final.odb` into `build/zce/handoff/` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes and the scan ports, pin order, scan chain list and IR report) and checks them against the database. `make handoff-selftest` runs the check once on a broken copy. `make pin-order` writes `doc/pin_order.csv` from the database. |
+| `make layout-picture` | Draws the small picture of the routed GDS in `runs/final_layout.png`. |
 
-The stages run at 8 threads and detailed routing at 14, which `ZCE_THREADS` and `ZCE_ROUTE_THREADS` override for runs side by side. A stage repeats exactly only at the same count. `ZCE_DROUTE_END_ITER` ends detailed routing after the given iteration (0 for the first only). A route cannot be continued from `8_route.odb`: tried on run 9's routed database, the router began again at iteration 0 and stopped 12 minutes in with DRT-1231 (a pin without an access point), so that option was removed. `build/` holds every result and is never committed. Every stage depends on `flow/config.tcl`, so a change there rebuilds from synthesis.
+The stages run at 8 threads and detailed routing at 14. You can override these counts with `ZCE_THREADS` and `ZCE_ROUTE_THREADS` for runs side by side, but a stage repeats exactly only at the same count. `ZCE_DROUTE_END_ITER` ends detailed routing after the given iteration (0 for the first only). A route cannot be continued from `8_route.odb`. When this was tried on the routed database of run 9, the router began again at iteration 0 and stopped 12 minutes in with DRT-1231 (a pin without an access point), so that option was removed. `build/` holds every result and is never committed. Every stage depends on `flow/config.tcl`, so a change there rebuilds from synthesis.

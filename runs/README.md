@@ -1,63 +1,63 @@
 # Runs
 
-Timing is at the slow corner, in ps, with ideal clocks and placement parasitics unless the stage says otherwise. Area is the design area that OpenROAD reports, macros included.
+These are the runs of the Zapateado-ZCE flow, each with the record that describes it. Timing is at the slow corner, in ps, with ideal clocks and placement parasitics unless the stage says otherwise. Area is the design area that OpenROAD reports, macros included.
 
 | run | commit | stage reached | WNS (ps) | TNS (ps) | hold (ps) | overflow | DRC | area (um2) | record |
 |---|---|---|---|---|---|---|---|---|---|
-| synthesis, 16 banks | d72e2a9 | synthesis | | | | | | 12,897 cells only | r01_synthesis.rst |
-| synthesis, 12 banks | d72e2a9 | synthesis | | | | | | 11,708 cells only | r01_synthesis.rst |
-| place 1 | 368247f | global route | -139.5 | -642.2 | not timed | 0 | not run | 40,205 | r02_placement.rst |
-| place 2 | 368247f | placement | +1.2 | 0.0 | not timed | not run | not run | 40,316 | r02_placement.rst |
-| place 3 | 6f916ce | global route | -0.27 | -0.27 | not timed | 0 | not run | 40,749 | r03_placement.rst |
-| cts 1 | 5dfc677 on place 3 | clock tree | -58.1 | -1,376.7 | -7,422.0 (603 endpoints) | not run | not run | not recorded | r04_clock_tree.rst |
-| cts 2 | 6f916ce RTL, tree stage before its hold buffer limit | clock tree | -58.1 | -1,376.7 | -62.4 (584 endpoints) | not run | not run | not recorded | r05_clock_tree_route.rst |
-| groute 2 | same database, derating 0.15 | global route | -492.7 | -34,653.0 | -76.0 | 0 | not run | not recorded | r05_clock_tree_route.rst |
-| route 2 | same database | detailed route, stopped at 80% of the first iteration | | | | | 55,253 | not recorded | r05_clock_tree_route.rst |
-| place 4 | 3f144fe, spread bank row (off the main line) | floorplan, power grid; legalization failed | | | | | | | r05_clock_tree_route.rst |
-| run 6 place | b581aec, wide channels, power grid before e2a0939 | global route | +2.47 | 0.0 | not timed | 0 | not run | 40,679 | r06_channels_drc.rst |
-| run 6 cts | same database | clock tree | -44.9 | -1,227.7 | +3.7 | not run | not run | not recorded | r06_channels_drc.rst |
-| run 6 groute | same database, derating 0.15 | global route | -537.9 | -107,630.9 | -12.6 | 0 | not run | not recorded | r06_channels_drc.rst |
-| run 6 groute b | same database, M2 0.5, M3 0.4 | global route | -251.4 | -30,597.6 | -13.7 | 0 | not run | not recorded | r06_channels_drc.rst |
-| run 5 route | run 5 global route, 11 threads | detailed route, stopped at 40% of the second iteration | | | | | 85,191 after the first iteration | not recorded | r06_channels_drc.rst |
-| run 5 DRC | run 5 global route streamed before routing | `signoff --only drc` | | | | | V8.S.1-2: 861 | | r06_channels_drc.rst |
-| run 7 place | 4fbefb4, port buffers, macro stacks to M7 | global route | +1.29 | 0.0 | not timed | 0 | not run | 40,810 | r06_channels_drc.rst |
-| run 7 cts | same database | clock tree | -39.6 | -118.5 | +1.7 | not run | not run | not recorded | r06_channels_drc.rst |
-| run 7 groute | same database, M2 0.5, M3 0.4 | global route | -320.6 | -52,097.0 | -5.4 | 0 | not run | not recorded | r06_channels_drc.rst |
-| run 8 place | 19015b3, frozen RTL | global route | -0.47 | -0.47 | not timed | 0 | not run | 40,849 | r07_route_signoff.rst |
-| run 8 cts | same database | clock tree | -44.3 | -438.5 | +1.4 | not run | not run | not recorded | r07_route_signoff.rst |
-| run 8 groute | same database | global route | -491.6 | -98,752.8 | -30.1 | 0 | not run | not recorded | r07_route_signoff.rst |
-| run 8 grepair | 7efd5cb repair stage | repair after global route | -60.2 | -4,956.5 | +8.5 | not run | not run | not recorded | r07_route_signoff.rst |
-| run 7 route | 7_groute.odb, first iteration only | detailed route | | | | | 51,142 (router) | not recorded | r07_route_signoff.rst |
-| run 7 sign-off | 4e5cc7a checkout, whole run | extracted, all corners and modes | -226.2 | -33,070 | -750.2 (shift) | | 22 rules, 1,546 LVS shorts | not recorded | r07_route_signoff.rst |
-| run 9 place | 40c9324 clean checkout, density 0.50 and one site of padding | global route | +1.73 | 0.0 | not timed | 0 | not run | 41,380 | r08_spread_shift_proof.rst |
-| run 9 cts | same database | clock tree | -82.8 | -4,562.9 | +5.0 | not run | not run | not recorded | r08_spread_shift_proof.rst |
-| run 9 groute | same database | global route | -246.2 | -121,209.6 | -9.6 | 0 | not run | not recorded | r08_spread_shift_proof.rst |
-| run 9 grepair | cd4bc69 repair stage, one window and a full route after it | repair after global route | -397.2 | -82,180.3 | -4.0 | 0 | not run | not recorded | r08_spread_shift_proof.rst |
-| run 9 route | same database, first iteration only | detailed route | | | | | 50,168 (router) | not recorded | r08_spread_shift_proof.rst |
-| run 10 cts | 60b304a tree stage on the run 9 placement | clock tree | -76.2 | -743.7 | +5.0 | not run | not run | not recorded | r08_spread_shift_proof.rst |
-| run 10 groute | same database | global route | -283.2 | -151,044.0 | -9.8 | 0 | not run | not recorded | r08_spread_shift_proof.rst |
-| run 11 place | ba1afb7 clean checkout, synthesis that keeps register names | global route | +4.25 | 0.0 | not timed | 0 | not run | 41,014 | r08_spread_shift_proof.rst |
-| run 11 cts | same database | clock tree | -11.4 | -87.1 | +5.2 | not run | not run | not recorded | r08_spread_shift_proof.rst |
-| run 11 groute | same database | global route | -286.6 | -53,029.7 | -20.2 | 0 | not run | not recorded | r08_spread_shift_proof.rst |
-| run 11 grepair | ba1afb7 repair stage | repair after global route | -229.9 | -136,505.0 | -23.7 | 0 | not run | not recorded | r09_clean_signoff_scan_order.rst |
-| grepair trial 10% | run 11 global route, closing route with 10% critical nets, 4 threads | repair after global route | -205.6 | -86,298.4 | -4.4 | 0 | not run | not recorded | r09_clean_signoff_scan_order.rst |
-| grepair trial 30% | same, 30% critical nets | repair after global route | -172.4 | -50,300.0 | -19.6 | 0 | not run | not recorded | r09_clean_signoff_scan_order.rst |
-| run 13 place | 0ea03e9 clean checkout, `ZCE_DROUTE_END_ITER=0 make signoff` | global route | +4.25 | 0.0 | not timed | 0 | not run | not recorded | r09_clean_signoff_scan_order.rst |
-| run 13 cts | same checkout | clock tree | -11.5 | -87.9 | +5.2 | not run | not run | not recorded | r09_clean_signoff_scan_order.rst |
-| run 13 groute | same checkout | global route | -189.7 | -114,377.9 | -6.7 | 0 | not run | not recorded | r09_clean_signoff_scan_order.rst |
-| run 13 grepair | same checkout | repair after global route | -167.9 | -59,101.2 | -22.4 | 0 | not run | not recorded | r09_clean_signoff_scan_order.rst |
-| run 13 route | same checkout, first iteration only | detailed route | | | | | 49,793 (router) | not recorded | r09_clean_signoff_scan_order.rst |
-| run 13 sign-off | same checkout, whole run | extracted, all corners and modes | -124.3 | -27,180 | -44.6 (FF) | | 21 rule groups, 1,676 LVS shorts | cell area 18,368 | r09_clean_signoff_scan_order.rst |
-| run 14 place | c82f077 on run 13's power grid, 6 threads | global route | +1.46 | 0.0 | not timed | 0 | not run | not recorded | r09_clean_signoff_scan_order.rst |
-| run 14 cts | same database | clock tree | +1.1 | 0.0 | +4.5 | not run | not run | not recorded | r09_clean_signoff_scan_order.rst |
-| run 15 groute | c82f077 tree database of run 14, clock rule change of 3934564 applied by script | global route | -114.5 | -44,244.8 | -21.4 | 0 | not run | not recorded | r10_whole_route.rst |
-| run 15 grepair | eade0f8 repair stage with its final round | repair after global route | -65.4 | -8,468.4 | -9.2 | not recorded | not run | not recorded | r10_whole_route.rst |
-| run 15 route | same database, whole route at 14 threads | detailed route, cut off about 10 minutes in when its machine stopped | | | | | not reached | not recorded | r10_whole_route.rst |
-| run 16 place | 097ce2b clean build, 8 threads | placement | +1.74 | 0.0 | not timed | not recorded | not run | not recorded | r11_whole_route_signoff.rst |
-| run 16 cts | same build | clock tree | -5.0 | -26.9 | +8.1 | not run | not run | not recorded | r11_whole_route_signoff.rst |
-| run 16 groute | same build | global route | -270.2 | -24,469.2 | -1.6 | 0 | not run | not recorded | r11_whole_route_signoff.rst |
-| run 16 grepair | same build | repair after global route | -23.6 | -256.7 | +10.1 | not recorded | not run | not recorded | r11_whole_route_signoff.rst |
-| run 16 route | same build, 14 threads | detailed route, whole, 29 iterations in 135.4 min | | | | | 0 (router) | | r11_whole_route_signoff.rst |
-| run 16 sign-off | same build | extracted, all corners and modes | -7.2 | -14.7 | -21.0 (FF) | | 0 beyond stock rules, 0 LVS shorts | cell area 17,588.5 | r11_whole_route_signoff.rst |
-| CI test 16 | c89fa07 clean clone, 6 threads, beside run 16 | `.ci/run` to global placement, 10 of 10 checks pass in 23.6 min | | | | | | | r10_whole_route.rst |
-| CI test 17 | 5633b91 clean clone, 4 threads at nice 10, beside run 16's route and sign-off | `.ci/run` to global placement, 10 of 10 checks pass in 47.2 min | | | | | | | r11_whole_route_signoff.rst |
+| synthesis, 16 banks | d72e2a9 | synthesis | | | | | | 12,897 cells only | [First synthesis and the bank count](r01_synthesis.rst) |
+| synthesis, 12 banks | d72e2a9 | synthesis | | | | | | 11,708 cells only | [First synthesis and the bank count](r01_synthesis.rst) |
+| place 1 | 368247f | global route | -139.5 | -642.2 | not timed | 0 | not run | 40,205 | [First placements](r02_placement.rst) |
+| place 2 | 368247f | placement | +1.2 | 0.0 | not timed | not run | not run | 40,316 | [First placements](r02_placement.rst) |
+| place 3 | 6f916ce | global route | -0.27 | -0.27 | not timed | 0 | not run | 40,749 | [Placement of the current RTL](r03_placement.rst) |
+| cts 1 | 5dfc677 on place 3 | clock tree | -58.1 | -1,376.7 | -7,422.0 (603 endpoints) | not run | not run | not recorded | [First clock trees](r04_clock_tree.rst) |
+| cts 2 | 6f916ce RTL, tree stage before its hold buffer limit | clock tree | -58.1 | -1,376.7 | -62.4 (584 endpoints) | not run | not run | not recorded | [Clock tree and global route of run 3](r05_clock_tree_route.rst) |
+| groute 2 | same database, derating 0.15 | global route | -492.7 | -34,653.0 | -76.0 | 0 | not run | not recorded | [Clock tree and global route of run 3](r05_clock_tree_route.rst) |
+| route 2 | same database | detailed route, stopped at 80% of the first iteration | | | | | 55,253 | not recorded | [Clock tree and global route of run 3](r05_clock_tree_route.rst) |
+| place 4 | 3f144fe, spread bank row (off the main line) | floorplan and power grid, legalization failed | | | | | | | [Clock tree and global route of run 3](r05_clock_tree_route.rst) |
+| run 6 place | b581aec, wide channels, power grid before e2a0939 | global route | +2.47 | 0.0 | not timed | 0 | not run | 40,679 | [Wide pin channels, detailed route of run 5 and a first DRC](r06_channels_drc.rst) |
+| run 6 cts | same database | clock tree | -44.9 | -1,227.7 | +3.7 | not run | not run | not recorded | [Wide pin channels, detailed route of run 5 and a first DRC](r06_channels_drc.rst) |
+| run 6 groute | same database, derating 0.15 | global route | -537.9 | -107,630.9 | -12.6 | 0 | not run | not recorded | [Wide pin channels, detailed route of run 5 and a first DRC](r06_channels_drc.rst) |
+| run 6 groute b | same database, M2 0.5, M3 0.4 | global route | -251.4 | -30,597.6 | -13.7 | 0 | not run | not recorded | [Wide pin channels, detailed route of run 5 and a first DRC](r06_channels_drc.rst) |
+| run 5 route | run 5 global route, 11 threads | detailed route, stopped at 40% of the second iteration | | | | | 85,191 after the first iteration | not recorded | [Wide pin channels, detailed route of run 5 and a first DRC](r06_channels_drc.rst) |
+| run 5 DRC | run 5 global route streamed before routing | `signoff --only drc` | | | | | V8.S.1-2: 861 | | [Wide pin channels, detailed route of run 5 and a first DRC](r06_channels_drc.rst) |
+| run 7 place | 4fbefb4, port buffers, macro stacks to M7 | global route | +1.29 | 0.0 | not timed | 0 | not run | 40,810 | [Wide pin channels, detailed route of run 5 and a first DRC](r06_channels_drc.rst) |
+| run 7 cts | same database | clock tree | -39.6 | -118.5 | +1.7 | not run | not run | not recorded | [Wide pin channels, detailed route of run 5 and a first DRC](r06_channels_drc.rst) |
+| run 7 groute | same database, M2 0.5, M3 0.4 | global route | -320.6 | -52,097.0 | -5.4 | 0 | not run | not recorded | [Wide pin channels, detailed route of run 5 and a first DRC](r06_channels_drc.rst) |
+| run 8 place | 19015b3, frozen RTL | global route | -0.47 | -0.47 | not timed | 0 | not run | 40,849 | [Register access change, repair after global route and the run 7 route](r07_route_signoff.rst) |
+| run 8 cts | same database | clock tree | -44.3 | -438.5 | +1.4 | not run | not run | not recorded | [Register access change, repair after global route and the run 7 route](r07_route_signoff.rst) |
+| run 8 groute | same database | global route | -491.6 | -98,752.8 | -30.1 | 0 | not run | not recorded | [Register access change, repair after global route and the run 7 route](r07_route_signoff.rst) |
+| run 8 grepair | 7efd5cb repair stage | repair after global route | -60.2 | -4,956.5 | +8.5 | not run | not run | not recorded | [Register access change, repair after global route and the run 7 route](r07_route_signoff.rst) |
+| run 7 route | 7_groute.odb, first iteration only | detailed route | | | | | 51,142 (router) | not recorded | [Register access change, repair after global route and the run 7 route](r07_route_signoff.rst) |
+| run 7 sign-off | 4e5cc7a checkout, whole run | extracted, all corners and modes | -226.2 | -33,070 | -750.2 (shift) | | 22 rules, 1,546 LVS shorts | not recorded | [Register access change, repair after global route and the run 7 route](r07_route_signoff.rst) |
+| run 9 place | 40c9324 clean checkout, density 0.50 and one site of padding | global route | +1.73 | 0.0 | not timed | 0 | not run | 41,380 | [Spread placement, shift-mode lite clock and the RTL proof](r08_spread_shift_proof.rst) |
+| run 9 cts | same database | clock tree | -82.8 | -4,562.9 | +5.0 | not run | not run | not recorded | [Spread placement, shift-mode lite clock and the RTL proof](r08_spread_shift_proof.rst) |
+| run 9 groute | same database | global route | -246.2 | -121,209.6 | -9.6 | 0 | not run | not recorded | [Spread placement, shift-mode lite clock and the RTL proof](r08_spread_shift_proof.rst) |
+| run 9 grepair | cd4bc69 repair stage, one window and a full route after it | repair after global route | -397.2 | -82,180.3 | -4.0 | 0 | not run | not recorded | [Spread placement, shift-mode lite clock and the RTL proof](r08_spread_shift_proof.rst) |
+| run 9 route | same database, first iteration only | detailed route | | | | | 50,168 (router) | not recorded | [Spread placement, shift-mode lite clock and the RTL proof](r08_spread_shift_proof.rst) |
+| run 10 cts | 60b304a tree stage on the run 9 placement | clock tree | -76.2 | -743.7 | +5.0 | not run | not run | not recorded | [Spread placement, shift-mode lite clock and the RTL proof](r08_spread_shift_proof.rst) |
+| run 10 groute | same database | global route | -283.2 | -151,044.0 | -9.8 | 0 | not run | not recorded | [Spread placement, shift-mode lite clock and the RTL proof](r08_spread_shift_proof.rst) |
+| run 11 place | ba1afb7 clean checkout, synthesis that keeps register names | global route | +4.25 | 0.0 | not timed | 0 | not run | 41,014 | [Spread placement, shift-mode lite clock and the RTL proof](r08_spread_shift_proof.rst) |
+| run 11 cts | same database | clock tree | -11.4 | -87.1 | +5.2 | not run | not run | not recorded | [Spread placement, shift-mode lite clock and the RTL proof](r08_spread_shift_proof.rst) |
+| run 11 groute | same database | global route | -286.6 | -53,029.7 | -20.2 | 0 | not run | not recorded | [Spread placement, shift-mode lite clock and the RTL proof](r08_spread_shift_proof.rst) |
+| run 11 grepair | ba1afb7 repair stage | repair after global route | -229.9 | -136,505.0 | -23.7 | 0 | not run | not recorded | [Whole sign-off from a clean checkout, scan order by clock group](r09_clean_signoff_scan_order.rst) |
+| grepair trial 10% | run 11 global route, closing route with 10% critical nets, 4 threads | repair after global route | -205.6 | -86,298.4 | -4.4 | 0 | not run | not recorded | [Whole sign-off from a clean checkout, scan order by clock group](r09_clean_signoff_scan_order.rst) |
+| grepair trial 30% | same, 30% critical nets | repair after global route | -172.4 | -50,300.0 | -19.6 | 0 | not run | not recorded | [Whole sign-off from a clean checkout, scan order by clock group](r09_clean_signoff_scan_order.rst) |
+| run 13 place | 0ea03e9 clean checkout, `ZCE_DROUTE_END_ITER=0 make signoff` | global route | +4.25 | 0.0 | not timed | 0 | not run | not recorded | [Whole sign-off from a clean checkout, scan order by clock group](r09_clean_signoff_scan_order.rst) |
+| run 13 cts | same checkout | clock tree | -11.5 | -87.9 | +5.2 | not run | not run | not recorded | [Whole sign-off from a clean checkout, scan order by clock group](r09_clean_signoff_scan_order.rst) |
+| run 13 groute | same checkout | global route | -189.7 | -114,377.9 | -6.7 | 0 | not run | not recorded | [Whole sign-off from a clean checkout, scan order by clock group](r09_clean_signoff_scan_order.rst) |
+| run 13 grepair | same checkout | repair after global route | -167.9 | -59,101.2 | -22.4 | 0 | not run | not recorded | [Whole sign-off from a clean checkout, scan order by clock group](r09_clean_signoff_scan_order.rst) |
+| run 13 route | same checkout, first iteration only | detailed route | | | | | 49,793 (router) | not recorded | [Whole sign-off from a clean checkout, scan order by clock group](r09_clean_signoff_scan_order.rst) |
+| run 13 sign-off | same checkout, whole run | extracted, all corners and modes | -124.3 | -27,180 | -44.6 (FF) | | 21 rule groups, 1,676 LVS shorts | cell area 18,368 | [Whole sign-off from a clean checkout, scan order by clock group](r09_clean_signoff_scan_order.rst) |
+| run 14 place | c82f077 on run 13's power grid, 6 threads | global route | +1.46 | 0.0 | not timed | 0 | not run | not recorded | [Whole sign-off from a clean checkout, scan order by clock group](r09_clean_signoff_scan_order.rst) |
+| run 14 cts | same database | clock tree | +1.1 | 0.0 | +4.5 | not run | not run | not recorded | [Whole sign-off from a clean checkout, scan order by clock group](r09_clean_signoff_scan_order.rst) |
+| run 15 groute | c82f077 tree database of run 14, clock rule change of 3934564 applied by script | global route | -114.5 | -44,244.8 | -21.4 | 0 | not run | not recorded | [Repair on the final routes and the first whole detailed route](r10_whole_route.rst) |
+| run 15 grepair | eade0f8 repair stage with its final round | repair after global route | -65.4 | -8,468.4 | -9.2 | not recorded | not run | not recorded | [Repair on the final routes and the first whole detailed route](r10_whole_route.rst) |
+| run 15 route | same database, whole route at 14 threads | detailed route, cut off about 10 minutes in when its machine stopped | | | | | not reached | not recorded | [Repair on the final routes and the first whole detailed route](r10_whole_route.rst) |
+| run 16 place | 097ce2b clean build, 8 threads | placement | +1.74 | 0.0 | not timed | not recorded | not run | not recorded | [First whole detailed route and its sign-off](r11_whole_route_signoff.rst) |
+| run 16 cts | same build | clock tree | -5.0 | -26.9 | +8.1 | not run | not run | not recorded | [First whole detailed route and its sign-off](r11_whole_route_signoff.rst) |
+| run 16 groute | same build | global route | -270.2 | -24,469.2 | -1.6 | 0 | not run | not recorded | [First whole detailed route and its sign-off](r11_whole_route_signoff.rst) |
+| run 16 grepair | same build | repair after global route | -23.6 | -256.7 | +10.1 | not recorded | not run | not recorded | [First whole detailed route and its sign-off](r11_whole_route_signoff.rst) |
+| run 16 route | same build, 14 threads | detailed route, whole, 29 iterations in 135.4 min | | | | | 0 (router) | | [First whole detailed route and its sign-off](r11_whole_route_signoff.rst) |
+| run 16 sign-off | same build | extracted, all corners and modes | -7.2 | -14.7 | -21.0 (FF) | | 0 beyond stock rules, 0 LVS shorts | cell area 17,588.5 | [First whole detailed route and its sign-off](r11_whole_route_signoff.rst) |
+| CI test 16 | c89fa07 clean clone, 6 threads, beside run 16 | `.ci/run` to global placement, 10 of 10 checks pass in 23.6 min | | | | | | | [Repair on the final routes and the first whole detailed route](r10_whole_route.rst) |
+| CI test 17 | 5633b91 clean clone, 4 threads at nice 10, beside run 16's route and sign-off | `.ci/run` to global placement, 10 of 10 checks pass in 47.2 min | | | | | | | [First whole detailed route and its sign-off](r11_whole_route_signoff.rst) |
