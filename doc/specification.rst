@@ -3,7 +3,7 @@ Zapateado-ZCE specification
 
 Zapateado-ZCE is the zone copy engine of a ZNS NVMe SSD controller. It executes NVMe Simple Copy commands and host zone appends into zoned namespaces. For each command it reserves a contiguous range in the destination zone, stages each 4 KB block in one of 16 slots, and sends the finished blocks out on two drain ports in write-pointer order for each zone. What you see at the ports and registers is given in *Zapateado-ZCE interface*.
 
-The block is built flat in the ASAP7 PDK as one level named ``zce`` with the top module ``zce_top``. It holds about 50,000 standard cells and 20 SRAM macros. The core clock is constrained at 941.6 ps, which meets the 943 ps (1.06 GHz) target at the SS corner (0.63 V, 100 C). Hold is also checked at the FF corner.
+The block is built flat in the ASAP7 PDK as one level named ``zce`` with the top module ``zce_top``. It contains about 50,000 standard cells and 20 SRAM macros. The core clock is constrained at 941.6 ps, which meets the 943 ps (1.06 GHz) target at the SS corner (0.63 V, 100 C). Hold is also checked at the FF corner.
 
 Data flow
 ---------
@@ -62,11 +62,11 @@ The sixteen ``fakeram_256x128`` banks hold sixteen slots of 256 beats. The beats
 
 A drain that reads a slot in beat order moves to the next bank each cycle. Two drains that advance together stay out of phase and do not address the same bank. A drain that starts a block, or resumes after its output FIFO was full, waits one cycle when it would be in phase with the other drain. A collision that still occurs is refused to drain 1, which retries in the next cycle.
 
-Each macro takes one access a cycle, and a drain read always has it. A write does not wait for a free macro. Counting cycles from its grant as in `Pipeline and latency`_, it reaches the bank's hold register in cycle 1, as a read reaches the read address register, and it is written to the macro in the first cycle from cycle 2 on in which no drain reads that bank. The scheduler grants a write to a bank only when the hold register will be free by the time the write arrives, so each bank takes at most one write a cycle and holds at most one beat. The scheduler keeps the hold state and sends each bank its macro access, so the bank itself keeps none.
+Each macro takes one access a cycle, and a drain read always has it. A write does not wait for a free macro. Counting cycles from its grant as in `Pipeline and latency`_, it reaches the bank's hold register in cycle 1, as a read reaches the read address register, and it is written to the macro in the first cycle from cycle 2 on in which no drain reads that bank. The scheduler grants a write to a bank only when the hold register will be free by the time the write arrives, so each bank takes at most one write a cycle and holds at most one beat. The bank itself keeps no hold state. The scheduler keeps it and sends each bank its macro access.
 
 Two writers that want the same bank in one cycle still collide, and so does a write to a bank whose held beat is still waiting. When a link's head beat is refused, the scheduler can take the data beat behind it instead, provided that its bank is free and no head beat and no earlier link asks for that bank. The beats of a link can therefore reach the banks in another order than on the link, which the interleave allows. When two links carry all copy data, each at one beat a cycle, nearly every cycle of each link writes a beat, and each drain keeps 257 cycles a block.
 
-A drain never reads a beat that is still held. Each drain reads a bank at most twice in any five cycles, once at the end of a block and once at the start of the next, so the two drains read one bank in at most four cycles in a row. A held write therefore waits through at most four reads. The slot table counts a beat when it is granted, so the first read of a completed slot addresses its macro in cycle 6 at the earliest, counted from the grant of the slot's last beat. If that bank had been read in each of cycles 2 to 5, this read would be the fifth in a row, so the held beat has always been written first. An assertion in the scheduler checks the four-cycle bound in every bench run.
+A drain never reads a beat that is still held. Each drain reads a bank at most twice in any five cycles, once at the end of a block and once at the start of the next, so the two drains read one bank in at most four cycles in a row. A held write therefore waits through at most four reads. The slot table counts a beat when it is granted, so the first read of a completed slot addresses its macro in cycle 6 at the earliest, counted from the grant of the slot's last beat. If that bank had been read in each of cycles 2 to 5, this read would be the fifth in a row. The held beat has therefore always been written first. An assertion in the scheduler checks the four-cycle bound in every bench run.
 
 Drains
 ------
@@ -99,7 +99,7 @@ The R2 result register feeds its own adder input. Reservations into one zone on 
 
 The extents of a copy are reserved one after another with no other reservation between them, so the destination of a copy stays contiguous. When an extent is rejected, an abort flag carried with the R2 result rejects every later extent of that command with the same status. Without it, a zone with capacity 1000 and write pointer 990 would take extents of 5, 8 and 3 blocks as [990, 995), a rejection and [995, 998), which no longer lays the copy out as its ranges.
 
-The pipeline and the message-level protocol (reservations, slot allocation, credit links with out-of-order beats, per-zone drain order with the ``tlast`` rule, slot release, and a core reset with ``rdreq_active``) are model-checked in Murphi at the smallest sizes at which requests collide. You run both models with ``make model``.
+The pipeline and the message-level protocol (reservations, slot allocation, credit links with out-of-order beats, per-zone drain order with the ``tlast`` rule, slot release, and a core reset with ``rdreq_active``) are model-checked in Murphi at the smallest sizes at which requests collide (see *Model checking*). You run both models with ``make model``.
 
 Reference model
 ---------------
@@ -145,7 +145,7 @@ Clock         Port          Period       Domain
 
 The two clock pins may differ by up to 50 ps. The ``func`` constraints add inter-clock uncertainty for that skew in both directions, for setup and for hold, on top of the 28 ps setup and 8 ps hold uncertainty of each clock.
 
-A register access crosses from ``zce_regs`` to ``zce_config`` as a request level with the address, direction and write data beside it. ``zce_regs`` loads all of them at the ``lite_clk`` edge that raises the request and holds them until the acknowledge. ``zce_config`` registers the request and acts on the access at the second core edge after that ``lite_clk`` edge, so the ``func`` constraints give the address, direction and write data registers two core cycles, and only the request bit is timed in one. The bench checks at every access that those registers did not change one core cycle before it. With one cycle, the paths from the address through the register decode into the completion queue missed setup by 320.6 ps at global route (run 7).
+A register access crosses from ``zce_regs`` to ``zce_config`` as a request level with the address, direction and write data beside it. ``zce_regs`` loads all of them at the ``lite_clk`` edge that raises the request and holds them until the acknowledge. ``zce_config`` registers the request and acts on the access at the second core edge after that ``lite_clk`` edge, so the ``func`` constraints give the address, direction and write data registers two core cycles, and only the request bit is timed in one. The testbench checks at every access that those registers did not change one core cycle before it. With one cycle, the paths from the address through the register decode into the completion queue missed setup by 320.6 ps at global route (run 7).
 
 Resets
 ------
@@ -196,7 +196,7 @@ Die                    352.08 x 222.48 um, core at (4.32, 4.32)
 Bank row
 ~~~~~~~~
 
-The staging banks stand in one row along the north edge in index order, bank 0 at the west end, as eight mirrored pairs. In each pair the west bank is placed MY and the east bank R0, so their pin edges face a shared channel. The channels carry soft placement blockages only, because a repair buffer over the bank row may have no other legal row within the legalizer's reach. The placer does not keep logic out of a soft blockage, so the channels also hold cells (5,693 in run 6), beside the bank pins that most of them serve. The channels take the width that the macros leave, at least 4 um each, so the row runs from end to end of the core. At the synthesized size the core is 343.44 um wide, which gives channels of (343.44 - 16 x 16.72) / 8 = 9.49 um, rounded down to 9.456 um on the 48 nm track pitch. With 4 um channels the row was 299.5 um long, and in run 3 the placer filled the pocket east of it with bank registers up to 275 um from their banks. At 52% the row alone fits only with at least 4,560 um2 of cells (a core width of 299.5 um). If the first synthesis gives a die that is too narrow, the floorplan is redesigned before placement, for example by moving the westmost pair below the row at its west end.
+The staging banks are placed in one row along the north edge in index order, bank 0 at the west end, as eight mirrored pairs. In each pair the west bank is placed MY and the east bank R0, so their pin edges face a shared channel. The channels carry soft placement blockages only, because a repair buffer over the bank row may have no other legal row within the legalizer's reach. The placer does not keep logic out of a soft blockage, so the channels also hold cells (5,693 in run 6), beside the bank pins that most of them serve. The channels take the width that the macros leave (at least 4 um each), which makes the row run from end to end of the core. At the synthesized size the core is 343.44 um wide, which gives channels of (343.44 - 16 x 16.72) / 8 = 9.49 um, rounded down to 9.456 um on the 48 nm track pitch. With 4 um channels the row was 299.5 um long, and in run 3 the placer filled the pocket east of it with bank registers up to 275 um from their banks. At 52% the row alone fits only with at least 4,560 um2 of cells (a core width of 299.5 um). If the first synthesis gives a die that is too narrow, the floorplan is redesigned before placement, for example by moving the westmost pair below the row at its west end.
 
 The macros obstruct M1 to M4 only, so their nets leave over the banks on M5 to M7. The read data pins of a bank are at its south end and its write data pins in the middle. The fakeram inputs need about 50 ps of hold at every corner, which takes about five buffers for each input, and these are placed in the band below the row.
 
@@ -232,12 +232,12 @@ Group                Pins   From west (um)    Units placed above
 ``drain1_``          140    273 to 309        ``zce_drain`` 1
 ===================  =====  ================  ===============================================
 
-The zone tables and the extent queue halves stand as a group in the middle, between the band and the pins, with their pin edges facing the logic. This leaves 193 - 84 - 40 = 69 um between the band and the south edge for the group (42 um tall) and the logic. ``zce_regs`` sits by the west edge near the AXI4-Lite pins (1.33 um apart). Macro placement, pin placement and blockages are scripts that find their objects by query.
+The zone tables and the extent queue halves are placed as a group in the middle, between the band and the pins, with their pin edges facing the logic. This leaves 193 - 84 - 40 = 69 um between the band and the south edge for the group (42 um tall) and the logic. ``zce_regs`` is placed by the west edge near the AXI4-Lite pins (1.33 um apart). Macro placement, pin placement and blockages are scripts that find their objects by query.
 
 Pipeline and latency
 --------------------
 
-The drain read latency ``L`` counts from the cycle in which a drain issues a staging read to the cycle in which that beat is valid at the drain port. It must be at most 8 and the same for every bank, because the drain has no reorder logic. The plan is ``L = 6``.
+The drain read latency ``L`` counts from the cycle in which a drain issues a staging read to the cycle in which that beat is valid at the drain port. It must be at most 8 and the same for every bank, because the drain has no reorder logic. The design uses ``L = 6``.
 
 =====  ==============================================================================
 Cycle  Step
@@ -289,7 +289,7 @@ The sign-off is the installed ``signoff`` command, configured in ``signoff/zce.t
 =========  ===================================================================================
 Group      Checks
 =========  ===================================================================================
-Function   The bench on the RTL and the netlists, coverage and mutants
+Function   The testbench on the RTL and the netlists, coverage and mutants
 Logic      Cell count, equivalence, netlist structure and clock-domain crossings
 Timing     Setup and hold in each mode at the slow and fast corners with extracted parasitics and 5% OCV, port budgets, clock arrival at port registers, slew, capacitance, fanout and the constraints themselves
 Layout     Placement, macros, power grid, routing, antennas, power and static IR drop
@@ -297,7 +297,7 @@ Decks      DRC and LVS
 Project    Locked limits, goals, rebuilt views and the run record
 =========  ===================================================================================
 
-The goals hold the bench figures to at most 257 cycles a block on a drain (workload run) and to a drain latency of at most 8 cycles that is equal for all banks (latency run).
+The goals hold the testbench figures to at most 257 cycles a block on a drain (workload run) and to a drain latency of at most 8 cycles that is equal for all banks (latency run).
 
 Scripts of the project measure the rest.
 
@@ -307,7 +307,7 @@ Figure                                             Target
 Starting utilization                               52%
 Outline                                            1.6:1, long edge south, fixed at RTL freeze
 SLVT share                                         At most 25% of cells
-Pin order and sides                                As in the integration notes
+Pin order and sides                                As in *Zapateado-ZCE integration notes*
 Skew and insertion delay at port registers         Reported for each run
 Slack per bank on the request and return paths     Not negative, flat and extracted
 Scan shift simulation                              Each chain shifts a pattern through
