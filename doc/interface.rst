@@ -19,8 +19,8 @@ cycle                     One period of ``clk`` (941.6 ps).
 
 ``NUM_BANKS`` is 16 in this build, so there are 16 slots.
 
-Clocks and resets
------------------
+Clock, reset and test ports
+---------------------------
 
 ==============  =====  ==========================================================================
 Port            Dir    Description
@@ -37,34 +37,7 @@ scan_out[15:0]  out    Scan chain outputs, undefined when ``scan_en`` is 0
 
 Every AXI4-Lite signal and ``irq`` are sampled and launched on the rising edge of ``lite_clk``. All other ports use ``clk``.
 
-Each reset is synchronized inside the block. It takes effect on the outputs at once and is released internally on the second rising edge of its own clock after the reset pin rises. Because every ``ready``, ``valid``, ``credit`` and ``active`` output is gated by the asserted reset, no port of a domain completes a transfer in the cycle in which that domain's reset asserts, even when the reset falls between two edges.
-
-Core reset (``rst_n``)
-~~~~~~~~~~~~~~~~~~~~~~
-
-While the core is in reset:
-
-* ``desc_tready``, ``app_tready``, ``rdreq_valid``, ``rdreq_active``, ``drain0_tvalid``, ``drain1_tvalid`` and every ``rtnN_credit`` are low.
-* Register accesses to any register other than ``ID`` complete with SLVERR (reads return 0). ``ID`` reads normally.
-
-The register port sees the core reset through two ``lite_clk`` flops. An access taken up to two ``lite_clk`` cycles after the core's internal release can therefore still complete with SLVERR, and so does an access that is still waiting for the core when the reset asserts.
-
-A core reset discards every command, extent, reservation, slot, queued completion record, counter and configuration register. The zone table macros keep their contents, but every zone is marked not valid and is rejected until firmware writes its entry again (see `Zone table`_). Firmware must therefore reload each zone's true write pointer after a core reset. The first transfer after release can be accepted in the first cycle after release.
-
-The read-return links restart later than the other ports, so that nothing from before the reset reaches the new traffic:
-
-* ``rdreq_active`` stays low for 16 cycles after the internal release and rises in the 17th.
-* The back end must drop its credits and its outstanding requests, and stop sending beats, within 12 cycles of ``rdreq_active`` falling at the block's pins. The flight time of its last beat is part of the 12 cycles.
-* Every beat that arrives while ``rdreq_active`` is low is discarded and counts in no register.
-* Each link is given its 8 credits, one per cycle, starting in the cycle after the one in which ``rdreq_active`` is first high. When ``rdreq_active`` and the credits reach the back end with equal delay, the back end has therefore seen the rise before the first credit arrives.
-* No read request leaves while ``rdreq_active`` is low.
-
-An AXI4-Lite reset alone does not affect the core.
-
-AXI4-Lite reset (``lite_rst_n``)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-While ``lite_rst_n`` is low, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid``, ``s_axil_rvalid`` and ``irq`` are low. An access that was already passed to the core when the reset asserted is finished by the core and its response is discarded. After release the port accepts its first access no later than four ``lite_clk`` cycles after release, once the core side has finished any access from before the reset. Configuration, counters, completion records and traffic are unchanged by an AXI4-Lite reset.
+The behaviour of the block in and after each reset is given in `Resets`_.
 
 Copy descriptors (``desc_``)
 ----------------------------
@@ -165,7 +138,7 @@ rtnN_data       in    128 bits, the layout of an append's beats
 rtnN_credit     out   One credit returned when high, one per cycle
 ==============  ====  =====================================================
 
-Each link has 8 credits. The back end sends a beat only while it holds a credit, and each beat uses one. The engine returns the credit after the beat leaves its input FIFO, whether the beat was stored or dropped. The credit loop is 5 to 7 cycles while beats leave the FIFO at once, so one link can carry one beat a cycle. A beat that waits in the FIFO for a staging bank lengthens the loop by the cycles it waits. In the two_links run of the bench (commit 5202df1), with all copy data on two links, the loop reached about 12 cycles and each link still carried one beat a cycle on average.
+Each link has 8 credits. The back end sends a beat only while it holds a credit, and each beat uses one. The engine returns the credit after the beat leaves its input FIFO, whether the beat was stored or dropped. The credit loop is 5 to 7 cycles while beats leave the FIFO at once, so one link can carry one beat a cycle. A beat that waits in the FIFO for a staging bank lengthens the loop by the cycles it waits. In the two_links run of the testbench (commit 5202df1), with all copy data on two links, the loop reached about 12 cycles and each link still carried one beat a cycle on average.
 
 A beat is stored in its slot when the slot holds a copy block waiting for data and the index is at most 256. Otherwise the beat is dropped, ``STRAY_BEATS`` is incremented and ``IRQ_STATUS.STRAY`` is set. A slot is complete after it has taken 257 beats. A duplicated or missing beat is not detected directly (see `Simultaneous requests`_). A stored beat with ``rtnN_error`` set marks its block in error.
 
@@ -182,7 +155,7 @@ drainN_tuser    out   [7:0] zone index, [8] error (on the ``tlast`` beat only, e
 drainN_tready   in
 ==============  ====  =====================================================
 
-Each block leaves as one packet of 257 beats on one port: its 256 data beats unchanged, then a protection beat with the stored guard in [15:0], the stored application tag in [31:16], the destination LBA bits [31:0] as the reference tag in [63:32] and zeros in [127:64]. ``tuser[7:0]`` carries the zone index on every beat.
+Each block leaves as one packet of 257 beats on one port. Its 256 data beats leave unchanged and are followed by a protection beat with the stored guard in [15:0], the stored application tag in [31:16], the destination LBA bits [31:0] as the reference tag in [63:32] and zeros in [127:64]. ``tuser[7:0]`` carries the zone index on every beat.
 
 The error bit is set when the block's guard does not match the CRC of its 4096 data bytes, when any of its beats arrived with ``error``, or when it is an append block cut short by an early ``tlast``. The CRC is CRC-16 T10-DIF (polynomial 0x8BB7, initial value 0, no reflection, no final inversion, bytes in address order, most significant bit of each byte first). Its check value for the ASCII bytes ``123456789`` is 0xD0DB.
 
@@ -285,6 +258,38 @@ Slot age
 ~~~~~~~~
 
 ``SLOT_STATUS`` reports how long a slot has been out of the free state, in units of 256 cycles, saturating at 0xFFFF. The age steps at a phase common to all slots, so an age of ``a`` means that the slot left the free state more than ``256 (a - 1)`` and less than ``256 (a + 1)`` cycles ago. The engine has no slot timeout. Firmware can read the ages to find a hung back end and recover with a core reset.
+
+Resets
+------
+
+Each reset is synchronized inside the block. It takes effect on the outputs at once and is released internally on the second rising edge of its own clock after the reset pin rises. Because every ``ready``, ``valid``, ``credit`` and ``active`` output is gated by the asserted reset, no port of a domain completes a transfer in the cycle in which that domain's reset asserts, even when the reset falls between two edges.
+
+Core reset (``rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~
+
+While the core is in reset:
+
+* ``desc_tready``, ``app_tready``, ``rdreq_valid``, ``rdreq_active``, ``drain0_tvalid``, ``drain1_tvalid`` and every ``rtnN_credit`` are low.
+* Register accesses to any register other than ``ID`` complete with SLVERR (reads return 0). ``ID`` reads normally.
+
+The register port sees the core reset through two ``lite_clk`` flops. An access taken up to two ``lite_clk`` cycles after the core's internal release can therefore still complete with SLVERR, and so does an access that is still waiting for the core when the reset asserts.
+
+A core reset discards every command, extent, reservation, slot, queued completion record, counter and configuration register. The zone table macros keep their contents, but every zone is marked not valid and is rejected until firmware writes its entry again (see `Zone table`_). Firmware must therefore reload each zone's true write pointer after a core reset. The first transfer after release can be accepted in the first cycle after release.
+
+The read-return links restart later than the other ports, so that nothing from before the reset reaches the new traffic:
+
+* ``rdreq_active`` stays low for 16 cycles after the internal release and rises in the 17th.
+* The back end must drop its credits and its outstanding requests, and stop sending beats, within 12 cycles of ``rdreq_active`` falling at the block's pins. The flight time of its last beat is part of the 12 cycles.
+* Every beat that arrives while ``rdreq_active`` is low is discarded and counts in no register.
+* Each link is given its 8 credits, one per cycle, starting in the cycle after the one in which ``rdreq_active`` is first high. When ``rdreq_active`` and the credits reach the back end with equal delay, the back end has therefore seen the rise before the first credit arrives.
+* No read request leaves while ``rdreq_active`` is low.
+
+An AXI4-Lite reset alone does not affect the core.
+
+AXI4-Lite reset (``lite_rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``lite_rst_n`` is low, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid``, ``s_axil_rvalid`` and ``irq`` are low. An access that was already passed to the core when the reset asserted is finished by the core and its response is discarded. After release the port accepts its first access no later than four ``lite_clk`` cycles after release, once the core side has finished any access from before the reset. Configuration, counters, completion records and traffic are unchanged by an AXI4-Lite reset.
 
 Simultaneous requests
 ---------------------
