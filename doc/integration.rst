@@ -266,17 +266,17 @@ The timing models hold the functional mode with ``test_mode`` and ``scan_en`` at
 
 The SRAM macros have only a typical timing view, which both models use with the 10% derate of the constraints. Every path through a macro in either model is therefore an estimate.
 
-The IR report is the flow's own analysis, not the sign-off figure. It takes the macro powers of the specification (62 mW in all) and the timer's default activity, because no activity file of the workload run is read, so it is an estimate. On the routed database of run 16 it read 6.25% on VDD and 4.59% on VSS of 0.63 V at 190 mW, while the sign-off IR check read 2.10% and 2.64% of 0.7 V at 167.8 mW on the workload run of the same database (run 9: 7.39% and 7.75% at 177 mW, with the worst points on the M1 rails along the east edge of the core). The cause of the difference is not settled, and the block is held to the sign-off figure.
+The IR report is the flow's own analysis, not the sign-off figure. It takes the macro powers of the specification (62 mW in all) and the timer's default activity, because no activity file of the workload run is read, so it is an estimate. On the routed database of run 16 it read 6.25% on VDD and 4.59% on VSS of 0.63 V at 190 mW, while the sign-off IR check read 2.10% and 2.64% of 0.7 V at 167.8 mW on the workload run of the same database (in run 9, 7.39% and 7.75% at 177 mW, with the worst points on the M1 rails along the east edge of the core). The cause of the difference is not settled, and the block is held to the sign-off figure.
 
-Results of the final run
-------------------------
+Results of run 16
+-----------------
 
-These two tables hold the figures of run 16, the first whole route, taken from its RTL and its routed, extracted database before any post-route repair. The design is not signed off, so they are not yet the final figures.
+These two tables hold the figures of run 16, the first whole route, taken from its RTL and its routed, extracted database before any post-route repair. The design is not signed off, so they are not yet the final figures. Run 16 is recorded in *First whole detailed route and its sign-off*.
 
 Drain latency per bank
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make drain-latency`` runs the latency test of the testbench on the RTL and on the scan-inserted netlist of ``final.odb`` (test controls held off). For every staging read that a drain issues, it checks that the read word is valid at the drain port exactly ``L`` cycles later, and it reports ``L`` per bank. It fails if a bank is over 8 cycles, if the banks differ, or if any word at the port in that cycle is not the one read. The table is run 16 (commit 097ce2b, runs/r11_whole_route_signoff.rst), with 256 timed reads per bank in each simulation.
+``make drain-latency`` runs the latency test of the testbench on the RTL and on the scan-inserted netlist of ``final.odb`` (test controls held off). For every staging read that a drain issues, it checks that the read word is valid at the drain port exactly ``L`` cycles later, and it reports ``L`` per bank. It fails if a bank is over 8 cycles, if the banks differ, or if any word at the port in that cycle is not the one read. The table gives run 16 (commit 097ce2b), with 256 timed reads per bank in each simulation.
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +339,7 @@ Worst slack per bank
 
 ``make bank-slack`` times ``final.odb`` with ``final.spef`` in ``func`` mode, in one session at SS (setup and hold) and one at FF (hold), and reports for each staging bank the worst slack of its request and return paths in ``build/zce/reports/bank_slack.txt``. The request columns cover every path into the bank's input registers (``input_store``, ``input_read``, ``input_read_address``, ``hold_address``, ``hold_data``), the enable of its hold clock gate and its SRAM's input pins. The return columns cover the paths into ``read_owner``, from the SRAM read data and ``read_owner`` into the egress group registers, and from those registers to the drain input registers, a stage that the four banks of a group share. The hold columns include the scan inputs of these registers, which sign-off also times. A figure marked with an asterisk ends at an SRAM pin, whose view is typical only, so it is an estimate.
 
-The table is run 16 (commit 097ce2b, runs/r11_whole_route_signoff.rst), taken from the detailed route before any post-route repair. Setup is met on every path. Hold at FF misses in banks 2, 5, 8, 9, 12, 14 and 15 on the request side (down to -17.7 ps at bank 9's SRAM write data) and in banks 4 to 7 on the return side (-15.8 ps at a drain 1 scan input), and the script fails on them.
+The table gives run 16 (commit 097ce2b), taken from the detailed route before any post-route repair. Setup is met on every path. Hold at FF misses in banks 2, 5, 8, 9, 12, 14 and 15 on the request side (down to -17.7 ps at bank 9's SRAM write data) and in banks 4 to 7 on the return side (-15.8 ps at a drain 1 scan input), and the script fails on them.
 
 .. list-table::
    :header-rows: 1
