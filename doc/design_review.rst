@@ -1,9 +1,9 @@
 Zapateado-ZCE design review
 ===========================
 
-Before design work the plan was checked against the requirements by working concrete cases through it and recomputing its budgets. Each row gives a failing case, its severity, the fix that *Zapateado-ZCE specification* now carries (or the reason for none), and the test or run that covers it. Rows 1 to 15 are the findings of that review, rows 16 to 20 come from a second reading of the plan, and rows 21 to 24 were found by the top-level testbench.
+The plan of Zapateado-ZCE was checked against the requirements before design work, by working concrete cases through it and recomputing its budgets. Each row of the table gives a failing case, its severity, the fix that *Zapateado-ZCE specification* now carries (or the reason for none), and the test or run that covers it. Rows 1 to 15 are the findings of that review, rows 16 to 20 come from a second reading of the plan, and rows 21 to 24 were found by the top-level testbench.
 
-The bench runs are named as in *Zapateado-ZCE specification*, section Checks. The Murphi models run with ``make model``, and sign-off checks are named as ``signoff`` names them.
+The testbench runs are named as in *Zapateado-ZCE specification*, section Checks. The Murphi models run with ``make model``, and sign-off checks are named as ``signoff`` names them.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,7 @@ The bench runs are named as in *Zapateado-ZCE specification*, section Checks. Th
      - With a wire stage added on the read request alone, a read granted in cycle 0 and a write granted to the same bank in cycle 1 reach the bank input register at the same edge.
      - Medium
      - Every accessor has the same delay from grant to bank. Any added stage goes on the scheduler's common output and into the credit loop.
-     - Scheduler assertion of one access per bank and cycle, active in all bench runs
+     - Scheduler assertion of one access per bank and cycle, active in all testbench runs
    * - 5
      - With 4 credits and a loop of 5 to 7 cycles a link carries 0.57 to 0.8 beats a cycle. Two links then give 1.6 beats a cycle where two drains need 2.0.
      - Low
@@ -73,7 +73,7 @@ The bench runs are named as in *Zapateado-ZCE specification*, section Checks. Th
      - At x = 230 um about 1,540 nets cross the band below the banks east to west. They need about 56 um of M4 and M6 at a 0.25 adjustment, while the band as first drawn left 12.6 um.
      - Medium
      - One OR chain for each drain (256 nets), the band sized from its nets (about 40 um), and the write broadcast allowed on M6 over the bank row.
-     - Global-route congestion map of the first placement, in runs/
+     - Global-route congestion map of the first placement, in the run records
    * - 13
      - A core period of 943 ps gives 1.886 ns for the divided clock, which is 530.2 MHz and not 531 MHz. A limit of 1.883 ns then fails.
      - Medium
@@ -85,10 +85,10 @@ The bench runs are named as in *Zapateado-ZCE specification*, section Checks. Th
      - One VDD and one VSS M9 strap over each macro at a fixed offset. IR sets only the pitch between macros.
      - Unconnected-supply check of the CI flow at placement, ``signoff`` grid and macros checks
    * - 15
-     - The cell limit of 100,000 is twice the estimate, so synthesis could grow far past 50,000 cells unnoticed.
+     - The specification's cell limit of 100,000 is twice the estimate, so synthesis could grow far past 50,000 cells unnoticed.
      - Low
      - Not changed. The 50,000 is an estimate, synthesis settings alone move the count by about half, and ``NUM_BANKS`` is still chosen to come nearest 50,000.
-     - Cell count and ``NUM_BANKS`` of the first synthesis, in runs/
+     - Cell count and ``NUM_BANKS`` of the first synthesis, in *First synthesis and the bank count*
    * - 16
      - The ``tlast`` rule makes the drain ports depend on each other. A router that arbitrates by packet and holds ``drain1_tready`` low until ``drain0_tlast`` deadlocks when drain 0 waits for the older block of its zone on drain 1.
      - High

@@ -328,7 +328,7 @@ each gives a wrong grant. These are the last four rows of the table.
 Decisions for the specification
 -------------------------------
 
-*Zapateado-ZCE interface*, section Core reset, now fixes the timing decisions with numbers: ``rdreq_active`` stays low for 16 cycles after the release, the back end stops within 12 cycles of its fall, and the first credit comes in the cycle after the rise. The protocol model counts no cycles and was not run again with these numbers. The top-level testbench checks them in every run.
+*Zapateado-ZCE interface*, section Core reset, now fixes the timing decisions with numbers. ``rdreq_active`` stays low for 16 cycles after the release, the back end stops within 12 cycles of its fall, and the first credit comes in the cycle after the rise. The protocol model counts no cycles and was not run again with these numbers. The top-level testbench checks them in every run.
 
 .. list-table::
    :header-rows: 1
@@ -377,16 +377,16 @@ Decisions for the specification
        does not wait in R0.
      - It writes both tables from its own data.
    * - A request waits at most three cycles in R0.
-     - Only the requests in R1, R2 and W can write ahead of it. The bench
-       can assert the bound.
+     - Only the requests in R1, R2 and W can write ahead of it. The
+       testbench can assert the bound.
 
-Counterexamples and bench tests
--------------------------------
+Counterexamples and testbench checks
+------------------------------------
 
 Each counterexample below was produced by the named model with the rule
 broken as in the seeded faults table. Every one is now a check of the
 top-level testbench (``tb/zce_tb.sv``). The last column names the run and
-the bench task. The first three are in the core_reset run, and the first
+the testbench task. The first three are in the core_reset run, and the first
 is also checked after the power-on reset in every run. The fourth, sixth and
 seventh are in same_zone, and the fifth is in errors.
 
@@ -403,8 +403,8 @@ must wait. It is then taken in the cycle after the copy's last extent.
 
    * - Case
      - Rule
-     - Suggested bench test
-     - Bench test
+     - Suggested test
+     - Testbench check
    * - After the power-on reset the engine returns a credit at once. It
        reaches the back end before the back end sees ``rdreq_active`` high
        and is dropped, so the link keeps one credit too few.
@@ -499,7 +499,7 @@ the third offset of its sweep. It also arises for the copy when its first
 extent comes two cycles after the write, which is the last offset of the
 copy sweep. This is why both sweeps run.
 
-Both new checks were shown to fail. In a scratch copy of the bench, each
+Both new checks were shown to fail. In a scratch copy of the testbench, each
 expected value and each precondition was changed in turn, and the
 scoreboard's model was broken twice: a rejected extent advanced the write
 pointer, or the rewrite kept the old capacity. Every change failed the
@@ -515,5 +515,5 @@ sequence, the reservation that skipped its read still finds the right
 entry from another source. That source is either the R2 entry register,
 which keeps the last table read, or the register of the last retired
 entry, which the RTL loads for every request and not only for writes. The
-fault is therefore masked at the ports. The bench cannot show it, and only
+fault is therefore masked at the ports. The testbench cannot show it, and only
 the model can.
