@@ -1,7 +1,7 @@
 Placement of the current RTL
 ============================
 
-Run 3 took commit 6f916ce through ``make place`` in a clean worktree at 8 threads. The RTL now has the staging hold registers and the second candidate beat per link, the read-return restart rules and the gated ``tuser``. The placement stage frees ``scan_en`` and gives it ten cycles, as r02_placement.rst and the flow settings explain.
+Run 3 took commit 6f916ce through ``make place`` in a clean worktree at 8 threads. The RTL now has the staging hold registers and the second candidate beat per link, the read-return restart rules and the gated ``tuser``. The placement stage frees ``scan_en`` and gives it ten cycles, as *First placements* and the flow settings explain.
 
 A first attempt on commit 5202df1 freed ``scan_en`` without the ten cycles. Its input budget and a buffer tree of 23,000 pins then failed nearly every flop::
 

@@ -27,4 +27,4 @@ Repair after the tree, with the constraints read again on the built tree::
     tns min -142943.9
     endpoints failing setup 40, hold 603
 
-Setup is within 6% of the period, but hold is not closed: 603 endpoints still fail, the hold paths in the report start at about -62 ps on bank input registers, and the worst figure of -7.4 ns has not been traced yet. The eight clock gates that the trim could not pull in arrive up to 40 ps late, and the bank hold-register subtrees spread widest. Global and detailed routing had not finished when this record was written, so no routed timing, DRC count or GDS exists.
+Setup is within 6% of the period, but hold is not closed. There are 603 endpoints still failing, the hold paths in the report start at about -62 ps on bank input registers, and the worst figure of -7.4 ns has not been traced yet. The eight clock gates that the trim could not pull in arrive up to 40 ps late, and the bank hold-register subtrees spread widest. Global and detailed routing had not finished when this record was written, so no routed timing, DRC count or GDS exists.

@@ -6,7 +6,7 @@ This run took the run 3 placement (commit 6f916ce's RTL) through the clock tree,
 Hold on lite_clk flops
 ----------------------
 
-The -7.4 ns hold figure of r04_clock_tree.rst came from the flow's own constraint on ``scan_en``. Its hold multicycle counted launch-clock cycles, so for a ``lite_clk`` capture the hold edge landed 9 core cycles (8,474 ps) after the launch edge::
+The -7.4 ns hold figure of *First clock trees* came from the flow's own constraint on ``scan_en``. Its hold multicycle counted launch-clock cycles, so for a ``lite_clk`` capture the hold edge landed 9 core cycles (8,474 ps) after the launch edge::
 
     scan_en (input port clocked by core_clk) -> u_regs.access_write_data[19]/SE (lite_clk)
       8474.4 8474.4   clock lite_clk (rise edge)
@@ -17,7 +17,7 @@ Repair had strung chains of more than 50 hold buffers on the ``scan_en`` tree to
 Clock tree
 ----------
 
-The tree and its arrivals are those of r04_clock_tree.rst (the builder is deterministic at a fixed thread count). After repair, in 25 minutes 54 seconds::
+The tree and its arrivals are those of *First clock trees* (the builder is deterministic at a fixed thread count). After repair, in 25 minutes 54 seconds::
 
     worst slack max -58.1
     tns max -1376.7
@@ -73,7 +73,7 @@ The bank row is 16 macros of 16.72 um and 8 pin channels of 4 um, 299.5 um in al
        load _109278_ OA222x2_ASAP7_75t_L 332.154 203.31
        guides {'M1': 3.4, 'M2': 145.3, 'M3': 201.2, 'M4': 68.4, 'M5': 2.8}
 
-The same pocket and the narrow channels beside banks 12 to 15 are where global routing overflowed at the derating of 0.25. The fix belongs in the floorplan: spread the spare 44 um of the row over the pin channels, which then give the pins more escape and can hold the banks' own input registers, or block the pocket.
+The same pocket and the narrow channels beside banks 12 to 15 are where global routing overflowed at the derating of 0.25. The fix belongs in the floorplan. The spare 44 um of the row can be spread over the pin channels, which then give the pins more escape and can hold the input registers of the banks, or the pocket can be blocked.
 
 A first try, commit 3f144fe (kept off the main line), gives the channels the spare width, 9.456 um each, and moves the M7 and M9 straps to start 8 um into an even bank, since at the old offset pdngen dropped 872 via stacks on the odd banks' pin edges (PDN-0195). The floorplan check, the power grid and ``signoff --early`` pass on it. Placement then stopped at its first legalization::
 
@@ -86,7 +86,7 @@ The 594 cells are long-wire buffers that ``repair_design`` put inside the hard-b
 Detailed route
 --------------
 
-Detailed routing of this database (``flow/droute.tcl`` at 14 threads) reached 80% of its first iteration after 48 minutes with 55,253 violations. It was stopped there, since it could not end before the session did and the floorplan must change anyway, so no routed database, extraction, GDS or sign-off run exists from this run. The finishing stage was run once on the global-route database instead: fill (after the SLVT fillers were added, see below), the DEF and a GDS with vias on V1 to V8 came out, and it stopped, as it must, at the extraction of unrouted nets.
+Detailed routing of this database (``flow/droute.tcl`` at 14 threads) reached 80% of its first iteration after 48 minutes with 55,253 violations. It was stopped there, since it could not end before the session did and the floorplan must change anyway, so no routed database, extraction, GDS or sign-off run exists from this run. The finishing stage was run once on the global-route database instead. Fill (after the SLVT fillers were added, see below), the DEF and a GDS with vias on V1 to V8 came out, and the stage stopped, as it must, at the extraction of unrouted nets.
 
 ``filler_placement`` had first stopped with ``DPL-0050 No fillers found for SLVTN``, because timing repair adds SLVT cells, so the filler list now has the SLVT fillers too.
 

@@ -6,7 +6,7 @@ Run 6 took the run 3 netlist (RTL of commit 6f916ce, the same synthesized netlis
 Placement with wide channels
 ----------------------------
 
-With hard blockages in the 9.456 um channels, the first legalization had failed on 594 long-wire buffers over the bank row (run 5 record). The channel blockages are now soft, and legalization passed in both rounds with no failure::
+With hard blockages in the 9.456 um channels, the first legalization had failed on 594 long-wire buffers over the bank row (see *Clock tree and global route of run 3*). The channel blockages are now soft, and legalization passed in both rounds with no failure::
 
     Total Placement Failures:          0
     worst slack max 2.47
@@ -41,7 +41,7 @@ At the flat 0.15 derating global routing had no overflow, after 30.7 minutes of 
     worst slack min -12.6
     tns min -270.6
 
-The worst path runs from the ``lite_clk`` register ``u_regs.access_address[4]`` to ``u_config.access_read_data[9]``, and two nets on it take 369 ps and 213 ps. The first (``net15029``) has a half-perimeter of 126 um over four pins but carries 49.2 fF, about 255 um of wire, so the router took it on a detour, and the platform's M2 and M3 resistance (46 and 36 ohm/um) makes such a net slow. The wide channels removed the pocket but not the long nets. The router's layer use points the same way: at the placement stage M2 and M3 were 32.6% and 39.3% used and M7 7.6%.
+The worst path runs from the ``lite_clk`` register ``u_regs.access_address[4]`` to ``u_config.access_read_data[9]``, and two nets on it take 369 ps and 213 ps. The first (``net15029``) has a half-perimeter of 126 um over four pins but carries 49.2 fF, about 255 um of wire, so the router took it on a detour, and the platform's M2 and M3 resistance (46 and 36 ohm/um) makes such a net slow. The wide channels removed the pocket but not the long nets. The router's layer use points the same way. At the placement stage M2 and M3 were 32.6% and 39.3% used and M7 7.6%.
 
 Detailed route of run 5
 -----------------------
@@ -129,7 +129,7 @@ The run 6 clock tree database was routed globally again (``build/gr6b``, 8 threa
     tns max -30597.6
     worst slack min -13.7
 
-Setup is less than half as bad, and the flow now uses this derating. The worst paths still start at the ``lite_clk`` registers ``u_regs.access_address`` and end in the core domain (``u_config.access_read_data``, ``u_completion_queue.count``). The clocks are declared related, so these paths are timed in one core cycle with 78 ps of inter-clock uncertainty, although the address is held for the whole register access. On the worst one a ``NAND2x1`` drives 11 loads with a 222 ps slew and takes 279 ps, a driver that placement sized on short wire estimates and that no repair after the tree has seen. Repair on routed parasitics, and a written multicycle for the register address with a bench assertion that it is held, are the next steps.
+Setup is less than half as bad, and the flow now uses this derating. The worst paths still start at the ``lite_clk`` registers ``u_regs.access_address`` and end in the core domain (``u_config.access_read_data``, ``u_completion_queue.count``). The clocks are declared related, so these paths are timed in one core cycle with 78 ps of inter-clock uncertainty, although the address is held for the whole register access. On the worst one a ``NAND2x1`` drives 11 loads with a 222 ps slew and takes 279 ps, a driver that placement sized on short wire estimates and that no repair after the tree has seen. Repair on routed parasitics, and a written multicycle for the register address with a testbench assertion that it is held, are the next steps.
 
 Figures
 -------

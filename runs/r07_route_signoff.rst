@@ -6,7 +6,7 @@ Run 8 takes the frozen RTL (commit 19015b3) through placement, the clock tree, g
 Register access
 ---------------
 
-At global route in run 7 the worst paths ran from the ``lite_clk`` register ``u_regs.access_address`` through the register decode of ``zce_config`` into ``u_completion_queue``, timed in one core cycle (-320.6 ps). ``zce_config`` now registers ``access_request`` before it acts, so the address, direction and write data have two core cycles, and ``constraints/zce_func.sdc`` carries the matching multicycle. An assertion in ``zce_config`` checks at every access that those registers did not change at the core edge before it. All 11 bench runs pass, and a copy of ``zce_config`` that acts on the unregistered request fails the assertion in the smoke and registers runs. ``signoff --early`` on the run 7 placement passes sdc (21 of 21), constrained (19 of 19) and exceptions with the multicycle::
+At global route in run 7 the worst paths ran from the ``lite_clk`` register ``u_regs.access_address`` through the register decode of ``zce_config`` into ``u_completion_queue``, timed in one core cycle (-320.6 ps). ``zce_config`` now registers ``access_request`` before it acts, so the address, direction and write data have two core cycles, and ``constraints/zce_func.sdc`` carries the matching multicycle. An assertion in ``zce_config`` checks at every access that those registers did not change at the core edge before it. All 11 testbench runs pass, and a copy of ``zce_config`` that acts on the unregistered request fails the assertion in the smoke and registers runs. ``signoff --early`` on the run 7 placement passes sdc (21 of 21), constrained (19 of 19) and exceptions with the multicycle::
 
     figures: timed_endpoints=1.2395e+05 exceptions=11 excepted_endpoints=536 max_delays_ns=12.825 multicycles=3
 
@@ -45,6 +45,7 @@ After setup repair on 10% of the endpoints       -81.7       -14,770.1    -31.4
 ===============================================  ==========  ===========  =========
 
 After ``repair_design`` the worst path runs from the core reset synchronizer into the ingress crossbar's data registers, and after setup repair from ``drain0_tready`` and inside ``u_zone_serializer`` (the LBA sum into ``first_lba`` and ``w_record_lba``, -70 ps).
+
 Run 8 then ran the whole repair stage (commit 7efd5cb) at 2 threads, with setup repair on every failing endpoint and hold repair at the tree's 10 ps margin. It took 4.0, 15.8 and 24.6 minutes, added 1,093 buffers for slew and load, 95 for setup and 3,048 for hold, and left::
 
     worst slack max -60.2
@@ -88,9 +89,9 @@ Whole sign-off run
 Check            Miss
 ===============  ==============================================================================
 slack            setup -226.2 ps at SS (1,004 endpoints), hold at every corner (FF -44.9 ps, 4,217 endpoints), shift-mode hold -750.2 ps
-electrical       2,010 pins over the slew limit at SS (worst 3.27 ns), 3 to 4 over the load limit
-clocks           56 clock pins over 60 ps of slew at TT; ``lite_clk`` registers at 1.15 ns in shift mode against a mean of 0.45 ns
-lvs, drc         1,546 shorts; 22 DRC rules on 166 of 828 windows
+electrical       2,010 pins over the specification's slew limit at SS (worst 3.27 ns), 3 to 4 over its load limit
+clocks           56 clock pins over 60 ps of slew at TT, and ``lite_clk`` registers at 1.15 ns in shift mode against a mean of 0.45 ns
+lvs, drc         1,546 shorts, and 22 DRC rules on 166 of 828 windows
 routing          39 of 43 router-checker items
 rtl              4,084 registers and 118 macro inputs differ from the RTL in the proof, not investigated
 structure        60 ignored inputs and the constant low response bit, since listed in ``signoff/zce.toml``
@@ -99,4 +100,4 @@ crossings        the reset synchronizers in shift mode, since listed
 
 With the listed inputs and the shift-mode reset crossing, ``signoff run --only structure,crossings`` on the same database passes both. The other misses stand in ``signoff/pending``. The rtl miss is odd beside the passing equiv and gatesim checks and has not been looked into.
 
-Own checks on run 7: ``make slvt`` passes (1.08%), ``make port-clocks`` reports skew of 8 to 35 ps over 10 groups, ``make scan-sim`` shifts all 16 chains of ``final.odb``, and ``make bank-slack`` fails (bank 14 request setup -131.9 ps, hold down to -6.6 ps on 10 banks). ``make handoff`` was not run on the routed database, and ``make signoff`` has not run from a clean checkout.
+On run 7, ``make slvt`` passes (1.08%), ``make port-clocks`` reports skew of 8 to 35 ps over 10 groups, ``make scan-sim`` shifts all 16 chains of ``final.odb``, and ``make bank-slack`` fails (bank 14 request setup -131.9 ps, hold down to -6.6 ps on 10 banks). ``make handoff`` was not run on the routed database, and ``make signoff`` has not run from a clean checkout.

@@ -1,5 +1,5 @@
 Spread placement, shift-mode lite clock and the RTL proof
-=======================================================
+=========================================================
 
 Run 9 is ``make signoff`` from a clean checkout of commit 40c9324, which spreads placement to a density of 0.50 with one site of padding on each side of every cell. Run 10 takes run 9's placement through the new clock tree stage and the two-corner repair. Run 11 is ``make signoff`` from a clean checkout of commit ba1afb7, which adds the synthesis that keeps RTL register names. The stages ran at 8 threads (run 9), 6 threads (runs 10 and 11 up to global route) and 4 threads (run 10's repair), and detailed routing at 14. Timing is at the slow corner, in ps, with propagated clocks after the tree.
 
@@ -8,23 +8,23 @@ Spread placement
 
 Run 7 placed the logic at 0.60 and left about a third of the free core nearly empty, and its first detailed routing iteration ended with 51,142 violations spread evenly over the packed logic, most of them end-of-line and short violations on M2 and M3 (runs/route_drc.png). Run 9 places at 0.50 with one site of padding on each side of every cell, in global placement and in every legalization after it:
 
-=================================  ============  ============
-Stage                              run 8 (0.60)  run 9 (0.50)
-=================================  ============  ============
-Cells after placement              96,934        99,450
-Placement WNS / TNS                -0.47 / -0.47 +1.73 / 0
-Tree: setup WNS / TNS              -44.3 / -438.5 -82.8 / -4,562.9
-Tree: hold buffers                 11,481        16,994
-Global route WNS / TNS             -491.6 / -98,752.8  -246.2 / -121,209.6
-Global route wire length (um)      not recorded  1,998,808
-=================================  ============  ============
+=================================  ===================  ===================
+Stage                              run 8 (0.60)         run 9 (0.50)
+=================================  ===================  ===================
+Cells after placement              96,934               99,450
+Placement WNS / TNS                -0.47 / -0.47        +1.73 / 0
+Tree: setup WNS / TNS              -44.3 / -438.5       -82.8 / -4,562.9
+Tree: hold buffers                 11,481               16,994
+Global route WNS / TNS             -491.6 / -98,752.8   -246.2 / -121,209.6
+Global route wire length (um)      not recorded         1,998,808
+=================================  ===================  ===================
 
 Placement took 21 minutes and global route 19.5 minutes with no overflow, at 50.7% of M2 and 54.7% of M3.
 
 Repair after global route
 -------------------------
 
-``make signoff`` stopped in run 9's repair stage: the incremental route after setup repair ended with GRT-0116, since an incremental route has too few rounds to clear the overflow that the repairs leave in the spread placement. The summary then listed every later check as failed, since no final database existed. The repair windows now allow congestion, and a full global route ends the stage (commit 3aacbea). Resumed from the global route database, the stage then stopped with EST-0005 after setup repair, because the parasitics of a route with overflow cannot be estimated again. The three repairs now share one incremental window (commit cd4bc69). Resumed once more, the stage ran ``repair_design`` in 2.0 minutes (840 buffers), setup repair in 9.3 minutes (805 endpoints) and hold repair in 5.0 minutes (1,171 buffers), and the full global route took 19.3 minutes with no overflow. Timing on the rerouted parasitics is worse than before the repairs::
+``make signoff`` stopped in the repair stage of run 9. The incremental route after setup repair ended with GRT-0116, since an incremental route has too few rounds to clear the overflow that the repairs leave in the spread placement. The summary then listed every later check as failed, since no final database existed. The repair windows now allow congestion, and a full global route ends the stage (commit 3aacbea). Resumed from the global route database, the stage then stopped with EST-0005 after setup repair, because the parasitics of a route with overflow cannot be estimated again. The three repairs now share one incremental window (commit cd4bc69). Resumed once more, the stage ran ``repair_design`` in 2.0 minutes (840 buffers), setup repair in 9.3 minutes (805 endpoints) and hold repair in 5.0 minutes (1,171 buffers), and the full global route took 19.3 minutes with no overflow. Timing on the rerouted parasitics is worse than before the repairs::
 
     worst slack max -397.2
     tns max -82180.3
@@ -85,7 +85,7 @@ M3 short              4,086     2,946
 All                   51,142    50,168
 ====================  ========  ========
 
-The marker map (``runs/route_drc_run9.png``) shows them over the whole logic area, which now fills the core, with vertical lines of markers at regular steps that have not been matched to the power straps or the tap columns yet. Whether later iterations clear them was not tried in this run: run 7's second iteration ran side by side with other stages and took 13 minutes a tenth, which says little about the router alone. The next step is a whole route in parts with ``ZCE_DROUTE_CONTINUE``, with nothing else running.
+The marker map (``runs/route_drc_run9.png``) shows them over the whole logic area, which now fills the core, with vertical lines of markers at regular steps that have not been matched to the power straps or the tap columns yet. Whether later iterations clear them was not tried in this run. The second iteration of run 7 ran side by side with other stages and took 13 minutes a tenth, which says little about the router alone. The next step is a whole route in parts with ``ZCE_DROUTE_CONTINUE``, with nothing else running.
 
 Whole sign-off of run 9
 -----------------------
@@ -115,6 +115,6 @@ Run 9 still has the old synthesis and the old tree stage, so its shift-mode miss
 Hold at the fast corner
 -----------------------
 
-Run 9 misses hold at FF by 47.1 ps on 4,101 endpoints. On run 11's tree with placement parasitics, the FF misses are 3,676 scan inputs (worst -31.9 ps), 966 SRAM inputs (-38.6 ps) and 393 data inputs (-26.8 ps). A hold repair at the fast corner alone, on run 9's repaired database, found 14,109 endpoints within its 10 ps margin and had not reported past its first line after 25 minutes, so it was stopped. Run 12 tried a macro clock lead of 100 ps instead of 50 on run 11's placement: SRAM input misses fell to 443, but the tree's gated subtrees came out 20 ps later than the register tree and the misses rose to 8,398 in all, so the setting was not kept.
+Run 9 misses hold at FF by 47.1 ps on 4,101 endpoints. On run 11's tree with placement parasitics, the FF misses are 3,676 scan inputs (worst -31.9 ps), 966 SRAM inputs (-38.6 ps) and 393 data inputs (-26.8 ps). A hold repair at the fast corner alone, on run 9's repaired database, found 14,109 endpoints within its 10 ps margin and had not reported past its first line after 25 minutes, so it was stopped. Run 12 tried a macro clock lead of 100 ps instead of 50 on the placement of run 11. SRAM input misses fell to 443, but the tree's gated subtrees came out 20 ps later than the register tree and the misses rose to 8,398 in all, so the setting was not kept.
 
 ``runs/signoff.csv`` was renewed from run 9 with ``signoff run --record --only size,placement,parasitics,power,slack,clocks,exceptions,constrained``, which also passed the new ``signoff/pending`` rows for slack and clocks (both open, not failed). The wire length comes from the routing check, which was not run again, so the file still holds run 7's figure (1,545,280 um against run 9's 1,715,500 um), and the next whole run's record check will flag it.

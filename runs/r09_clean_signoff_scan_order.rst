@@ -7,28 +7,28 @@ Run 13, stage by stage
 ----------------------
 
 - Synthesis to power grid ended at 09:24, placement at 09:47 (the same figures as run 11).
-- Tree, 10:03: setup -11.5 ps (14 endpoints), hold +5.2 ps.
-- Global route, 63.5 min, 11:09: -189.7 ps (TNS -114,377.9 ps), hold -6.7 ps, no overflow.
-- Repair stage, 11:34: setup repair reached -1.0 ps (2 endpoints); after the closing global route (14.3 min) -167.9 ps (TNS -59,101.2 ps), hold -22.4 ps.
-- Detailed route, first iteration only, 12:00: 25.6 min, 49,793 router violations.
-- Finish, extraction and GDS, 12:03; sign-off and the project's scripts, 13:06.
+- The tree ended at 10:03 with setup -11.5 ps (14 endpoints) and hold +5.2 ps.
+- Global route took 63.5 min and ended at 11:09 with -189.7 ps (TNS -114,377.9 ps), hold -6.7 ps and no overflow.
+- The repair stage ended at 11:34. Its setup repair reached -1.0 ps (2 endpoints), and after the closing global route (14.3 min) the stage read -167.9 ps (TNS -59,101.2 ps), hold -22.4 ps.
+- Detailed route, first iteration only, ended at 12:00 after 25.6 min with 49,793 router violations.
+- Finish, extraction and GDS ended at 12:03, and sign-off and the project's scripts at 13:06.
 
-Global route took 63.5 minutes against run 11's 16.7 on the same tree database: the router turned the non-default rule off for completion-queue clock nets in 14 rounds against 2 in run 11, so global route does not repeat exactly between runs even at a fixed thread count. The repair stage's setup repair reached -1.0 ps, and its closing full global route, which clears the overflow that the repairs leave, moved the long nets again (-167.9 ps).
+Global route took 63.5 minutes against 16.7 in run 11 on the same tree database. The router turned the non-default rule off for completion-queue clock nets in 14 rounds against 2 in run 11, so global route does not repeat exactly between runs even at a fixed thread count. The repair stage's setup repair reached -1.0 ps, and its closing full global route, which clears the overflow that the repairs leave, moved the long nets again (-167.9 ps).
 
-``signoff run signoff/zce.toml -j 12`` gave SIGNOFF FAIL with 22 checks passing (``lock`` among them). Failing: slack (setup -124.3 ps at SS on 677 endpoints; hold -26.3 / -38.9 / -44.6 ps at SS / TT / FF, the worst a bank hold register into the scan input of the next bank's register), electrical (299 slew pins at SS), clocks (slew at TT, 104.7 ps on 22 pins) and record (figures moved from run 9). Open on pending rows: routing, DRC (21 of 24 rule groups) and LVS (1,676 shorts), all from the unfinished route. The shift-mode hold misses of run 9 (-826.7 ps) and both port skew misses are gone, with the tree stage of commit 60b304a. The project's scripts: floorplan, scan shift, reset X-check, SLVT, port clocks, figures self-test, hand-off and hand-off self-test pass; bank slack fails (10 problems, down to -26.3 ps of hold). Every miss stands in ``signoff/pending``. The layout picture of run 13's GDS is ``runs/final_run13.png``.
+``signoff run signoff/zce.toml -j 12`` gave SIGNOFF FAIL with 22 checks passing (``lock`` among them). The failing checks were slack (setup -124.3 ps at SS on 677 endpoints, and hold -26.3 / -38.9 / -44.6 ps at SS / TT / FF, the worst a bank hold register into the scan input of the next bank's register), electrical (299 slew pins at SS), clocks (slew at TT, 104.7 ps on 22 pins) and record (figures moved from run 9). Routing, DRC (21 of 24 rule groups) and LVS (1,676 shorts) were open on pending rows, all from the unfinished route. The shift-mode hold misses of run 9 (-826.7 ps) and both port skew misses are gone, with the tree stage of commit 60b304a. Of the project's scripts, floorplan, scan shift, reset X-check, SLVT, port clocks, figures self-test, hand-off and hand-off self-test pass, and bank slack fails (10 problems, down to -26.3 ps of hold). Every miss stands in ``signoff/pending``. The layout picture of run 13's GDS is ``runs/final_run13.png``.
 
 The router's markers
 --------------------
 
-In run 9's marker report (34,596 markers), the x positions taken modulo the strap pitch (21.45 um) are even at about 750 a half micron, with two peaks 3.5 um apart, at the VDD and VSS straps of M7, where the rails climb to M7 in via stacks. The peaks hold about 2,650 markers above the even level, 7.7% of the report, and most of the markers that name a supply net are M3 shorts there (1,731). These are the vertical lines of ``runs/route_drc_run9.png``. The bulk of the markers, M2 end-of-line keep-out and M2 and M3 shorts, lie evenly over the logic. Whether later iterations clear them is still untried: a continued route from run 9's ``8_route.odb`` began again at iteration 0 and stopped after 12 minutes with DRT-1231, so that option was removed (commit dfdb448), and a whole route needs a run of its own.
+In run 9's marker report (34,596 markers), the x positions taken modulo the strap pitch (21.45 um) are even at about 750 a half micron, with two peaks 3.5 um apart, at the VDD and VSS straps of M7, where the rails climb to M7 in via stacks. The peaks hold about 2,650 markers above the even level, 7.7% of the report, and most of the markers that name a supply net are M3 shorts there (1,731). These are the vertical lines of ``runs/route_drc_run9.png``. The bulk of the markers, M2 end-of-line keep-out and M2 and M3 shorts, lie evenly over the logic. Whether later iterations clear them is still untried. A continued route from the ``8_route.odb`` of run 9 began again at iteration 0 and stopped after 12 minutes with DRT-1231, so that option was removed (commit dfdb448). A whole route needs a run of its own.
 
 Closing global route of the repair stage
 ----------------------------------------
 
 Two trials re-ran the repair stage on run 11's global route at 4 threads, with the closing route weighting timing-critical nets (``-critical_nets_percentage``). Run 11 itself (8 threads, no weighting) ended at -229.9 ps (TNS -136,505 ps), hold -23.7 ps:
 
-- 10% of nets: -54.8 ps after setup repair, -205.6 ps (TNS -86,298.4 ps) after the closing route, hold -4.4 ps.
-- 30% of nets: -54.8 ps after setup repair, -172.4 ps (TNS -50,300.0 ps) after the closing route, hold -19.6 ps; the closing route took 60.2 minutes.
+- With 10% of nets, setup repair reached -54.8 ps, and the closing route ended at -205.6 ps (TNS -86,298.4 ps), hold -4.4 ps.
+- With 30% of nets, setup repair reached -54.8 ps, and the closing route ended at -172.4 ps (TNS -50,300.0 ps), hold -19.6 ps. The closing route took 60.2 minutes.
 
 Both stay far from the slack before the route, and the second took four times as long, so neither was committed.
 
@@ -54,4 +54,4 @@ FF hold, worst                               -38.6                 -24.1
 FF: scan inputs / SRAM inputs / data         3,677 / 966 / 393     94 / 200 / 1,011
 ===========================================  ====================  ====================
 
-The FF figures come from a development script on the tree databases with placement parasitics, not from sign-off; run 13's FF column was measured on run 11's tree database, which run 13 repeated with the same size and the same tree figures. A tree run with the SRAM pin buffers alone, on run 13's placement, had 171 SRAM input misses at FF. The CI steps pass on run 14's placement: the floorplan check, the scan shift of all 16 chains (its self-test fails as it must) and ``signoff --early``. Run 14 was not taken past the tree, so no routed figure rests on this commit yet.
+The FF figures come from a development script on the tree databases with placement parasitics, not from sign-off. The FF column of run 13 was measured on run 11's tree database, which run 13 repeated with the same size and the same tree figures. A tree run with the SRAM pin buffers alone, on run 13's placement, had 171 SRAM input misses at FF. The CI steps pass on run 14's placement: the floorplan check, the scan shift of all 16 chains (its self-test fails as it must) and ``signoff --early``. Run 14 was not taken past the tree, so no routed figure rests on this commit yet.

@@ -35,7 +35,7 @@ final round, after reroute        -65.4      -8,468.4      -9.2
 
 The closing full route again took the rule off three clock nets, and the final round took 29.1 minutes, most of it in setup repair. Its worst paths run from the link ingress FIFOs to the writers (``gen_link[3].u_link_ingress.u_head_gate``).
 
-The worst slew pin after the stage, ``_156023_/A`` at 1,121 ps, is also run 13's worst at sign-off (3.41 ns). Its net is a single TIELO cell driving 72 loads across the die, which repair_design only buffers. Placement now gives each tie load a tie cell of its own (``repair_tie_fanout``). Run 15 does not have that change; in run 16's placement it made 72 TIELO and 6 TIEHI cells (RSZ-0042), and the stage ended at +1.74 ps.
+The worst slew pin after the stage, ``_156023_/A`` at 1,121 ps, is also run 13's worst at sign-off (3.41 ns). Its net is a single TIELO cell driving 72 loads across the die, which repair_design only buffers. Placement now gives each tie load a tie cell of its own (``repair_tie_fanout``). Run 15 does not have that change. In the placement of run 16 it made 72 TIELO and 6 TIEHI cells (RSZ-0042), and the stage ended at +1.74 ps.
 
 Why placement reads about 0 ps and global route far less
 --------------------------------------------------------
@@ -57,12 +57,12 @@ The cause is detour, not the resistance or capacitance per micron. Nets of 100 t
 Run 15's detailed route
 -----------------------
 
-The whole detailed route of run 15 started at 14 threads with nothing else beside it and was cut off about ten minutes in, in its first iteration, when its machine stopped; its databases were lost with the machine. Run 16 repeats the flow from synthesis on a clean build.
+The whole detailed route of run 15 started at 14 threads with nothing else beside it and was cut off about ten minutes in, in its first iteration, when its machine stopped. Its databases were lost with the machine. Run 16 repeats the flow from synthesis on a clean build.
 
 CI test 16
 ----------
 
-``.ci/run`` on a clean clone of commit c89fa07, with an empty HOME and 6 threads, beside run 16's flow at 8 threads: 10 checks passed, 0 failed, in 23.6 minutes. Global placement took 1,236 s (synthesis included), the function checks under ``signoff`` 167 s beside it, and the floorplan check, the scan shift simulation, the reset X-check, their bad inputs and ``signoff run --early`` 168 s side by side.
+``.ci/run`` ran on a clean clone of commit c89fa07, with an empty HOME and 6 threads, beside the flow of run 16 at 8 threads. It passed 10 checks and failed 0, in 23.6 minutes. Global placement took 1,236 s (synthesis included), the function checks under ``signoff`` 167 s beside it, and the floorplan check, the scan shift simulation, the reset X-check, their bad inputs and ``signoff run --early`` 168 s side by side.
 
 Not done in this run
 --------------------

@@ -61,7 +61,7 @@ At 3 threads the same route had shown 0 violations at 20%, so the count rises in
 Sign-off of the whole route
 ---------------------------
 
-``make final`` on the routed database, and then ``signoff run signoff/zce.toml -j 12 --record`` as part of ``scripts/signoff_all.sh`` (the ``--record`` option was added for this run only, to renew ``runs/signoff.csv``), from 22:05 to 23:04::
+``make final`` ran on the routed database, and then ``signoff run signoff/zce.toml -j 12 --record`` ran as part of ``scripts/signoff_all.sh`` (the ``--record`` option was added for this run only, to renew ``runs/signoff.csv``), from 22:05 to 23:04::
 
     SIGNOFF FAIL zce (not signed off): 21 passed; failed: routing, drc, lvs, slack, record; open: clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
@@ -84,7 +84,7 @@ cell area               18,368 um2                                    17,588.5 u
 wire length             1,671,412 um                                  1,710,182 um
 ======================  ===========================================  =============================================
 
-The worst setup path runs inside drain 0, from a tag slot register to a protection guard register. The fast-corner hold misses start at the lite register read path (``u_config.access_read_data[7]`` to ``u_regs.s_axil_rdata[7]``) and at bank hold registers into their SRAM's write-data pins, which the tree stage and the repair stage do not see, since they time SS only. The slew misses lie on long select nets in the band under the SRAM row. The antenna check is not applicable, since the kit has no antenna rules; the router's own antenna check found 0 pin violations. The IR figures rest on the macros' assumed power and typical-only views.
+The worst setup path runs inside drain 0, from a tag slot register to a protection guard register. The fast-corner hold misses start at the lite register read path (``u_config.access_read_data[7]`` to ``u_regs.s_axil_rdata[7]``) and at bank hold registers into their SRAM's write-data pins, which the tree stage and the repair stage do not see, since they time SS only. The slew misses lie on long select nets in the band under the SRAM row. The antenna check is not applicable, since the kit has no antenna rules. The router's own antenna check found 0 pin violations. The IR figures rest on the macros' assumed power and typical-only views.
 
 The project's scripts
 ---------------------
@@ -108,6 +108,6 @@ The project's scripts
 - Scan shift: all 16 chains shift (87 to 1,565 flops), 194 s.
 - SLVT share: 1,713 of 107,428 standard cells, 1.59%.
 - Port clocks: 10 groups, skew 11.7 to 44.8 ps.
-- Bank slack: setup met in every bank. Hold at FF misses in 11 bank and column pairs, down to -17.7 ps at ``gen_bank[9].u_bank.u_sram.u_macro/wd_in[54]`` (an estimate, typical SRAM view). The table is in the integration notes.
+- Bank slack: setup met in every bank. Hold at FF misses in 11 bank and column pairs, down to -17.7 ps at ``gen_bank[9].u_bank.u_sram.u_macro/wd_in[54]`` (an estimate, typical SRAM view). The table is in *Zapateado-ZCE integration notes*, section Worst slack per bank.
 - Drain latency: 6 cycles from every bank on the RTL and on the scan netlist, 256 timed reads per bank.
 - Hand-off: every view agrees with the database. ``doc/pin_order.csv`` agrees on 1,330 pins, and the scan chain list traces 23,560 flops. The hand-off's own IR analysis reads 39.4 mV on VDD (6.25% of 0.63 V) and 28.9 mV on VSS (4.59%) at 190 mW with the timer's default activity. The sign-off's ir check reads 2.10% and 2.64% of 0.7 V at 167.8 mW on the workload run. Both are estimates, and the cause of the difference has not been found.
