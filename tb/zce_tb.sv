@@ -882,7 +882,7 @@ module zce_tb;
     repeat (count) @(core_tick);
   endtask
 
-  // AXI4-Lite side: monitor and firmware master
+  // AXI4-Lite monitor and firmware master
 
   int lite_up_edges = 0;
   int axil_timeout = 400;
@@ -1258,7 +1258,7 @@ module zce_tb;
     header[39:0] = {16'(blocks), 8'(commands[id].zone), commands[id].tag};
     app_queue.push_back({commands[id].header_last, header});
 
-    // Blocks: 256 data beats and a protection beat each
+    // Queue each block as 256 data beats and a protection beat
     if (!commands[id].header_last) begin
       for (int block = 0; block < blocks; block++) begin
         logic [59:0] key = commands[id].key_base + 60'(block);
@@ -1538,7 +1538,7 @@ module zce_tb;
     rst_n = 1'b1;
   endtask
 
-  // The documents give no shortest rst_n pulse, so the shortest one used here spans a single rising edge
+  // No shortest rst_n pulse is specified, so the shortest one used here spans a single rising edge
   task automatic core_reset_pulse();
     @(core_tick);
     #(period_ns * 0.25 * 1ns);
@@ -2024,9 +2024,9 @@ module zce_tb;
       fail($sformatf("same_zone: the %s zone sweep granted no append", kind));
   endtask
 
-  // Counterexample 6 of doc/model_checking.rst (serializer fault 3): an overrun, then a fitting reservation
-  // into the same zone in the next cycle.
-  // A copy is held on desc_ after its first two ranges, which are granted, and an append to the same zone is
+  // Overrun a zone, then fit a reservation into it in the next cycle
+  // This is the sixth counterexample in Model checking, section Counterexamples and testbench checks
+  // (serializer fault 3). A copy is held on desc_ after its first two ranges, which are granted, and an append to the same zone is
   // offered. No reservation may enter between two extents of a copy, so the append header waits at the
   // serializer. When the last range follows, its extent overruns the zone and is rejected, and the append,
   // the only request waiting, is taken in the next cycle (one reservation a cycle, copy extents and append
@@ -2052,7 +2052,7 @@ module zce_tb;
     while (desc_queue.size() > 0 || desc_tvalid || app_queue.size() > 0 || app_tvalid)
       wait_cycles(1);
 
-    // Header and two ranges: [990, 992) and [992, 995), then hold the range of 20 blocks
+    // Send the header and the ranges [990, 992) and [992, 995), then hold the range of 20 blocks
     lbas = '{take_source(2), take_source(3), take_source(20)};
     counts = '{2, 3, 20};
     requests_before = requests_seen;
@@ -2112,9 +2112,10 @@ module zce_tb;
     fw_check_zone(zone);
   endtask
 
-  // Counterexample 7 of doc/model_checking.rst (serializer fault 6): a rewrite of a zone's whole entry (start,
-  // capacity, write pointer), then a reservation into the zone in each of the next three cycles. The
-  // reservations are offered a swept number of cycles after ZONE_COMMAND is handed to the AXI4-Lite master,
+  // Rewrite a whole zone entry, then reserve right behind the write
+  // This is the seventh counterexample in Model checking, section Counterexamples and testbench checks
+  // (serializer fault 6). The whole entry of a zone (start, capacity, write pointer) is rewritten, and a
+  // reservation into the zone follows in each of the next three cycles. The reservations are offered a swept number of cycles after ZONE_COMMAND is handed to the AXI4-Lite master,
   // and the write pointer afterwards tells how many of them went ahead of the write. Two sweeps are run:
   //   copy    the three extents of one copy (1, 2 and 1 blocks), which reach the serializer one a cycle. A
   //           firmware write may enter between two extents, so the write lands after k of them. At the first
@@ -2867,7 +2868,7 @@ module zce_tb;
     for (int zone = 50; zone < 50 + NUM_SLOTS; zone++)
       fw_load_zone(zone, zone_start(zone), 4096, 0, ZONE_OPEN);
 
-    // Split the slots on one bit of the slot number: one half keeps copy blocks waiting for data while
+    // Split the slots on one bit of the slot number. One half keeps copy blocks waiting for data while
     // cut append blocks close the other half, so that a close reaching the wrong slot shows in its state.
     for (int round = 0; round < 8; round++) begin
       int split_bit = round / 2;

@@ -1,4 +1,4 @@
-// Zapateado-ZCE testbench helpers
+// Zapateado-ZCE testbench package
 
 package zce_tb_pkg;
 
