@@ -7,7 +7,7 @@ FIGURES_DEF ?= $(ZCE_BUILD)/final.def
 FIGURES_DB ?= $(ZCE_BUILD)/final.odb
 FIGURES_SPEF ?= $(ZCE_BUILD)/final.spef
 # --placement-parasitics times a database without extraction, for development
-# only: its figures are not extracted and not sign-off figures.
+# only. Its figures are not extracted and not sign-off figures.
 FIGURES_OPTIONS ?=
 FIGURES_SELF_TEST = $(ZCE_BUILD)/reports/figures_self_test
 
@@ -25,9 +25,9 @@ port-clocks:
 bank-slack:
 	bash scripts/check_bank_slack.sh --db $(FIGURES_DB) --spef $(FIGURES_SPEF) $(FIGURES_OPTIONS)
 
-# Each check once on its bad input, where it must fail for the expected reason
-# The port check reads a SPEF with a single net; the bank check reads the
-# database as bank-slack does, with bank 5's request paths cut.
+# Run each check once on its bad input, where it must fail for the expected reason
+# The port check reads a SPEF with a single net. The bank check reads the
+# database as bank-slack does, with the request paths of bank 5 cut.
 figures-self-test:
 	@mkdir -p $(FIGURES_SELF_TEST)
 	@failed=0; \

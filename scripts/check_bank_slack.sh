@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Worst slack per staging bank, see scripts/check_bank_slack.tcl
+# Worst slack per staging bank
 
 set -u
 cd "$(dirname "$0")/.."
@@ -20,7 +20,7 @@ while [ $# -gt 0 ]; do
         --report) FIGURES_REPORT=${2:?$usage}; shift 2 ;;
         # Constraints read after the func constraints, for the self-test
         --extra-sdc) FIGURES_EXTRA_SDC=${2:?$usage}; shift 2 ;;
-        # Development only: placement estimates instead of the extracted SPEF
+        # Use placement estimates instead of the extracted SPEF, for development only
         --placement-parasitics) FIGURES_PARASITICS=placement; shift ;;
         *) echo "$usage"; exit 2 ;;
     esac

@@ -1,10 +1,5 @@
 # Worst slack per staging bank
 
-# Count the scan inputs too
-# The timer checks hold on SI pins in func mode although scan_en is held
-# at 0, and the same checks bind in shift mode, so they stay in the verdict.
-# The report also gives the worst hold without them.
-
 proc setting {name default} {
   if {[info exists ::env($name)]} {
     return $::env($name)
@@ -143,9 +138,13 @@ if {$step ne "table"} {
       error "found [llength $egress_ends] egress and [llength $drain_ends] drain endpoints"
     }
 
-    # Worst slack of paths, as {setup {slack estimate start end} hold {...} data_hold {...}},
-    # where data_hold leaves out the scan inputs (SI) and estimate is 1 for a
-    # path that starts or ends on a macro
+    # Find the worst paths of each kind
+    # The result is {setup {slack estimate start end} hold {...} data_hold {...}},
+    # where estimate is 1 for a path that starts or ends on a macro. Hold on
+    # the scan inputs (SI) counts in the verdict, because the timer checks it
+    # in func mode although scan_en is held at 0, and the same checks bind in
+    # shift mode. data_hold leaves the SI pins out, and the report also gives
+    # the worst hold without them.
     proc on_macro {pin} {
       set cell [get_cells -quiet -of_objects $pin]
       return [expr {$cell ne "" && [string match fakeram* [get_property $cell ref_name]]}]

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Clock arrivals at the port registers, see scripts/check_port_clocks.tcl
+# Clock arrivals at the port registers
 
 set -u
 cd "$(dirname "$0")/.."
@@ -16,7 +16,7 @@ while [ $# -gt 0 ]; do
         --db) FIGURES_DB=${2:?$usage}; shift 2 ;;
         --spef) FIGURES_SPEF=${2:?$usage}; shift 2 ;;
         --report) FIGURES_REPORT=${2:?$usage}; shift 2 ;;
-        # Development only: placement estimates instead of the extracted SPEF
+        # Use placement estimates instead of the extracted SPEF, for development only
         --placement-parasitics) FIGURES_PARASITICS=placement; shift ;;
         *) echo "$usage"; exit 2 ;;
     esac

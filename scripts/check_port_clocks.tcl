@@ -1,10 +1,5 @@
 # Clock arrivals at the port registers
 
-# Report without a skew limit
-# The specification asks only for these figures, and the timer already
-# times each port path with its own register's arrival, so the check fails
-# only on missing data.
-
 if {[catch {
   source [file dirname [info script]]/../flow/config.tcl
   set_thread_count $thread_count
@@ -221,6 +216,10 @@ if {[catch {
   close $report
   puts $summary
   puts "Report in $report_file"
+
+  # Give the verdict without a skew limit
+  # The timer already times each port path with the arrival of its own
+  # register, so the check fails only on missing data.
   if {[dict size $off_trees]} {
     lappend problems "no clock tree: [tcl::mathop::+ {*}[dict values $off_trees]] port registers\
       ([join [dict keys $off_trees] ", "]) hang from no tree buffer"

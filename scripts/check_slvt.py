@@ -9,10 +9,11 @@ import sys
 
 LIMIT = 0.25
 FLAVOURS = ("L", "R", "SL")
-# Standard cells end in _ASAP7_75t_ and their flavour, for example NAND2x1_ASAP7_75t_SL.
+# Flavour suffix of a standard cell (NAND2x1_ASAP7_75t_SL)
 STANDARD = re.compile(r"_ASAP7_75t_([A-Z]+)$")
-# Physical-only masters: the CORE WELLTAP and CORE SPACER classes of the ASAP7 cell LEFs,
-# that is the tap cells (TAPCELL, TAPCELL_WITH_FILLER), fillers (FILLER, FILLERxp5) and decaps (DECAPx*).
+# Physical-only masters
+# These are the tap cells (TAPCELL, TAPCELL_WITH_FILLER), fillers (FILLER, FILLERxp5) and decaps (DECAPx*)
+# of the CORE WELLTAP and CORE SPACER classes in the ASAP7 cell LEFs.
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 

@@ -59,7 +59,7 @@ fi
 
 # Write the cell models and the testbench
 # The kit's models carry only RVT names, so the models come from the
-# Liberty functions; flops start unknown and memories read unknown.
+# Liberty functions. Flops start unknown and memories read unknown.
 step models 5m python3 scripts/cell_models.py --netlist "$netlist" --output "$out/cells.v"
 step testbench 5m python3 scripts/reset_xcheck_tb.py generate --dir "$out" --netlist "$netlist"
 
