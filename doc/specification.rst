@@ -66,7 +66,7 @@ Each macro takes one access a cycle, and a drain read always has it. A write doe
 
 Two writers that want the same bank in one cycle still collide, and so does a write to a bank whose held beat is still waiting. When a link's head beat is refused, the scheduler can take the data beat behind it instead, provided that its bank is free and no head beat and no earlier link asks for that bank. The beats of a link can therefore reach the banks in another order than on the link, which the interleave allows. When two links carry all copy data, each at one beat a cycle, nearly every cycle of each link writes a beat, and each drain keeps 257 cycles a block.
 
-A drain never reads a beat that is still held. Each drain reads a bank at most twice in any five cycles, once at the end of a block and once at the start of the next, so the two drains read one bank in at most four cycles in a row. A held write therefore waits through at most four reads. The slot table counts a beat when it is granted, so the first read of a completed slot addresses its macro in cycle 6 at the earliest, counted from the grant of the slot's last beat. If that bank had been read in each of cycles 2 to 5, this read would be the fifth in a row. The held beat has therefore always been written first. An assertion in the scheduler checks the four-cycle bound in every bench run.
+A drain never reads a beat that is still held. Each drain reads a bank at most twice in any five cycles, once at the end of a block and once at the start of the next, so the two drains read one bank in at most four cycles in a row. A held write therefore waits through at most four reads. The slot table counts a beat when it is granted, so the first read of a completed slot addresses its macro in cycle 6 at the earliest, counted from the grant of the slot's last beat. If that bank had been read in each of cycles 2 to 5, this read would be the fifth in a row. The held beat has therefore always been written first. An assertion in the scheduler checks the four-cycle bound in every testbench run.
 
 Drains
 ------

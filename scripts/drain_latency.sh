@@ -53,7 +53,7 @@ export FLOW_HOME
 kit=$FLOW_HOME/platforms/asap7/verilog
 mkdir -p "$out/models"
 
-# Copy the kit RAM models with the ORed write made a plain write, as the bench does
+# Copy the kit RAM models with the ORed write made a plain write, as run_bench.sh does
 for ram in fakeram_256x128 fakeram_256x64; do
     [ -f "$kit/$ram.v" ] || fail "no kit model $kit/$ram.v"
     sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' "$kit/$ram.v" > "$out/models/$ram.v"

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Zapateado-ZCE bench runs
+# Zapateado-ZCE testbench runs
 
 set -u
 cd "$(dirname "$0")/.."
