@@ -4,7 +4,7 @@ SHELL := /bin/bash
 BUILD := build
 export TMPDIR := /tmp
 
-.PHONY: all test bench model-test model lint ci signoff clean
+.PHONY: all bench model-test model ci signoff clean
 
 all: place
 

@@ -98,8 +98,9 @@ set_false_path -hold -from [get_ports {rst_n lite_rst_n}]
 # lite_clk edge that raises access_request, and holds them until the core
 # has acknowledged. zce_config registers the request first and acts on them
 # only at the second core edge after that lite_clk edge, so these registers
-# have two core cycles. The bench checks at every access that they did not
-# change at the core edge before it (access_hold assertion in tb/zce_tb.sv).
+# have two core cycles. An assertion in rtl/zce_config.sv checks at every
+# access of the testbench that they did not change at the core edge before
+# it.
 set access_registers [get_cells {u_regs.access_address* u_regs.access_write*}]
 set_multicycle_path -setup -end 2 -from $access_registers -to [get_clocks core_clk]
 set_multicycle_path -hold -end 1 -from $access_registers -to [get_clocks core_clk]

@@ -334,4 +334,4 @@ slow_zone         One slow zone beside a streaming zone
 registers         The register map
 ================  ================================================================
 
-CI runs ``signoff run signoff/zce.toml --only lock,design,bench`` and the flow through global placement, followed by ``signoff run --early`` on the placed database and the floorplan check script. ``make signoff`` rebuilds the design from a clean checkout to GDS and runs the full sign-off and the scripts above.
+CI runs the model tests, ``signoff run signoff/zce.toml --only lock,design,bench,mutants,coverage`` and the flow through global placement, followed by the floorplan check script, the scan shift simulation, the reset X-check and ``signoff run --early`` on the placed database. ``make signoff`` rebuilds the design from a clean checkout to GDS and runs the full sign-off and the scripts above.
