@@ -73,7 +73,7 @@ The testbench runs are named as in *Zapateado-ZCE specification*, section Checks
      - At x = 230 um about 1,540 nets cross the band below the banks east to west. They need about 56 um of M4 and M6 at a 0.25 adjustment, while the band as first drawn left 12.6 um.
      - Medium
      - One OR chain for each drain (256 nets), the band sized from its nets (about 40 um), and the write broadcast allowed on M6 over the bank row.
-     - Global-route congestion map of the first placement, in the run records
+     - Global route of the first placement (its layer usage table, since no congestion map was written without overflow), in the run records
    * - 13
      - A core period of 943 ps gives 1.886 ns for the divided clock, which is 530.2 MHz and not 531 MHz. A limit of 1.883 ns then fails.
      - Medium

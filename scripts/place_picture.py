@@ -78,7 +78,7 @@ def main():
     parser.add_argument("--odb", default="build/zce/5_place.odb")
     parser.add_argument("--out", default="runs/place.png")
     parser.add_argument("--scale", type=float, default=0.5, help="um per pixel")
-    parser.add_argument("--drc", help="router DRC report whose markers are drawn in red")
+    parser.add_argument("--drc", help="router DRC report whose markers are drawn from orange to red by count")
     options = parser.parse_args()
     database = odb.dbDatabase.create()
     if odb.read_db(database, options.odb) is None or database.getChip() is None:
