@@ -117,13 +117,21 @@ set grepair_cap_margin 10
 # Repair rounds on the final global routes
 set grepair_final_rounds 1
 
-# Hold margin of the post-route repair at FF
-set eco_hold_margin 5
+# Post-route repair
+# Every net is routed again after the repairs, so the margins allow for the
+# wiring to change a little on every path.
+set eco_hold_margin 8
+set eco_setup_margin 5
 
 # Stop detailed routing after some iterations
-# ZCE_DROUTE_END_ITER ends detailed routing after the given iteration (0 for
-# the first only), so that a whole sign-off fits a working day; the route
-# then keeps the violations of that iteration.
+# The first detailed route stops after its first iteration, since the
+# post-route repair takes every wire off and routes again. Its routes serve
+# only for extraction, so the later iterations are left out. They took 107
+# of the 135 minutes of run 16's first route and cleared the 49,720 local
+# violations that the first one left. ZCE_DROUTE_END_ITER ends the route
+# after the repair at the given iteration (0 for the first only), for
+# development only.
+set draft_route_end_iter 0
 set droute_end_iter 64
 if {[info exists ::env(ZCE_DROUTE_END_ITER)]} {
   set droute_end_iter $::env(ZCE_DROUTE_END_ITER)
@@ -139,6 +147,11 @@ foreach flavour {L SL} {
   }
 }
 set rcx_rules $platform_dir/rcx_patterns.rules
+# Give the cuts their resistance in ohms before extraction
+# The technology LEF gives the cuts none, so extraction took every via as
+# ideal. These are the platform's estimate figures, which sign-off also
+# sets before it extracts.
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 set supply_voltage 0.63
 set klayout_tech $platform_dir/KLayout/asap7.lyt
 set cell_gds {}

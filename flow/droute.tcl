@@ -6,20 +6,16 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # Read the repaired design with its global routes
-# Detailed routing does not go on from the wires of an earlier run: given
-# run 9's routed 8_route.odb, it began again at iteration 0 and stopped
-# 12 minutes in with DRT-1231 (a pin without an access point). A route
-# therefore runs whole from 7_repair.odb.
 read_db $build_dir/7_repair.odb
 if {![grt::have_routes]} {
   error "7_repair.odb has no global routes"
 }
 
-# Route in detail
+# Route in detail for extraction
 set_routing_layers -signal $signal_layers -clock $cts_route_layers
 set start [clock seconds]
 detailed_route -output_drc $report_dir/8_route_drc.rpt \
-  -drc_report_iter_step 10 -droute_end_iter $droute_end_iter -verbose 1
+  -droute_end_iter $draft_route_end_iter -verbose 1
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 
 # Count the remaining violations

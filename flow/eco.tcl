@@ -1,44 +1,30 @@
-# ZCE post-route ECO
+# ZCE post-route repair
 
 source [file dirname [info script]]/config.tcl
 set_thread_count $route_thread_count
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# Pick the corner of this round
-# Each round loads one corner, since with both loaded the repairs ran for
-# over 28 minutes without ending on run 11's routes. The fast round repairs
-# hold at FF, and the slow round then repairs setup, slew and hold at SS
-# without taking out any buffer.
-set corner $::env(ZCE_ECO_CORNER)
-switch $corner {
-  fast {
-    set input $build_dir/8_route.odb
-    set output $build_dir/8_eco_fast.odb
-    set corner_libs {}
-    foreach lib $slow_libs {
-      lappend corner_libs [string map {_SS_nldm_ _FF_nldm_} $lib]
-    }
-  }
-  slow {
-    set input $build_dir/8_eco_fast.odb
-    set output $build_dir/8_eco.odb
-    set corner_libs $slow_libs
-  }
-  default {
-    error "ZCE_ECO_CORNER is '$corner', expected fast or slow"
-  }
-}
-
-# Read the design
+# Read both corners
+# Hold is repaired at FF while setup, slew and load are held at SS, so that
+# no hold buffer costs setup at the slow corner. The SRAMs have only their
+# typical view, which serves both corners.
 suppress_message STA 1212
-foreach lib [concat $corner_libs $macro_libs] {
-  if {![file exists $lib]} {
-    error "missing Liberty $lib"
-  }
-  read_liberty $lib
+define_corners slow fast
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty -corner slow $lib
 }
-read_db $input
+foreach lib $slow_libs {
+  set fast_lib [string map {_SS_nldm_ _FF_nldm_} $lib]
+  if {![file exists $fast_lib]} {
+    error "missing Liberty $fast_lib"
+  }
+  read_liberty -corner fast $fast_lib
+}
+foreach lib $macro_libs {
+  read_liberty -corner fast $lib
+}
+read_db $build_dir/8_route.odb
 set block [ord::get_db_block]
 
 # Read the functional constraints on the built tree
@@ -61,36 +47,58 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_dont_use $place_dont_use
+dict for {layer ohms} $cut_resistance {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
-set timing_report $report_dir/8_eco_${corner}_timing.txt
-report_worst_slack -max -digits 1 > $timing_report
-report_worst_slack -min -digits 1 >> $timing_report
-set report [open $timing_report a]
-puts $report "hold endpoints failing [sta::endpoint_violation_count min], setup [sta::endpoint_violation_count max]"
-close $report
-puts [exec cat $timing_report]
 
-# Note each cell's master and place before the repairs
+# Time on the extracted parasitics
+# extract_parasitics alone left the timer on pin loads only. On run 16's
+# routes it then read hold at FF 63 ps worse and setup at SS about 75 ps
+# better than sign-off, so the parasitics are written and read back, once
+# for each corner.
+proc annotate {spef} {
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+annotate $build_dir/8_eco_before.spef
+
+# Report slack before the repairs
+proc report_slack {title} {
+  set report [open $::report_dir/8_eco_timing.txt a]
+  puts $report $title
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $report [format "  %s: setup %.1f ps, hold %.1f ps" $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+  }
+  puts $report "  endpoints failing at either corner: setup [sta::endpoint_violation_count max], hold [sta::endpoint_violation_count min]"
+  close $report
+}
+file delete $report_dir/8_eco_timing.txt
+report_slack "before"
+report_check_types -max_slew -max_capacitance -violators > $report_dir/8_eco_electrical_before.txt
+
+# Note each cell's master and place
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair on the extracted parasitics
+# Repair slew, load, setup and hold
 set start [clock seconds]
 global_route -start_incremental
-if {$corner eq "fast"} {
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $cts_hold_buffer_percent
-} else {
-  repair_design -slew_margin $grepair_slew_margin -cap_margin $grepair_cap_margin
-  repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100
-  repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
-}
+repair_design -slew_margin $grepair_slew_margin -cap_margin $grepair_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffer_removal -repair_tns 100
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
+  -max_buffer_percent $cts_hold_buffer_percent
 puts [format "repairs %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 
 # Legalize the new and changed cells only
-# Every other cell is locked, so that the router keeps its wires.
+# Every other cell is locked, so that the global routes of its nets stay valid.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -107,49 +115,59 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Take the wires off every net of a new, moved or resized cell
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
+# Take the wires off every signal net
+# The detailed router does not go on from the wires of a routed database.
+# On run 16's routes it was given the wires of every net that the repairs
+# left alone, in three rounds. Each time its first iteration read 0
+# violations at a fifth of the die and over 2.1 million at three tenths,
+# also when the scan enable nets were routed afresh. Given the routes
+# without repairs, it stopped with DRT-1231 on a scan enable pin. Every net
+# is therefore routed again from its guides, as in the first detailed route.
+set nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
   }
-}
-dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr nets
   }
 }
-puts "ECO: [llength $changed] cells new, moved or resized, [dict size $nets] nets to route again"
+puts "ECO: [llength $changed] cells new, moved or resized, wires taken off $nets nets"
 
-# Route the touched nets globally
-# Without -allow_congestion the fast round stopped here with GRT-0116 on run
-# 16's routes after 1,664 hold buffers and moves, since the incremental
-# router has no congestion iterations. The detailed router clears what is
-# left.
+# Route the changed nets globally
+# Without -allow_congestion the incremental router stopped with GRT-0116
+# after 1,664 hold buffers and moves on run 16, since it has no congestion
+# iterations. The detailed router clears what is left.
 global_route -end_incremental -allow_congestion
 
-# Route the touched nets
+# Route in detail
 set_routing_layers -signal $signal_layers -clock $cts_route_layers
 set start [clock seconds]
-detailed_route -output_drc $report_dir/8_eco_${corner}_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
-puts [format "detailed_route %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
-if {![design_is_routed]} {
-  write_db [file rootname $output]_failed.odb
-  error "the design has unrouted nets after the ECO"
+detailed_route -output_drc $report_dir/8_eco_drc.rpt \
+  -drc_report_iter_step 10 -droute_end_iter $droute_end_iter -verbose 1
+set minutes [expr {([clock seconds] - $start) / 60.0}]
+set violations 0
+if {[file exists $report_dir/8_eco_drc.rpt]} {
+  set violations [regexp -all -line {^\s*violation type:} [exec cat $report_dir/8_eco_drc.rpt]]
 }
+set summary [open $report_dir/8_eco_summary.txt w]
+puts $summary [format "detailed_route %.1f min, %d DRC violations" $minutes $violations]
+close $summary
+puts [exec cat $report_dir/8_eco_summary.txt]
+if {![design_is_routed]} {
+  write_db $build_dir/8_eco_failed.odb
+  error "the design has unrouted nets after the repair"
+}
+check_antennas -report_file $report_dir/8_eco_antennas.txt
 
-# Report the result on new parasitics
+# Report slack on the new parasitics
 extract_parasitics -ext_model_file $rcx_rules
-report_worst_slack -max -digits 1 >> $timing_report
-report_worst_slack -min -digits 1 >> $timing_report
-set report [open $timing_report a]
-puts $report "after: hold endpoints failing [sta::endpoint_violation_count min], setup [sta::endpoint_violation_count max]"
-close $report
-puts [exec cat $timing_report]
+annotate $build_dir/8_eco.spef
+report_slack "after"
+report_check_types -max_slew -max_capacitance -violators > $report_dir/8_eco_electrical_after.txt
+puts [exec cat $report_dir/8_eco_timing.txt]
 
-write_db $output
-puts "Wrote $output"
+write_db $build_dir/8_eco.odb
+puts "Wrote $build_dir/8_eco.odb"

@@ -10,7 +10,7 @@ suppress_message STA 1212
 foreach lib [concat $slow_libs $macro_libs] {
   read_liberty $lib
 }
-read_db $build_dir/8_route.odb
+read_db $build_dir/8_eco.odb
 
 # Fill the empty sites
 filler_placement $filler_masters
@@ -50,6 +50,9 @@ set_propagated_clock [all_clocks]
 
 # Extract parasitics
 source $platform_dir/setRC.tcl
+dict for {layer ohms} $cut_resistance {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/final.spef

@@ -82,15 +82,12 @@ $(ZCE_BUILD)/7_repair.odb: $(FLOW_DIR)/grepair.tcl $(FLOW_DIR)/scan_enable.tcl $
 $(ZCE_BUILD)/8_route.odb: $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/7_repair.odb
 	$(OPENROAD) -no_init -exit -threads $(ZCE_ROUTE_THREADS) -log $(ZCE_BUILD)/8_route.log $<
 
-# Post-route repair, at FF and then at SS, each with its own detailed route
+# Post-route repair at SS and FF together
 FAST_LIB_COPIES := $(subst _SS_nldm_,_FF_nldm_,$(LIB_COPIES))
 
-$(ZCE_BUILD)/8_eco_fast.odb: $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/8_route.odb $(SDC_FILES) $(FAST_LIB_COPIES)
-	ZCE_ECO_CORNER=fast $(OPENROAD) -no_init -exit -threads $(ZCE_ROUTE_THREADS) -log $(ZCE_BUILD)/8_eco_fast.log $<
-
-$(ZCE_BUILD)/8_eco.odb: $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/8_eco_fast.odb $(SDC_FILES)
-	ZCE_ECO_CORNER=slow $(OPENROAD) -no_init -exit -threads $(ZCE_ROUTE_THREADS) -log $(ZCE_BUILD)/8_eco.log $<
+$(ZCE_BUILD)/8_eco.odb: $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/8_route.odb $(SDC_FILES) $(LIB_COPIES) $(FAST_LIB_COPIES)
+	$(OPENROAD) -no_init -exit -threads $(ZCE_ROUTE_THREADS) -log $(ZCE_BUILD)/8_eco.log $<
 
 # finish.tcl writes the database, the DEF and the GDS in one run
-$(ZCE_BUILD)/final.odb $(ZCE_BUILD)/final.gds &: $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/8_route.odb $(SDC_FILES)
+$(ZCE_BUILD)/final.odb $(ZCE_BUILD)/final.gds &: $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/8_eco.odb $(SDC_FILES)
 	$(OPENROAD) -no_init -exit -threads $(ZCE_THREADS) -log $(ZCE_BUILD)/9_finish.log $<
