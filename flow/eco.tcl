@@ -162,12 +162,16 @@ if {![design_is_routed]} {
 }
 check_antennas -report_file $report_dir/8_eco_antennas.txt
 
+# Save the routes before extraction
+# extract_parasitics drops the router's patches. Written after it, run 17
+# lost every minimum-area patch (35,492 M2 markers in sign-off's routing
+# check, and missing wires in the GDS).
+write_db $build_dir/8_eco.odb
+puts "Wrote $build_dir/8_eco.odb"
+
 # Report slack on the new parasitics
 extract_parasitics -ext_model_file $rcx_rules
 annotate $build_dir/8_eco.spef
 report_slack "after"
 report_check_types -max_slew -max_capacitance -violators > $report_dir/8_eco_electrical_after.txt
 puts [exec cat $report_dir/8_eco_timing.txt]
-
-write_db $build_dir/8_eco.odb
-puts "Wrote $build_dir/8_eco.odb"
