@@ -200,7 +200,7 @@ Power
 
 The block's supply pins are its M9 straps, VDD and VSS, which run north to south, 16 shapes of each net. One pair of straps crosses each macro. Your grid must connect to all of them.
 
-The block takes 3% of the supply on each rail as its share of the static IR-drop limit (21 mV at the typical 0.7 V), counted from its M9 straps, with 3.5 mW for each staging macro and 1.5 mW for each other macro. The drop of your grid down to those straps adds to this, so it must stay within what your chip limit leaves after the block's 3%. In run 16 the sign-off IR check read 2.10% on VDD and 2.64% on VSS, with both nets fed over their 16 M9 shapes at 167.8 mW. Those figures are estimates, because the macro power is assumed and the macros have typical views only.
+The block takes 3% of the supply on each rail as its share of the static IR-drop limit (21 mV at the typical 0.7 V), counted from its M9 straps, with 3.5 mW for each staging macro and 1.5 mW for each other macro. The drop of your grid down to those straps adds to this, so it must stay within what your chip limit leaves after the block's 3%. In run 17 the sign-off IR check read 2.10% on VDD and 2.82% on VSS, with both nets fed over their 16 M9 shapes at 168.0 mW (run 16: 2.10% and 2.64%). Those figures are estimates, because the macro power is assumed and the macros have typical views only.
 
 Hand-off views
 --------------
@@ -266,17 +266,17 @@ The timing models hold the functional mode with ``test_mode`` and ``scan_en`` at
 
 The SRAM macros have only a typical timing view, which both models use with the 10% derate of the constraints. Every path through a macro in either model is therefore an estimate.
 
-The IR report is the flow's own analysis, not the sign-off figure. It takes the macro powers of the specification (62 mW in all) and the timer's default activity, because no activity file of the workload run is read, so it is an estimate. On the routed database of run 16 it read 6.25% on VDD and 4.59% on VSS of 0.63 V at 190 mW, while the sign-off IR check read 2.10% and 2.64% of 0.7 V at 167.8 mW on the workload run of the same database (in run 9, 7.39% and 7.75% at 177 mW, with the worst points on the M1 rails along the east edge of the core). The cause of the difference is not settled, and the block is held to the sign-off figure.
+The IR report is the flow's own analysis, not the sign-off figure. It takes the macro powers of the specification (62 mW in all) and the timer's default activity, because no activity file of the workload run is read, so it is an estimate. On the routed database of run 16 it read 6.25% on VDD and 4.59% on VSS of 0.63 V at 190 mW, while the sign-off IR check read 2.10% and 2.64% of 0.7 V at 167.8 mW on the workload run of the same database. Run 17 gave 6.25% and 4.60% against sign-off's 2.10% and 2.82% (in run 9, 7.39% and 7.75% at 177 mW, with the worst points on the M1 rails along the east edge of the core). The cause of the difference is not settled, and the block is held to the sign-off figure.
 
-Results of run 16
------------------
+Results of runs 16 and 17
+-------------------------
 
-These two tables hold the figures of run 16, the first whole route, taken from its RTL and its routed, extracted database before any post-route repair. The design is not signed off, so they are not yet the final figures. Run 16 is recorded in *First whole detailed route and its sign-off*.
+These two tables hold the figures of runs 16 and 17. Run 16 is the first whole route, and run 17 is its route after the post-route repair. The design is not signed off, so they are not yet the final figures. The runs are recorded in *First whole detailed route and its sign-off* and *Post-route repair on run 16's routes*.
 
 Drain latency per bank
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make drain-latency`` runs the latency test of the testbench on the RTL and on the scan-inserted netlist of ``final.odb`` (test controls held off). For every staging read that a drain issues, it checks that the read word is valid at the drain port exactly ``L`` cycles later, and it reports ``L`` per bank. It fails if a bank is over 8 cycles, if the banks differ, or if any word at the port in that cycle is not the one read. The table gives run 16 (commit 097ce2b), with 256 timed reads per bank in each simulation.
+``make drain-latency`` runs the latency test of the testbench on the RTL and on the scan-inserted netlist of ``final.odb`` (test controls held off). For every staging read that a drain issues, it checks that the read word is valid at the drain port exactly ``L`` cycles later, and it reports ``L`` per bank. It fails if a bank is over 8 cycles, if the banks differ, or if any word at the port in that cycle is not the one read. The table gives run 16 (commit 097ce2b), with 256 timed reads per bank in each simulation. Run 17 (commit ed15a6d, after the post-route repair) gave the same 6 cycles in every bank on the RTL and on its netlist.
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +339,7 @@ Worst slack per bank
 
 ``make bank-slack`` times ``final.odb`` with ``final.spef`` in ``func`` mode, in one session at SS (setup and hold) and one at FF (hold), and reports for each staging bank the worst slack of its request and return paths in ``build/zce/reports/bank_slack.txt``. The request columns cover every path into the bank's input registers (``input_store``, ``input_read``, ``input_read_address``, ``hold_address``, ``hold_data``), the enable of its hold clock gate and its SRAM's input pins. The return columns cover the paths into ``read_owner``, from the SRAM read data and ``read_owner`` into the egress group registers, and from those registers to the drain input registers, a stage that the four banks of a group share. The hold columns include the scan inputs of these registers, which sign-off also times. A figure marked with an asterisk ends at an SRAM pin, whose view is typical only, so it is an estimate.
 
-The table gives run 16 (commit 097ce2b), taken from the detailed route before any post-route repair. Setup is met on every path. Hold at FF misses in banks 2, 5, 8, 9, 12, 14 and 15 on the request side (down to -17.7 ps at bank 9's SRAM write data) and in banks 4 to 7 on the return side (-15.8 ps at a drain 1 scan input), and the script fails on them.
+The table gives run 17 (commit ed15a6d), which is run 16's route after the post-route repair. Its database lost the router's patches and fails the routing and DRC checks for that reason. Extraction leaves the patches out in either case, so these timing figures do not depend on them. Setup and hold are met on every path. The worst request hold at FF is +2.7 ps (bank 3), and the worst return hold at FF is +8.3 ps (banks 12 to 15). In run 16, before the repair, hold at FF missed in eleven banks, down to -17.7 ps at bank 9's SRAM write data.
 
 .. list-table::
    :header-rows: 1
@@ -353,114 +353,114 @@ The table gives run 16 (commit 097ce2b), taken from the detailed route before an
      - Return hold SS (ps)
      - Return hold FF (ps)
    * - 0
-     - 159.4
-     - 24.5
-     - 4.2
-     - 146.0
-     - 46.9
-     - 7.6
+     - 152.8
+     - 28.5
+     - 7.2
+     - 139.1
+     - 60.4
+     - 12.2
    * - 1
-     - 228.9
-     - 22.9
-     - 1.7
-     - 136.9
-     - 42.1
-     - 7.6
+     - 224.1
+     - 27.0
+     - 7.9
+     - 130.2
+     - 42.4
+     - 12.2
    * - 2
-     - 147.2
-     - 17.9
-     - -1.0
-     - 142.4
+     - 139.8
+     - 30.0
+     - 8.4*
+     - 135.2
      - 42.3
-     - 7.6
+     - 12.2
    * - 3
-     - 147.7
-     - 25.6
-     - 3.1
-     - 139.0
-     - 42.9
-     - 7.6
+     - 140.4
+     - 30.1
+     - 2.7
+     - 132.1
+     - 42.3
+     - 12.2
    * - 4
-     - 259.0
-     - 27.9
-     - 6.9
-     - 193.1
-     - 5.0
-     - -15.8
+     - 256.6
+     - 29.6
+     - 8.1
+     - 204.2
+     - 41.1
+     - 9.4
    * - 5
-     - 112.7
-     - 18.5
-     - -11.0
-     - 285.9
-     - 5.0
-     - -15.8
+     - 200.7
+     - 29.8
+     - 6.5
+     - 303.1
+     - 38.0
+     - 9.4
    * - 6
-     - 160.5
-     - 27.8
-     - 5.6
-     - 293.4
-     - 5.0
-     - -15.8
+     - 171.2
+     - 29.7
+     - 8.8
+     - 295.4
+     - 39.9
+     - 9.4
    * - 7
-     - 89.5
-     - 25.4
-     - 4.1
-     - 281.9
-     - 5.0
-     - -15.8
-   * - 8
-     - 190.9
-     - 20.9
-     - -1.2
-     - 288.6
-     - 40.1
-     - 4.8
-   * - 9
-     - 190.8
-     - 26.8
-     - -17.7*
-     - 241.5
-     - 30.7
-     - 4.8
-   * - 10
-     - 216.8
-     - 24.5
-     - 2.6
-     - 155.5
-     - 22.5
-     - 1.8
-   * - 11
-     - 167.0
-     - 23.1
-     - 5.0
-     - 231.8
-     - 41.2
-     - 4.8
-   * - 12
-     - 212.2
+     - 83.5
      - 29.2
-     - -7.9*
+     - 9.2
+     - 275.8
+     - 40.8
+     - 9.4
+   * - 8
+     - 193.4
+     - 31.6
+     - 9.2
+     - 279.0
+     - 40.3
+     - 8.9
+   * - 9
+     - 193.6
+     - 30.7
+     - 4.1*
+     - 240.8
+     - 46.7
+     - 8.9
+   * - 10
+     - 215.1
+     - 28.9
+     - 8.7
+     - 156.7
+     - 32.5
+     - 8.9
+   * - 11
+     - 171.1
+     - 29.1
+     - 7.8
+     - 232.5
+     - 40.5
+     - 8.9
+   * - 12
+     - 220.2
+     - 31.8
+     - 5.2*
      - 59.1
-     - 42.5
-     - 4.6
+     - 43.0
+     - 8.3
    * - 13
-     - 154.2
-     - 26.1
-     - 0.8
-     - 56.5
-     - 40.7
-     - 4.6
+     - 159.3
+     - 31.6
+     - 8.7
+     - 55.9
+     - 41.1
+     - 8.3
    * - 14
-     - 121.2
-     - 18.3
-     - -6.8*
-     - 59.8
-     - 27.7
-     - 4.6
+     - 134.6
+     - 29.6
+     - 7.3*
+     - 58.0
+     - 27.6
+     - 8.3
    * - 15
-     - 97.9
-     - 20.7
-     - -2.9*
-     - 57.2
-     - 43.5
-     - 4.6
+     - 149.9
+     - 30.2
+     - 4.8*
+     - 57.8
+     - 41.7
+     - 8.3

@@ -10,22 +10,25 @@ The picture shows the routed GDS of run 16 (commit 097ce2b), drawn by `make layo
 
 ## Status
 
-The design is not signed off. Run 16 builds commit 097ce2b from synthesis on a clean build folder, routes every iteration of detailed routing and runs the whole `signoff run` in both modes at the slow, typical and fast corners. It is recorded in [*First whole detailed route and its sign-off*](runs/r11_whole_route_signoff.rst). The run ends SIGNOFF FAIL, with routing, DRC and LVS clean and with misses in timing, slew and clock slew.
+The design is not signed off. Two routed databases stand.
 
-| check | run 16 |
-|---|---|
-| detailed route | 0 violations after 29 iterations, 135.4 minutes at 14 threads |
-| routing, LVS | 0 violations, 0 shorts, 0 open nets |
-| DRC | no error outside the 17 rules that stock ASAP7 blocks break (deck on 166 of 828 windows) |
-| setup at SS | -7.2 ps on 5 endpoints (TNS -14.7 ps) |
-| hold at SS / TT / FF | -2.3 / -8.7 / -21.0 ps in `func`, -4.2 / -8.7 / -17.7 ps in `shift` |
-| slew | 207 pins over 320 ps at SS, worst 555 ps |
-| clock slew at TT | 118.6 ps against 60 ps on 12 clock pins |
-| static IR drop | 2.10% on VDD and 2.64% on VSS (estimates) |
+Run 16 builds commit 097ce2b from synthesis on a clean build folder, routes every iteration of detailed routing and runs the whole `signoff run` in both modes at the slow, typical and fast corners. Its routing, DRC and LVS are clean, with misses in timing, slew and clock slew. It is recorded in [*First whole detailed route and its sign-off*](runs/r11_whole_route_signoff.rst).
 
-The project's scripts ran on the same database. The floorplan check, the scan shift simulation (16 chains), the reset X-check, the SLVT share (1.59%), the port clocks, the drain latency (6 cycles from every bank on the RTL and the scan netlist), the hand-off and the self-tests pass. The per-bank slack fails on hold at FF (down to -17.7 ps). The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench, the mutation check and the coverage check under `signoff`. Each miss is listed in `signoff/pending` with its figure.
+Run 17 adds the post-route repair (`make eco`, commit ed15a6d) to run 16's routed database and signs that off. The repair times SS and FF together on the extracted routes, repairs slew, setup and hold, and routes every net again. It meets hold at every corner in both modes and leaves setup at -2.7 ps on 2 endpoints. It wrote its database after extraction, which dropped the router's patches, so the routing, DRC and LVS checks of run 17 fail. Commit 7a66bfe writes the database before extraction, and no run has used it yet. Run 17 is recorded in [*Post-route repair on run 16's routes*](runs/r12_post_route_repair.rst).
 
-The post-route repair stage (`make eco`) exists but does not yet work. On the routes of run 16 its fast round repaired FF hold from -84.0 ps to +5.0 ps in its own view. Its incremental detailed route then diverged (2,328,630 violations at 30% of its first pass) and was stopped. `make final` still reads the database of the detailed route, and `make signoff` does not include the repair.
+| check | run 16 | run 17 |
+|---|---|---|
+| detailed route | 0 violations after 29 iterations, 135.4 min | 0 violations after 17 iterations, 117.0 min, in the repair |
+| routing, LVS | 0 violations, 0 shorts, 0 open nets | 57,944 routing markers and 29 wires missing from the GDS (patches lost) |
+| DRC beyond the stock rules | none (deck on 166 of 828 windows) | 6 rule classes, 34,857 markers (patches lost) |
+| setup at SS | -7.2 ps on 5 endpoints (TNS -14.7 ps) | -2.7 ps on 2 endpoints (TNS -4.6 ps) |
+| hold at SS / TT / FF, `func` | -2.3 / -8.7 / -21.0 ps | +13.1 / +10.7 / +2.7 ps |
+| hold at SS / TT / FF, `shift` | -4.2 / -8.7 / -17.7 ps | +9.4 / +7.8 / +2.7 ps |
+| slew | 207 pins over 320 ps at SS, worst 555 ps | 12 pins at SS, worst 403 ps |
+| clock slew at TT | 118.6 ps against 60 ps on 12 pins | 117.3 ps on 12 pins |
+| static IR drop (estimates) | 2.10% on VDD, 2.64% on VSS | 2.10% on VDD, 2.82% on VSS |
+
+The project's scripts pass on both databases, with one exception: the per-bank slack failed on run 16 (hold at FF down to -17.7 ps) and passes on run 17. They cover the floorplan check, the scan shift simulation (16 chains), the reset X-check, the SLVT share (1.70% in run 17), the port clocks, the drain latency (6 cycles from every bank on the RTL and the scan netlist), the hand-off and the self-tests. The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench, the mutation check and the coverage check under `signoff`. Each miss is listed in `signoff/pending` with its figure.
 
 RTL freeze is declared at commit 19015b3. That commit gives the register access from `lite_clk` two core cycles, which the global route of run 7 called for (-320.6 ps on those paths in one cycle). From now on an RTL change needs a reason from a report, a review finding or a failing test.
 
@@ -37,39 +40,38 @@ The design is flat, so there is no timing across a hierarchy to check.
 
 | item | state |
 |---|---|
-| Setup | Run 16 reads -7.2 ps at SS on 5 endpoints, the worst inside drain 0 (`tag_slot[4][2]` to `protection_guard[13]`). The repair stage ended at -23.6 ps on global-route parasitics, after its final round on the final routes. Its worst endpoints were the clock gate enables of the link ingress and ingress writers. |
-| Hold | No stage before the post-route repair times FF. Run 16 misses by 21.0 ps at FF (431 endpoints in `func`) on the lite register read path and on bank hold registers into the write-data pins of their SRAMs, and by 8.0 ps at `scan_out[15]`. The fast round of the post-route repair reached +5.0 ps in its own view. |
-| Slew | In run 16, 207 pins are over the specification's limit at SS (worst 555 ps). They lie in the band under the SRAM row, on long select nets that the final reroute of the repair stage detoured. The single tie net behind the 3.41 ns of run 13 is split by placement. |
-| Clock slew | Run 16 reads 118.6 ps at TT against 60 ps on 12 clock pins (link ingress head entries). |
-| Post-route repair | `make eco` does not yet work. On the routes of run 16 its fast round repairs FF hold (-84.0 to +5.0 ps in its own view), but its incremental detailed route read 2,328,630 violations at 30% of the first pass at 14 threads and was stopped. The cause is not found, its slow round has not run, and `make final` does not read its result. |
-| Cell count | Synthesis gives 94,548 cells against an estimate of about 50,000 and the specification's limit of 100,000. Run 16 has 107,428 placed cells. |
-| Bank slack | Setup is met in every bank. In run 16 hold at FF misses in banks 2, 4 to 9, 12, 14 and 15, down to -17.7 ps at the SRAM write data of bank 9 (an estimate). The table is in *Zapateado-ZCE integration notes*, section Worst slack per bank. |
-| Run time | Run 16 took 5 hours 24 minutes from synthesis to the summary of `scripts/signoff_all.sh` (detailed route 135 minutes, finish, sign-off and scripts 88 minutes). It ran beside CI tests and the post-route repair trial, and without the post-route repair. CI took 23.6 minutes at 6 threads in CI test 16 against an aim of 20. |
+| Routing, DRC, LVS after the repair | Run 17 lost the router's patches when its database was written after extraction (35,492 Min_Area markers on M2, V1.M2.EN.2 31,760). Commit 7a66bfe writes it before extraction and has not run. |
+| Setup | Run 17 reads -2.7 ps at SS on 2 endpoints, the worst from `gen_link[1].u_link_ingress.head_entry[144]` to `credit_pending`. The repair left no endpoint below +5.5 ps, and routing every net again cost up to 8.2 ps. |
+| Slew | Run 17 has 12 pins over the specification's limit at SS (worst 403 ps on the OA222 select inputs under the SRAM row), against 207 in run 16. The repair had left none of them over the limit less its margin. |
+| Clock slew | Run 17 reads 117.3 ps at TT against 60 ps on 12 clock pins. Two leaf nets of link 0's `head_clk` tree each have one BUFx12f driving 6 or 7 flops over 108 and 122 um. No tree-stage fix has been tried. |
+| Record | `runs/signoff.csv` holds run 16's figures, and run 17's hold figure moved beyond its tolerance. It is to be renewed with `--record` on the next whole run. |
+| Cell count | Synthesis gives 94,548 cells against an estimate of about 50,000, and the sign-off counts 84,958 logic cells (buffers and ties aside) against the specification's limit of 100,000. Run 17 has 110,377 placed cells. |
+| Run time | The post-route repair routes every net again (127 minutes in run 17), so the first detailed route now stops after one iteration. A whole `make signoff` is estimated at about 5 hours 44 minutes from run 16's and run 17's stage times, and has not run. CI took 23.6 minutes at 6 threads in CI test 16 against an aim of 20. |
 
 ## Targets and measured results
 
-Figures from placement have ideal clocks and placement parasitics. Those that rest on the typical-only views of the SRAM macros are estimates. The figures of run 16 are recorded in *First whole detailed route and its sign-off*.
+Figures from placement have ideal clocks and placement parasitics. Those that rest on the typical-only views of the SRAM macros are estimates. The figures of run 16 are recorded in *First whole detailed route and its sign-off*, and those of run 17 in *Post-route repair on run 16's routes*.
 
 | target | specification | measured | commit and run |
 |---|---|---|---|
 | Core clock | 943 ps (1.06 GHz) at SS | WNS +1.74 ps, TNS 0 at 941.6 ps after placement with port buffers (estimate) | 097ce2b, run 16 |
-| Core clock, routed and extracted | 943 ps at SS, setup and hold | Setup -7.2 ps at SS (5 endpoints, TNS -14.7 ps). Hold -2.3 / -8.7 / -21.0 ps at SS / TT / FF in `func` and -4.2 / -8.7 / -17.7 ps in `shift`. Both come from the whole route and the whole sign-off run (estimates). | 097ce2b, run 16 |
+| Core clock, routed and extracted | 943 ps at SS, setup and hold | Setup -2.7 ps at SS (2 endpoints, TNS -4.6 ps). Hold +13.1 / +10.7 / +2.7 ps at SS / TT / FF in `func` and +9.4 / +7.8 / +2.7 ps in `shift`, after the post-route repair, on routes that lost their patches (estimates). Run 16 without the repair: setup -7.2 ps, hold at FF -21.0 ps. | ed15a6d, run 17 |
 | Core clock after the tree | 943 ps at SS, setup and hold | Setup -5.0 ps and hold +8.1 ps after the tree, with 3,165 hold buffers (estimates). Then -270.2 ps on global-route parasitics and -23.6 ps after the repair stage. | 097ce2b, run 16 |
 | Setup / hold uncertainty | 28 ps / 8 ps | in the constraints, plus 50 ps between the clocks | 6f916ce |
 | Port budgets | as in *Zapateado-ZCE integration notes*, section Timing budgets | constraints pass `signoff --early` (sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3) | 4fbefb4, early run on the run 7 placement |
 | Outline | 1.6:1, long edge south, 52% starting utilization | core 343.44 x 213.84 um (1.606:1), 52.3%, die 352.08 x 222.48 um, from the frozen RTL | 19015b3, run 8 floorplan |
 | Bank pin channels | at least 4 um | 9.456 um each, 0.27 um left east of the row | b581aec, run 6 |
 | Signal layers | M2 to M7, power to M9 | Signals on M2 to M7 in the whole route (0 nets above M7, 73,312 um of 1,710,182 um on M7). M7 also carries supply straps under the M9 straps. | 097ce2b, run 16 |
-| Routing, DRC, LVS | clean, and no DRC class beyond those of a stock ASAP7 block | 0 router violations, 0 shorts and opens, no DRC error outside the 17 rules that stock blocks break (deck on 166 of 828 windows) | 097ce2b, run 16 |
-| Slew and clock slew | 320 ps, and 60 ps on clock pins at TT | 207 pins over at SS (worst 555 ps), and 118.6 ps on 12 clock pins at TT | 097ce2b, run 16 |
-| SLVT share | at most 25% of cells | 1.59% of the routed run 16 (1,713 of 107,428 standard cells, `scripts/check_slvt.py` on final.def) | 097ce2b, run 16 |
-| Static IR drop | within 3% per rail | 2.10% on VDD and 2.64% on VSS, fed over the 16 M9 pin shapes of each net, at 167.8 mW on the workload run. These are estimates, because the macro power is the locked figure. | 097ce2b, run 16 |
+| Routing, DRC, LVS | clean, and no DRC class beyond those of a stock ASAP7 block | Run 16: 0 router violations, 0 shorts and opens, no DRC error outside the 17 rules that stock blocks break (deck on 166 of 828 windows). Run 17 fails on the router's lost patches. | 097ce2b, run 16; ed15a6d, run 17 |
+| Slew and clock slew | 320 ps, and 60 ps on clock pins at TT | 12 pins over at SS (worst 403 ps), and 117.3 ps on 12 clock pins at TT | ed15a6d, run 17 |
+| SLVT share | at most 25% of cells | 1.70% of run 17 (1,874 of 110,377 standard cells, `scripts/check_slvt.py` on final.def) | ed15a6d, run 17 |
+| Static IR drop | within 3% per rail | 2.10% on VDD and 2.82% on VSS, fed over the 16 M9 pin shapes of each net, at 168.0 mW on the workload run. These are estimates, because the macro power is the locked figure. | ed15a6d, run 17 |
 | Drain read latency | at most 8 cycles, equal for every bank | 6 cycles from every bank on the RTL and on the scan netlist of the routed run 16 (`make drain-latency`, 256 timed reads per bank), and on the testbench | 097ce2b, run 16, *Zapateado-ZCE integration notes* |
 | Drain throughput | 257 cycles per block per port | 257.00 on the workload run, and in every phase of two_links | 6f916ce, testbench workload and two_links runs |
 | Back-to-back same-zone reservations | consecutive cycles | same_zone run passes | 6f916ce, testbench |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches | 097ce2b, run 16 sign-off |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | 097ce2b, run 16 sign-off |
-| Cells | about 50,000 (the specification's limit is 100,000) | 94,548 synthesized, and 107,428 in the placement count of the sign-off on the routed run 16, which took 3,165 hold buffers at the tree stage | 097ce2b, run 16 |
+| Cells | about 50,000 (the specification's limit is 100,000) | 94,548 synthesized, 84,958 logic cells in the sign-off's count, and 110,377 placed cells in run 17, which took 3,165 hold buffers at the tree stage and 2,779 in the post-route repair | ed15a6d, run 17 |
 
 ## Tools
 
@@ -84,9 +86,9 @@ You need the machine's `signoff` command, which is the sign-off (only SIGNOFF PA
 | `make bench` | Runs the top-level testbench in Verilator, every run. |
 | `make model` | Runs the Murphi protocol and pipeline models (outside CI). |
 | `make gplace`, `make place` | Run synthesis, floorplan, scan flop swap, power grid and global placement with scan stitching and port buffers (`5_1_gplace.odb`), then timing repair, legalization and a congestion route (`5_place.odb`), into `build/zce/`. |
-| `make final` | Runs the clock trees, global route, the repair stage, detailed routing, filler, extraction, power and the GDS into `build/zce/`. |
-| `make eco` | Runs the post-route repair on `8_route.odb` into `8_eco_fast.odb` and `8_eco.odb`. It extracts, repairs hold at FF, and then repairs setup, slew and hold at SS. Each round ends with legalization of the changed cells and an incremental detailed route. That route diverged on run 16, so `make final` does not read the result. |
-| `make signoff` | Builds every stage to GDS, then runs `signoff run signoff/zce.toml -j 12`, the floorplan check, the scan shift simulation, the reset X-check, the three figure checks and their self-test, the drain latency check and the hand-off, and prints one summary of their verdicts. Run 16 took 5 hours 24 minutes from synthesis to the summary, with a whole detailed route of 135 minutes. `ZCE_DROUTE_END_ITER=0` stops detailed routing after its first iteration, for development only. |
+| `make final` | Runs the clock trees, global route, the repair stage, a first detailed route for extraction (its first iteration only), the post-route repair, filler, extraction and the GDS into `build/zce/`. |
+| `make eco` | Runs the post-route repair on `8_route.odb` into `8_eco.odb`. It extracts the routes, times SS and FF in one session, repairs slew, load and setup at SS and hold at FF, legalizes the changed cells, takes the wires off every signal net and routes the whole design again from its guides. `make final` reads its result. |
+| `make signoff` | Builds every stage to GDS, then runs `signoff run signoff/zce.toml -j 12`, the floorplan check, the scan shift simulation, the reset X-check, the three figure checks and their self-test, the drain latency check and the hand-off, and prints one summary of their verdicts. It also runs the self-tests of the drain latency check and the hand-off. Run 16 took 5 hours 24 minutes from synthesis to the summary, with a whole detailed route of 135 minutes and without the post-route repair. `ZCE_DROUTE_END_ITER=0` stops the detailed route of the post-route repair after its first iteration, for development only. |
 | `make scan-sim`, `make reset-xcheck` | Run the scan shift simulation on a database and the four-state reset simulation on the synthesized netlist. |
 | `make slvt`, `make port-clocks`, `make bank-slack` | Report the SLVT share of `final.def`, the clock arrivals and skew at the port registers, and the worst setup (SS) and hold (SS and FF, one session per corner) slack of the request and return paths of each staging bank on `final.odb` with `final.spef`. The reports go to `build/zce/reports/`. `FIGURES_OPTIONS=--placement-parasitics` times a development database, and its figures are not sign-off figures. |
 | `make drain-latency` | Measures the drain read latency from every bank on the RTL and on the scan netlist of `final.odb` (`LATENCY_DB` names another database) and prints one line per bank. `make drain-latency-self-test` runs it on a late bank and on a recorded uneven log, where it must fail. |
@@ -94,4 +96,4 @@ You need the machine's `signoff` command, which is the sign-off (only SIGNOFF PA
 | `make handoff` | Writes the hand-off views of `build/zce/final.odb` into `build/zce/handoff/` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes and the scan ports, pin order, scan chain list and IR report) and checks them against the database. `make handoff-selftest` runs the check once on a broken copy. `make pin-order` writes `doc/pin_order.csv` from the database. |
 | `make layout-picture` | Draws the small picture of the routed GDS in `runs/final_layout.png`. |
 
-The stages run at 8 threads and detailed routing at 14. You can override these counts with `ZCE_THREADS` and `ZCE_ROUTE_THREADS` for runs side by side, but a stage repeats exactly only at the same count. `ZCE_DROUTE_END_ITER` ends detailed routing after the given iteration (0 for the first only). A route cannot be continued from `8_route.odb`. When this was tried on the routed database of run 9, the router began again at iteration 0 and stopped 12 minutes in with DRT-1231 (a pin without an access point), so that option was removed. `build/` holds every result and is never committed. Every stage depends on `flow/config.tcl`, so a change there rebuilds from synthesis.
+The stages run at 8 threads and detailed routing at 14. You can override these counts with `ZCE_THREADS` and `ZCE_ROUTE_THREADS` for runs side by side, but a stage repeats exactly only at the same count. `ZCE_DROUTE_END_ITER` ends the detailed route of the post-route repair after the given iteration (0 for the first only). The router does not go on from the wires of a routed database. Given the routes of run 9, or those of run 16 with only the repaired nets taken off, it began again at iteration 0 and either stopped with DRT-1231 (a pin without an access point) or went from 0 to over 2.1 million violations within a tenth of the die. The post-route repair therefore takes every wire off and routes again from the guides. `build/` holds every result and is never committed. Every stage depends on `flow/config.tcl`, so a change there rebuilds from synthesis.

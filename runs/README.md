@@ -59,5 +59,8 @@ These are the runs of the Zapateado-ZCE flow, each with the record that describe
 | run 16 grepair | same build | repair after global route | -23.6 | -256.7 | +10.1 | not recorded | not run | not recorded | [First whole detailed route and its sign-off](r11_whole_route_signoff.rst) |
 | run 16 route | same build, 14 threads | detailed route, whole, 29 iterations in 135.4 min | | | | | 0 (router) | | [First whole detailed route and its sign-off](r11_whole_route_signoff.rst) |
 | run 16 sign-off | same build | extracted, all corners and modes | -7.2 | -14.7 | -21.0 (FF) | | 0 beyond stock rules, 0 LVS shorts | cell area 17,588.5 | [First whole detailed route and its sign-off](r11_whole_route_signoff.rst) |
+| repair trials 1 to 4 | flow between c1f8556 and ed15a6d, run 16's routes, the wires of untouched nets kept | post-route repair, detailed route stopped in its first iteration | | | | | DRT-1231, or over 2.1 million at 30% | | [Post-route repair on run 16's routes](r12_post_route_repair.rst) |
+| run 17 repair | ed15a6d on run 16's routes, 14 threads | post-route repair, every net routed again, 17 iterations in 117.0 min | -2.7 | | +2.7 (FF) | | 0 (router) | | [Post-route repair on run 16's routes](r12_post_route_repair.rst) |
+| run 17 sign-off | ed15a6d, run 17's database | extracted, all corners and modes | -2.7 | -4.6 | +2.7 (FF) | | 57,944 routing markers, 6 DRC classes (patches lost) | cell area 17,805.9 | [Post-route repair on run 16's routes](r12_post_route_repair.rst) |
 | CI test 16 | c89fa07 clean clone, 6 threads, beside run 16 | `.ci/run` to global placement, 10 of 10 checks pass in 23.6 min | | | | | | | [Repair on the final routes and the first whole detailed route](r10_whole_route.rst) |
 | CI test 17 | 5633b91 clean clone, 4 threads at nice 10, beside run 16's route and sign-off | `.ci/run` to global placement, 10 of 10 checks pass in 47.2 min | | | | | | | [First whole detailed route and its sign-off](r11_whole_route_signoff.rst) |
