@@ -97,6 +97,8 @@ Run time and the flow
 
 A whole ``make signoff`` with this repair would route twice. The first detailed route of ``droute.tcl`` now stops after its first iteration (commit ed15a6d), since the repair takes its wires off and its routes serve only for extraction. At run 16's and run 17's times that gives about 5 hours 24 minutes less 107 minutes plus 127, about 5 hours 44 minutes from synthesis to the summary. No run has yet started the repair from such a first route, so its effect on the repair's result is not measured.
 
+CI test 19 ran ``.ci/run`` on a clean clone of commit 7a66bfe at 6 threads, beside run 17's scripts, and passed 10 of 10 checks in 25.5 minutes. The later commits of this record change only documents and ``signoff/pending``, and the function checks under ``signoff`` passed again on them.
+
 Not run
 -------
 
