@@ -46,7 +46,7 @@ The design is flat, so there is no timing across a hierarchy to check.
 | Clock slew | Run 17 reads 117.3 ps at TT against 60 ps on 12 clock pins. Two leaf nets of link 0's `head_clk` tree each have one BUFx12f driving 6 or 7 flops over 108 and 122 um. No tree-stage fix has been tried. |
 | Record | `runs/signoff.csv` holds run 16's figures, and run 17's hold figure moved beyond its tolerance. It is to be renewed with `--record` on the next whole run. |
 | Cell count | Synthesis gives 94,548 cells against an estimate of about 50,000, and the sign-off counts 84,958 logic cells (buffers and ties aside) against the specification's limit of 100,000. Run 17 has 110,377 placed cells. |
-| Run time | The post-route repair routes every net again (127 minutes in run 17), so the first detailed route now stops after one iteration. A whole `make signoff` is estimated at about 5 hours 44 minutes from run 16's and run 17's stage times, and has not run. CI took 23.6 minutes at 6 threads in CI test 16 against an aim of 20. |
+| Run time | The post-route repair routes every net again (127 minutes in run 17), so the first detailed route now stops after one iteration. A whole `make signoff` is estimated at about 5 hours 44 minutes from run 16's and run 17's stage times, and has not run. CI took 23.6 minutes at 6 threads in CI test 16 and 25.5 minutes in CI test 19 (beside run 17's scripts) against an aim of 20. |
 
 ## Targets and measured results
 
