@@ -120,8 +120,17 @@ set grepair_final_rounds 1
 # Post-route repair
 # Every net is routed again after the repairs, so the margins allow for the
 # wiring to change a little on every path.
-set eco_hold_margin 8
-set eco_setup_margin 5
+# Run 17 (margins 8 and 5 ps) ended at +2.7 ps hold at FF and -2.7 ps
+# setup at SS: the new routes cost up to 5.3 ps of hold and 8.2 ps of setup.
+set eco_hold_margin 10
+set eco_setup_margin 12
+# Before the repairs, nets with a pin over 288 ps (the 320 ps limit less
+# 10%) on the extracted routes get a buffer halfway to their far loads, and
+# clock nets with a flop over 55 ps at SS (limit 60 ps at TT, where these
+# wire-bound nets read about 5% faster) get one among their far flops.
+set eco_split_slew 288
+set eco_split_buffer BUFx6f_ASAP7_75t_L
+set eco_split_clock_slew 55
 
 # Stop detailed routing after some iterations
 # The first detailed route stops after its first iteration, since the

@@ -88,8 +88,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair slew, load, setup and hold
+# Split the nets that the extracted routes make too slow
+source $flow_dir/split_nets.tcl
 set start [clock seconds]
+split_slow_nets $eco_split_slew $eco_split_buffer $eco_split_clock_slew $cts_buffer
+
+# Repair slew, load, setup and hold
 global_route -start_incremental
 repair_design -slew_margin $grepair_slew_margin -cap_margin $grepair_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffer_removal -repair_tns 100

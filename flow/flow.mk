@@ -85,7 +85,7 @@ $(ZCE_BUILD)/8_route.odb: $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/config.tcl $(ZCE_BU
 # Post-route repair at SS and FF together
 FAST_LIB_COPIES := $(subst _SS_nldm_,_FF_nldm_,$(LIB_COPIES))
 
-$(ZCE_BUILD)/8_eco.odb: $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/8_route.odb $(SDC_FILES) $(LIB_COPIES) $(FAST_LIB_COPIES)
+$(ZCE_BUILD)/8_eco.odb: $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/split_nets.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/8_route.odb $(SDC_FILES) $(LIB_COPIES) $(FAST_LIB_COPIES)
 	$(OPENROAD) -no_init -exit -threads $(ZCE_ROUTE_THREADS) -log $(ZCE_BUILD)/8_eco.log $<
 
 # finish.tcl writes the database, the DEF and the GDS in one run

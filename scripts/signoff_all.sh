@@ -23,7 +23,8 @@ check() {
 check flow make final
 
 # Run the sign-off command on the whole design
-check signoff signoff run signoff/zce.toml -j 12
+# ZCE_SIGNOFF_RECORD=1 also writes the run's figures to runs/signoff.csv.
+check signoff signoff run signoff/zce.toml -j 12 ${ZCE_SIGNOFF_RECORD:+--record}
 
 # Hold the placed design to the floorplan and scan targets
 check floorplan openroad -python -no_splash -exit scripts/check_floorplan.py
