@@ -22,9 +22,15 @@ check() {
 # Build every stage to GDS
 check flow make final
 
-# Run the sign-off command on the whole design
+# Start the sign-off command on the whole design
+# It runs beside the project's checks below, which take one or two threads
+# each, so that they do not add half an hour to the run.
 # ZCE_SIGNOFF_RECORD=1 also writes the run's figures to runs/signoff.csv.
-check signoff signoff run signoff/zce.toml -j 12 ${ZCE_SIGNOFF_RECORD:+--record}
+echo "=== signoff: started in the background"
+rm -f build/signoff-all/signoff.status
+( signoff run signoff/zce.toml -j 12 ${ZCE_SIGNOFF_RECORD:+--record} > build/signoff-all/signoff.log 2>&1
+  echo $? > build/signoff-all/signoff.status ) &
+signoff_job=$!
 
 # Hold the placed design to the floorplan and scan targets
 check floorplan openroad -python -no_splash -exit scripts/check_floorplan.py
@@ -48,6 +54,16 @@ check drain-latency-self-test make drain-latency-self-test
 # Write and check the hand-off views
 check handoff make handoff
 check handoff-self-test make handoff-selftest
+
+# Wait for the sign-off command
+echo "=== signoff: waiting"
+wait $signoff_job
+if [ "$(cat build/signoff-all/signoff.status 2> /dev/null)" = 0 ]; then
+    verdicts=("${verdicts[0]}" "PASS  signoff" "${verdicts[@]:1}")
+else
+    verdicts=("${verdicts[0]}" "FAIL  signoff (build/signoff-all/signoff.log)" "${verdicts[@]:1}")
+    tail -n 20 build/signoff-all/signoff.log
+fi
 
 # Print one summary
 echo
