@@ -25,10 +25,12 @@ check flow make final
 # Start the sign-off command on the whole design
 # It runs beside the project's checks below, which take one or two threads
 # each, so that they do not add half an hour to the run.
-# ZCE_SIGNOFF_RECORD=1 also writes the run's figures to runs/signoff.csv.
+# ZCE_SIGNOFF_RECORD=1 also writes the run's figures to runs/signoff.csv,
+# and ZCE_SIGNOFF_RELEASE=1 applies the release bars.
 echo "=== signoff: started in the background"
 rm -f build/signoff-all/signoff.status
-( signoff run signoff/zce.toml -j 12 ${ZCE_SIGNOFF_RECORD:+--record} > build/signoff-all/signoff.log 2>&1
+( signoff run signoff/zce.toml -j 12 ${ZCE_SIGNOFF_RECORD:+--record} ${ZCE_SIGNOFF_RELEASE:+--release} \
+    > build/signoff-all/signoff.log 2>&1
   echo $? > build/signoff-all/signoff.status ) &
 signoff_job=$!
 
