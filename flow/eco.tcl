@@ -89,12 +89,14 @@ foreach inst [$block getInsts] {
 }
 
 # Split the nets that the extracted routes make too slow
+# The incremental global route starts first, since it routes only the nets
+# that change after it starts.
 source $flow_dir/split_nets.tcl
 set start [clock seconds]
+global_route -start_incremental
 split_slow_nets $eco_split_slew $eco_split_buffer $eco_split_clock_slew $cts_buffer
 
 # Repair slew, load, setup and hold
-global_route -start_incremental
 repair_design -slew_margin $grepair_slew_margin -cap_margin $grepair_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffer_removal -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
@@ -145,6 +147,18 @@ puts "ECO: [llength $changed] cells new, moved or resized, wires taken off $nets
 # after 1,664 hold buffers and moves on run 16, since it has no congestion
 # iterations. The detailed router clears what is left.
 global_route -end_incremental -allow_congestion
+
+# Check that every connected net has guides
+set unguided {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && [llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  error "[llength $unguided] nets have no global route, among them [lrange $unguided 0 4]"
+}
 
 # Route in detail
 set_routing_layers -signal $signal_layers -clock $cts_route_layers
