@@ -124,13 +124,10 @@ set grepair_final_rounds 1
 # setup at SS: the new routes cost up to 5.3 ps of hold and 8.2 ps of setup.
 set eco_hold_margin 10
 set eco_setup_margin 12
-# Before the repairs, nets with a pin over 288 ps (the 320 ps limit less
-# 10%) on the extracted routes get a buffer halfway to their slow loads, and
-# clock nets with a flop over 55 ps at SS (limit 60 ps at TT, where these
-# wire-bound nets read about 5% faster) get one among their slow flops.
+# Before the repairs, signal nets with a pin over 288 ps (the 320 ps limit
+# less 10%) on the extracted routes get a buffer halfway to their slow loads.
 set eco_split_slew 288
 set eco_split_buffer BUFx6f_ASAP7_75t_L
-set eco_split_clock_slew 55
 
 # Stop detailed routing after some iterations
 # The first detailed route stops after its first iteration, since the

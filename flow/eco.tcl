@@ -94,7 +94,7 @@ foreach inst [$block getInsts] {
 source $flow_dir/split_nets.tcl
 set start [clock seconds]
 global_route -start_incremental
-split_slow_nets $eco_split_slew $eco_split_buffer $eco_split_clock_slew $cts_buffer
+split_slow_nets $eco_split_slew $eco_split_buffer
 
 # Repair slew, load, setup and hold
 repair_design -slew_margin $grepair_slew_margin -cap_margin $grepair_cap_margin
