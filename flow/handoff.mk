@@ -81,12 +81,26 @@ $(HANDOFF)/zce_top_%.lib: $(FLOW_DIR)/handoff_model.tcl $(FLOW_DIR)/config.tcl $
     $(HANDOFF)/zce_top.spef constraints/zce_func.sdc constraints/zce_scan.sdc
 	ZCE_CORNER=$* $(OPENROAD) -no_init -exit -threads $(HANDOFF_THREADS) -log $(ZCE_BUILD)/10_handoff_$*.log $<
 
+# Simulate the workload on the hand-off netlist
+# The run writes a VCD of the design under test and a summary beside it,
+# and the IR analysis takes its logic activity from them.
+ACTIVITY_DIR := $(ZCE_BUILD)/activity
+HANDOFF_ACTIVITY := $(ACTIVITY_DIR)/workload.vcd
+
+.PHONY: workload-activity
+
+workload-activity: $(HANDOFF_ACTIVITY)
+
+$(HANDOFF_ACTIVITY): scripts/workload_activity.sh scripts/cell_models.py tb/activity_bench.sv tb/zce_tb.sv \
+    tb/zce_tb_pkg.sv tb/models/fakeram7_128x64.sv $(HANDOFF)/zce_top.v
+	bash scripts/workload_activity.sh $(HANDOFF)/zce_top.v $(ACTIVITY_DIR)
+
 # Analyse the static IR drop of both nets
 # The finishing stage takes the macros' Liberty power, so the hand-off runs
 # its own analysis with the locked macro powers.
 $(HANDOFF)/zce_top_ir.txt: $(FLOW_DIR)/handoff_ir.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/final.odb \
     $(HANDOFF)/zce_top.spef signoff/zce.limits.toml constraints/zce_func.sdc constraints/zce_scan.sdc \
-    $(HANDOFF_SLOW_LIBS)
+    $(HANDOFF_SLOW_LIBS) $(HANDOFF_ACTIVITY)
 	$(OPENROAD) -no_init -exit -threads $(HANDOFF_THREADS) -log $(ZCE_BUILD)/10_handoff_ir.log $<
 
 # Copy the layout and the constraints

@@ -465,6 +465,20 @@ if {[usable $path]} {
     "${design_top}_scan_chains.csv clocks and inversion match the database[expr {[llength $wrong_clocks] ? ", [join [lrange $wrong_clocks 0 3] {, }]" : ""}]"
 }
 
+# Check that the IR report rests on the workload activity
+# A report that the timer's default activity fed would still list both nets.
+set path $handoff_dir/${design_top}_ir.txt
+if {[usable $path]} {
+  set activity "no Logic activity line"
+  regexp -line {^Logic activity\s+(.*)$} [read_file $path] -> activity
+  if {[regexp {^test (\S+) of the testbench on \S+, ([0-9.]+) ns \(\d+ cycles\), ([0-9.]+) % of (\d+) pins annotated from \S+,} \
+      $activity -> test length share pins] && $length > 0 && $share > 0} {
+    verdict 1 "${design_top}_ir.txt rests on the workload activity, test $test, $length ns, $share % of $pins pins annotated"
+  } else {
+    verdict 0 "${design_top}_ir.txt rests on the workload activity, but reads: $activity"
+  }
+}
+
 # Warn of estimated parasitics
 set setting $build_dir/handoff_model/parasitics.txt
 set parasitics unknown

@@ -56,7 +56,70 @@ set sdc_messages [utl::teeStringEnd]
 if {[regexp -line {^.*(Warning|Error|WARNING|ERROR).*$} $sdc_messages line]} {
   error "the SDC did not read cleanly: $line"
 }
-set_propagated_clock [all_clocks]
+
+# Read the summary of the workload run
+set activity_dir $build_dir/activity
+set summary $activity_dir/workload.txt
+set vcd $activity_dir/workload.vcd
+foreach path [list $summary $vcd] {
+  if {![file exists $path] || [file size $path] == 0} {
+    error "no activity file $path, which make workload-activity writes"
+  }
+}
+set handle [open $summary]
+set run {}
+foreach line [split [read $handle] \n] {
+  if {[regexp {^(\w+)\s+(.+)$} $line -> key value]} {
+    dict set run $key [string trim $value]
+  }
+}
+close $handle
+foreach key {test netlist scope cycles length_ns} {
+  if {![dict exists $run $key]} {
+    error "$summary gives no $key"
+  }
+}
+
+# Check the run's length against the last time stamp of the VCD
+set handle [open $vcd]
+set header [read $handle 65536]
+if {![regexp {\$timescale\s+(1|10|100)\s*(fs|ps|ns)\s+\$end} $header -> step unit]} {
+  close $handle
+  error "$vcd has no time scale in its header"
+}
+seek $handle [expr {max(0, [file size $vcd] - 65536)}]
+set stamps [regexp -all -inline -line {^#(\d+)$} [read $handle]]
+close $handle
+if {![llength $stamps]} {
+  error "$vcd has no time stamp in its last 64 kB"
+}
+set vcd_ns [expr {[lindex $stamps end] * $step * [dict get {fs 1e-6 ps 1e-3 ns 1.0} $unit]}]
+if {abs($vcd_ns - [dict get $run length_ns]) > 1.0} {
+  error "$vcd ends at $vcd_ns ns, while $summary gives [dict get $run length_ns] ns"
+}
+
+# Annotate the workload's activity
+read_vcd -scope [dict get $run scope] $vcd
+utl::teeStringBegin
+report_activity_annotation
+set annotation [utl::teeStringEnd]
+set pin_counts {}
+foreach {-> source count} [regexp -all -inline -line {^\s*(\w+)\s+(\d+)\s*$} $annotation] {
+  dict set pin_counts $source $count
+}
+set pins [tcl::mathop::+ 0 {*}[dict values $pin_counts]]
+if {![dict exists $pin_counts vcd] || [dict get $pin_counts vcd] == 0 || $pins == 0} {
+  error "the VCD $vcd annotated no pin under [dict get $run scope]"
+}
+set annotated_share [expr {100.0 * [dict get $pin_counts vcd] / $pins}]
+
+# Drop the clocks and keep the port drivers, loads and case analysis
+# OpenSTA gives every pin of a clock network the full rate of its SDC clock,
+# even behind a clock gate that the workload keeps closed, and ignores the VCD
+# there. Without the clocks the whole tree takes its toggles from the run, and
+# its slews are still calculated as with propagated clocks. read_vcd needs the
+# clocks, so they go only after it.
+delete_clock [all_clocks]
 
 # Give the grid its resistances
 # The platform's RC table stops at M7, so M8 and M9 take the values of the
@@ -125,13 +188,15 @@ foreach net {VDD VSS} {
 # Write the report
 set total_mw [expr {[dict get $results VDD power] * 1e3}]
 set report [open $handoff_dir/${design_top}_ir.txt w]
-puts $report "# $design_top static IR drop, written by flow/handoff_ir.tcl from final.odb and $design_top.spef"
+puts $report "# $design_top static IR drop, written by flow/handoff_ir.tcl from final.odb, $design_top.spef and the workload VCD"
 puts $report "# Estimate: the SRAM macros have typical views only, and their power is the assumed figure below."
 puts $report ""
 puts $report [format "Supply          %.2f V at the slow corner (SS cells), %s parasitics" $supply_voltage $parasitics]
 puts $report "Sources         the M9 pins, [dict get $results VDD shapes] shapes of VDD and [dict get $results VSS shapes] of VSS"
 puts $report [format "Macro power     %s, %.1f mW in all (%s)" [join $macro_text ", "] $macro_total $limits]
-puts $report "Logic activity  the timer's default activity in functional mode, not the workload run, since no activity file of that run is read"
+puts $report [format "Logic activity  test %s of the testbench on %s, %.1f ns (%d cycles), %.1f %% of %d pins annotated from %s, clock trees included" \
+  [dict get $run test] [file tail [dict get $run netlist]] [dict get $run length_ns] [dict get $run cycles] $annotated_share $pins \
+  [file join [file tail $activity_dir] [file tail $vcd]]]
 puts $report [format "Logic power     %.1f mW" [expr {$total_mw - $macro_total}]]
 puts $report [format "Total power     %.1f mW" $total_mw]
 puts $report "Limit           $ir_drop_limit % of the supply on each rail ($limits)"

@@ -31,11 +31,17 @@ edit_view $dir/zce_top_pins.csv {
   join [concat [lrange $lines 0 1] [lindex $lines 3] [lindex $lines 2] [lrange $lines 4 end]] \n
 }
 
-# Empty the fast model and drop the IR report
+# Empty the fast model and drop the functional constraints
 file delete $dir/zce_top_fast.lib
 close [open $dir/zce_top_fast.lib w]
-file delete $dir/zce_top_ir.txt
-puts "Emptied $dir/zce_top_fast.lib and removed $dir/zce_top_ir.txt"
+file delete $dir/zce_func.sdc
+puts "Emptied $dir/zce_top_fast.lib and removed $dir/zce_func.sdc"
+
+# Give the IR report the timer's default activity
+edit_view $dir/zce_top_ir.txt {
+  regsub -line {^Logic activity .*$} $text \
+    "Logic activity  the timer's default activity in functional mode, not the workload run, since no activity file of that run is read"
+}
 
 # Drop chain 9, lengthen chain 5 and put chain 15 on clk
 edit_view $dir/zce_top_scan_chains.csv {
@@ -93,7 +99,8 @@ puts "Disconnected [[$cut getInst] getName]/SI in $dir/final.odb"
 
 # List the failures the check must report, as patterns
 set handle [open $dir/expected_failures.txt w]
-puts $handle {^FAIL  zce_top_ir\.txt is missing}
+puts $handle {^FAIL  zce_func\.sdc is missing}
+puts $handle {^FAIL  zce_top_ir\.txt rests on the workload activity, but reads: the timer's default activity}
 puts $handle {^FAIL  zce_top_fast\.lib is empty}
 puts $handle {^FAIL  zce_top\.lef ports: .*missing rtn2_data\[17\]$}
 puts $handle {^FAIL  zce_top\.v ports: .*missing drain1_tlast, unexpected or turned drain1_tlast_n$}
