@@ -5,8 +5,8 @@ module activity_bench;
   zce_tb bench ();
 
   // Dump the design under test
-  // Verilator dumps the whole bench whatever the scope, and the IR analysis
-  // reads only the scope of the design.
+  // The dump holds the whole bench in this simulator whatever the scope, and
+  // the IR analysis reads only the scope of the design.
   initial begin
     string path;
     if ($value$plusargs("vcd=%s", path) == 0)
