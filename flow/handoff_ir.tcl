@@ -113,13 +113,11 @@ if {![dict exists $pin_counts vcd] || [dict get $pin_counts vcd] == 0 || $pins =
 }
 set annotated_share [expr {100.0 * [dict get $pin_counts vcd] / $pins}]
 
-# Drop the clocks and keep the port drivers, loads and case analysis
-# OpenSTA gives every pin of a clock network the full rate of its SDC clock,
-# even behind a clock gate that the workload keeps closed, and ignores the VCD
-# there. Without the clocks the whole tree takes its toggles from the run, and
-# its slews are still calculated as with propagated clocks. read_vcd needs the
-# clocks, so they go only after it.
-delete_clock [all_clocks]
+# Propagate the clocks
+# The clock trees take the full rate of their SDC clocks, even behind a closed
+# gate. analyze_power_grid crashed with the clocks deleted, and the VCD holds
+# only two changes of clk.
+set_propagated_clock [all_clocks]
 
 # Give the grid its resistances
 # The platform's RC table stops at M7, so M8 and M9 take the values of the
@@ -194,7 +192,7 @@ puts $report ""
 puts $report [format "Supply          %.2f V at the slow corner (SS cells), %s parasitics" $supply_voltage $parasitics]
 puts $report "Sources         the M9 pins, [dict get $results VDD shapes] shapes of VDD and [dict get $results VSS shapes] of VSS"
 puts $report [format "Macro power     %s, %.1f mW in all (%s)" [join $macro_text ", "] $macro_total $limits]
-puts $report [format "Logic activity  test %s of the testbench on %s, %.1f ns (%d cycles), %.1f %% of %d pins annotated from %s, clock trees included" \
+puts $report [format "Logic activity  test %s of the testbench on %s, %.1f ns (%d cycles), %.1f %% of %d pins annotated from %s, clock trees at their SDC rates" \
   [dict get $run test] [file tail [dict get $run netlist]] [dict get $run length_ns] [dict get $run cycles] $annotated_share $pins \
   [file join [file tail $activity_dir] [file tail $vcd]]]
 puts $report [format "Logic power     %.1f mW" [expr {$total_mw - $macro_total}]]
