@@ -266,7 +266,7 @@ The timing models hold the functional mode with ``test_mode`` and ``scan_en`` at
 
 The SRAM macros have only a typical timing view, which both models use with the 10% derate of the constraints. Every path through a macro in either model is therefore an estimate.
 
-The IR report is the flow's own analysis, not the sign-off figure. It takes the macro powers of the specification (62 mW in all) and the timer's default activity, because no activity file of the workload run is read, so it is an estimate. On the routed database of run 16 it read 6.25% on VDD and 4.59% on VSS of 0.63 V at 190 mW, while the sign-off IR check read 2.10% and 2.64% of 0.7 V at 167.8 mW on the workload run of the same database. Run 17 gave 6.25% and 4.60% against sign-off's 2.10% and 2.82% (in run 9, 7.39% and 7.75% at 177 mW, with the worst points on the M1 rails along the east edge of the core). The cause of the difference is not settled, and the block is held to the sign-off figure.
+The IR report is the flow's own analysis, not the sign-off figure. It takes the macro powers of the specification (62 mW in all) and the activity of the testbench's ``workload`` test, simulated on the hand-off netlist with ``test_mode`` and ``scan_en`` held at 0 (``make workload-activity``, 11,021 cycles, 10,381.5 ns). The VCD of that run annotates every pin, but it holds only two changes of ``clk``, so the clock trees take the full rate of their SDC clocks, even behind a closed clock gate, which overstates the clock power. On run 17's database the report reads 2.08% on VDD and 2.75% on VSS of 0.63 V at 100.0 mW, against sign-off's 2.10% and 2.82% of 0.7 V at 168.0 mW on its own workload run. With the timer's default activity, as before, it read 6.25% and 4.60% at 191.0 mW. Both are estimates, and the block is held to the sign-off figure.
 
 Results of runs 16 and 17
 -------------------------

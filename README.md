@@ -94,6 +94,7 @@ You need the machine's `signoff` command, which is the sign-off (only SIGNOFF PA
 | `make drain-latency` | Measures the drain read latency from every bank on the RTL and on the scan netlist of `final.odb` (`LATENCY_DB` names another database) and prints one line per bank. `make drain-latency-self-test` runs it on a late bank and on a recorded uneven log, where it must fail. |
 | `make figures-self-test` | Runs each of the three figure checks (`slvt`, `port-clocks`, `bank-slack`) on its bad input in `tests/cases/`, where it must fail. |
 | `make handoff` | Writes the hand-off views of `build/zce/final.odb` into `build/zce/handoff/` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes and the scan ports, pin order, scan chain list and IR report) and checks them against the database. `make handoff-selftest` runs the check once on a broken copy. `make pin-order` writes `doc/pin_order.csv` from the database. |
+| `make workload-activity` | Simulates the testbench's `workload` test on the hand-off netlist with `test_mode` and `scan_en` held at 0 and writes its VCD to `build/zce/activity/`, which the hand-off's IR report reads. |
 | `make layout-picture` | Draws the small picture of the routed GDS in `runs/final_layout.png`. |
 
 The stages run at 8 threads and detailed routing at 14. You can override these counts with `ZCE_THREADS` and `ZCE_ROUTE_THREADS` for runs side by side, but a stage repeats exactly only at the same count. `ZCE_DROUTE_END_ITER` ends the detailed route of the post-route repair after the given iteration (0 for the first only). The router does not go on from the wires of a routed database. Given the routes of run 9, or those of run 16 with only the repaired nets taken off, it began again at iteration 0 and either stopped with DRT-1231 (a pin without an access point) or went from 0 to over 2.1 million violations within a tenth of the die. The post-route repair therefore takes every wire off and routes again from the guides. `build/` holds every result and is never committed. Every stage depends on `flow/config.tcl`, so a change there rebuilds from synthesis.
