@@ -16,6 +16,8 @@ Run 16 builds commit 097ce2b from synthesis on a clean build folder, routes ever
 
 Run 17 adds the post-route repair (`make eco`, commit ed15a6d) to run 16's routed database and signs that off. The repair times SS and FF together on the extracted routes, repairs slew, setup and hold, and routes every net again. It meets hold at every corner in both modes and leaves setup at -2.7 ps on 2 endpoints. It wrote its database after extraction, which dropped the router's patches, so the routing, DRC and LVS checks of run 17 fail. Commit 7a66bfe writes the database before extraction, and no run has used it yet. Run 17 is recorded in [*Post-route repair on run 16's routes*](runs/r12_post_route_repair.rst).
 
+Run 18 gives run 16's routes the repair of commit f11b9ed, which writes its database before extraction, buffers the nets that the extracted routes make too slow and repairs with 12 ps of setup and 10 ps of hold margin. Its slew, DRC and LVS checks pass, so the routing fixes of 7a66bfe and the net splits work. Its setup (-82.1 ps on 648 endpoints) and hold (-26.8 ps at FF on 6 endpoints) fail, every miss at flops behind the buffers that it also put into clock leaf nets. Commit f57a67a leaves clock nets out of the splits and has not run. Run 18's routing, clock and record checks had not ended when it was recorded. It is recorded in [*Net splits in the post-route repair*](runs/r13_net_splits.rst).
+
 | check | run 16 | run 17 |
 |---|---|---|
 | detailed route | 0 violations after 29 iterations, 135.4 min | 0 violations after 17 iterations, 117.0 min, in the repair |
@@ -40,13 +42,13 @@ The design is flat, so there is no timing across a hierarchy to check.
 
 | item | state |
 |---|---|
-| Routing, DRC, LVS after the repair | Run 17 lost the router's patches when its database was written after extraction (35,492 Min_Area markers on M2, V1.M2.EN.2 31,760). Commit 7a66bfe writes it before extraction and has not run. |
-| Setup | Run 17 reads -2.7 ps at SS on 2 endpoints, the worst from `gen_link[1].u_link_ingress.head_entry[144]` to `credit_pending`. The repair left no endpoint below +5.5 ps, and routing every net again cost up to 8.2 ps. |
-| Slew | Run 17 has 12 pins over the specification's limit at SS (worst 403 ps on the OA222 select inputs under the SRAM row), against 207 in run 16. The repair had left none of them over the limit less its margin. |
-| Clock slew | Run 17 reads 117.3 ps at TT against 60 ps on 12 clock pins. Two leaf nets of link 0's `head_clk` tree each have one BUFx12f driving 6 or 7 flops over 108 and 122 um. No tree-stage fix has been tried. |
+| Routing, DRC, LVS after the repair | Run 18 (commit f11b9ed) keeps the router's patches: its DRC shows no class beyond the stock rules and its LVS is clean. Its router ended with 1 M3 spacing marker (`net23282` against VSS at 101.59, 67.47 um), and sign-off's routing check had not ended when it was recorded. |
+| Setup | Best: run 17, -2.7 ps at SS on 2 endpoints. Run 18 reads -82.1 ps on 648 endpoints, all launched by one flop behind a clock-leaf split buffer, which commit f57a67a removes. The repair's setup margin is now 12 ps, since routing every net again cost up to 8.2 ps. |
+| Slew | Met in run 18 at every corner: the repair buffers the slow loads of every signal net with a pin over 288 ps on the extracted routes (134 nets). Run 17 had 12 pins over. |
+| Clock slew | Run 17 reads 117.3 ps at TT against 60 ps on 12 clock pins, on two leaf nets of link 0's `head_clk` tree and one of bank 14's `hold_clk` tree. Buffering the slow flops of those leaves in the repair (run 18) added up to 120.8 ps of latency that the repairs did not see, and broke setup and hold, so it was taken out. A fix in the tree stage has not been tried. |
 | Record | `runs/signoff.csv` holds run 16's figures, and run 17's hold figure moved beyond its tolerance. It is to be renewed with `--record` on the next whole run. |
 | Cell count | Synthesis gives 94,548 cells against an estimate of about 50,000, and the sign-off counts 84,958 logic cells (buffers and ties aside) against the specification's limit of 100,000. Run 17 has 110,377 placed cells. |
-| Run time | The post-route repair routes every net again (127 minutes in run 17), so the first detailed route now stops after one iteration. A whole `make signoff` is estimated at about 5 hours 44 minutes from run 16's and run 17's stage times, and has not run. CI took 23.6 minutes at 6 threads in CI test 16 and 25.5 minutes in CI test 19 (beside run 17's scripts) against an aim of 20. |
+| Run time | The post-route repair routes every net again (127 minutes in run 17), so the first detailed route now stops after one iteration. A whole `make signoff` is estimated at about 5 hours 15 minutes from run 16's to run 18's stage times, now that sign-off runs beside the project's checks, and has not run. CI took 23.6 minutes at 6 threads in CI test 16 and 25.5 minutes in CI test 19 (beside run 17's scripts) against an aim of 20. |
 
 ## Targets and measured results
 
@@ -62,8 +64,8 @@ Figures from placement have ideal clocks and placement parasitics. Those that re
 | Outline | 1.6:1, long edge south, 52% starting utilization | core 343.44 x 213.84 um (1.606:1), 52.3%, die 352.08 x 222.48 um, from the frozen RTL | 19015b3, run 8 floorplan |
 | Bank pin channels | at least 4 um | 9.456 um each, 0.27 um left east of the row | b581aec, run 6 |
 | Signal layers | M2 to M7, power to M9 | Signals on M2 to M7 in the whole route (0 nets above M7, 73,312 um of 1,710,182 um on M7). M7 also carries supply straps under the M9 straps. | 097ce2b, run 16 |
-| Routing, DRC, LVS | clean, and no DRC class beyond those of a stock ASAP7 block | Run 16: 0 router violations, 0 shorts and opens, no DRC error outside the 17 rules that stock blocks break (deck on 166 of 828 windows). Run 17 fails on the router's lost patches. | 097ce2b, run 16; ed15a6d, run 17 |
-| Slew and clock slew | 320 ps, and 60 ps on clock pins at TT | 12 pins over at SS (worst 403 ps), and 117.3 ps on 12 clock pins at TT | ed15a6d, run 17 |
+| Routing, DRC, LVS | clean, and no DRC class beyond those of a stock ASAP7 block | Run 16: 0 router violations, 0 shorts and opens, no DRC error outside the 17 rules that stock blocks break (deck on 166 of 828 windows). Run 18, after the post-route repair: DRC with no class beyond the stock rules and LVS clean, router 1 marker, routing check not ended when recorded. | 097ce2b, run 16; f11b9ed, run 18 |
+| Slew and clock slew | 320 ps, and 60 ps on clock pins at TT | No pin over the slew limit at any corner (run 18). Clock slew 117.3 ps on 12 clock pins at TT (run 17; run 18's clock check had not ended when recorded) | f11b9ed, run 18; ed15a6d, run 17 |
 | SLVT share | at most 25% of cells | 1.70% of run 17 (1,874 of 110,377 standard cells, `scripts/check_slvt.py` on final.def) | ed15a6d, run 17 |
 | Static IR drop | within 3% per rail | 2.10% on VDD and 2.82% on VSS, fed over the 16 M9 pin shapes of each net, at 168.0 mW on the workload run. These are estimates, because the macro power is the locked figure. | ed15a6d, run 17 |
 | Drain read latency | at most 8 cycles, equal for every bank | 6 cycles from every bank on the RTL and on the scan netlist of the routed run 16 (`make drain-latency`, 256 timed reads per bank), and on the testbench | 097ce2b, run 16, *Zapateado-ZCE integration notes* |

@@ -62,6 +62,9 @@ These are the runs of the Zapateado-ZCE flow, each with the record that describe
 | repair trials 1 to 4 | flow between c1f8556 and ed15a6d, run 16's routes, the wires of untouched nets kept | post-route repair, detailed route stopped in its first iteration | | | | | DRT-1231, or over 2.1 million at 30% | | [Post-route repair on run 16's routes](r12_post_route_repair.rst) |
 | run 17 repair | ed15a6d on run 16's routes, 14 threads | post-route repair, every net routed again, 17 iterations in 117.0 min | -2.7 | | +2.7 (FF) | | 0 (router) | | [Post-route repair on run 16's routes](r12_post_route_repair.rst) |
 | run 17 sign-off | ed15a6d, run 17's database | extracted, all corners and modes | -2.7 | -4.6 | +2.7 (FF) | | 57,944 routing markers, 6 DRC classes (patches lost) | cell area 17,805.9 | [Post-route repair on run 16's routes](r12_post_route_repair.rst) |
+| run 18 repair a | 6254cc8 on run 16's routes, 14 threads | post-route repair with net splits, routed 112 min, then stopped: the 91 split nets had no global route | | | | | 1 (router) | | [Net splits in the post-route repair](r13_net_splits.rst) |
+| run 18 repair | f11b9ed on run 16's routes, 14 threads | post-route repair with net splits, 53 iterations in 111.0 min | -82.1 | | -26.8 (FF) | | 1 (router) | | [Net splits in the post-route repair](r13_net_splits.rst) |
+| run 18 sign-off | d3b0e8b tree, run 18's database | extracted, all corners and modes; routing, clock and record checks not ended when recorded | -82.1 | -22,070 | -26.8 (FF) | | DRC and LVS clean, 0 slew pins | | [Net splits in the post-route repair](r13_net_splits.rst) |
 | CI test 16 | c89fa07 clean clone, 6 threads, beside run 16 | `.ci/run` to global placement, 10 of 10 checks pass in 23.6 min | | | | | | | [Repair on the final routes and the first whole detailed route](r10_whole_route.rst) |
 | CI test 17 | 5633b91 clean clone, 4 threads at nice 10, beside run 16's route and sign-off | `.ci/run` to global placement, 10 of 10 checks pass in 47.2 min | | | | | | | [First whole detailed route and its sign-off](r11_whole_route_signoff.rst) |
 | CI test 19 | 7a66bfe clean clone, 6 threads, beside run 17's scripts | `.ci/run` to global placement, 10 of 10 checks pass in 25.5 min | | | | | | | [Post-route repair on run 16's routes](r12_post_route_repair.rst) |
