@@ -85,6 +85,9 @@ set cts_macro_clock_lead 50
 set cts_macro_clock_delay 75
 set cts_macro_tap_radius 60
 set cts_skip_distance 10
+# A leaf flop farther than this from its leaf buffer gets a buffer nearer
+# (um, Manhattan, between cell origins)
+set cts_leaf_reach 40
 set cts_hold_margin 10
 # Hold repair may spend up to 40% of the instance count on buffers, twice
 # the default, because the scan chains' shift paths alone take about 14,000.

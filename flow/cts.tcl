@@ -148,6 +148,127 @@ proc mean_latency {iterms} {
   return [expr {$sum / [llength $iterms]}]
 }
 
+# Bring far leaf flops near a buffer
+# The tree builder leaves each leaf buffer at its tap of the H-tree, and in a
+# small gated tree that tap can stand far from the leaf's flops. In run 17
+# one BUFx12f drove four link 0 head_entry flops 65 um east of it and one
+# 48 um west, and another eight bank 14 hold_address flops 74 um away; their
+# routed clock pins slewed 92 to 117 ps at TT, against a limit of 60 ps.
+# Flops farther than cts_leaf_reach from their leaf buffer are grouped, and
+# each group gets a copy of that buffer, on the same input net, at the
+# group's centre. A leaf whose flops are all in one far group, with only
+# dummy loads beside them, moves its buffer and dummy loads there instead.
+# The copies keep the leaf's stage count, and the trims below measure them.
+proc leaf_centre {iterms} {
+  set sx 0
+  set sy 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
+}
+proc leaf_distance {inst iterm} {
+  lassign [$inst getLocation] x1 y1
+  lassign [[$iterm getInst] getLocation] x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+set leaf_reach [expr {round($cts_leaf_reach * [$block getDefUnits])}]
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![is_buffer $driver]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_flop [$iterm getInst]]} {
+      lappend leaf_nets $net
+      break
+    }
+  }
+}
+set leaf_copies 0
+set leaf_moves 0
+set leaf_flops 0
+foreach net $leaf_nets {
+  set driver [net_driver $net]
+  set near {}
+  set far {}
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {![is_flop [$iterm getInst]]} {
+      lappend others $iterm
+    } elseif {[leaf_distance $driver $iterm] > $leaf_reach} {
+      lappend far $iterm
+    } else {
+      lappend near $iterm
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  incr leaf_flops [llength $far]
+  set groups {}
+  while {[llength $far]} {
+    set seed [lindex $far 0]
+    foreach iterm $far {
+      if {[leaf_distance $driver $iterm] > [leaf_distance $driver $seed]} {
+        set seed $iterm
+      }
+    }
+    set group {}
+    set rest {}
+    foreach iterm $far {
+      if {[leaf_distance [$seed getInst] $iterm] <= $leaf_reach} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    lappend groups $group
+    set far $rest
+  }
+  set dummies_only 1
+  foreach iterm $others {
+    if {![string match clkload* [[$iterm getInst] getName]]} {
+      set dummies_only 0
+    }
+  }
+  if {![llength $near] && [llength $groups] == 1 && $dummies_only} {
+    lassign [leaf_centre [lindex $groups 0]] x y
+    foreach inst [concat [list $driver] [lmap iterm $others {$iterm getInst}]] {
+      $inst setLocation $x $y
+    }
+    incr leaf_moves
+    continue
+  }
+  foreach group $groups {
+    lassign [leaf_centre $group] x y
+    set copy [odb::dbInst_create $block [$driver getMaster] clock_leaf_buffer_$leaf_copies]
+    set copy_net [odb::dbNet_create $block clock_leaf_net_$leaf_copies]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [input_net $driver]
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr leaf_copies
+  }
+}
+puts "Far leaf flops: $leaf_flops, leaf buffers copied $leaf_copies, moved $leaf_moves"
+global_connect
+detailed_placement
+
 # Find the register tree and the clock gates
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
