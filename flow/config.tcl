@@ -132,6 +132,10 @@ set eco_setup_margin 12
 set eco_split_slew 288
 set eco_split_buffer BUFx6f_ASAP7_75t_L
 
+# Setup touch-up on the routed database by threshold-voltage swaps, which
+# move no wire; the margin covers the timer's estimate of the swapped nets
+set vtswap_setup_margin 5
+
 # Stop detailed routing after some iterations
 # The first detailed route stops after its first iteration, since the
 # post-route repair takes every wire off and routes again. Its routes serve

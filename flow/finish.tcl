@@ -10,7 +10,7 @@ suppress_message STA 1212
 foreach lib [concat $slow_libs $macro_libs] {
   read_liberty $lib
 }
-read_db $build_dir/8_eco.odb
+read_db $build_dir/8_swap.odb
 
 # Fill the empty sites
 filler_placement $filler_masters

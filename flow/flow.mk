@@ -61,13 +61,14 @@ clean-zce:
 	rm -rf $(ZCE_BUILD)
 
 # Clock tree, routing and finishing
-.PHONY: cts groute grepair route eco final
+.PHONY: cts groute grepair route eco swap final
 
 cts: $(ZCE_BUILD)/6_cts.odb
 groute: $(ZCE_BUILD)/7_groute.odb
 grepair: $(ZCE_BUILD)/7_repair.odb
 route: $(ZCE_BUILD)/8_route.odb
 eco: $(ZCE_BUILD)/8_eco.odb
+swap: $(ZCE_BUILD)/8_swap.odb
 final: $(ZCE_BUILD)/final.odb $(ZCE_BUILD)/final.gds
 
 $(ZCE_BUILD)/6_cts.odb: $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/5_place.odb $(SDC_FILES)
@@ -88,6 +89,10 @@ FAST_LIB_COPIES := $(subst _SS_nldm_,_FF_nldm_,$(LIB_COPIES))
 $(ZCE_BUILD)/8_eco.odb: $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/split_nets.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/8_route.odb $(SDC_FILES) $(LIB_COPIES) $(FAST_LIB_COPIES)
 	$(OPENROAD) -no_init -exit -threads $(ZCE_ROUTE_THREADS) -log $(ZCE_BUILD)/8_eco.log $<
 
+# Setup touch-up by threshold-voltage swaps on the routed database
+$(ZCE_BUILD)/8_swap.odb: $(FLOW_DIR)/vtswap.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/8_eco.odb $(SDC_FILES) $(LIB_COPIES) $(FAST_LIB_COPIES)
+	$(OPENROAD) -no_init -exit -threads $(ZCE_THREADS) -log $(ZCE_BUILD)/8_swap.log $<
+
 # finish.tcl writes the database, the DEF and the GDS in one run
-$(ZCE_BUILD)/final.odb $(ZCE_BUILD)/final.gds &: $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/8_eco.odb $(SDC_FILES)
+$(ZCE_BUILD)/final.odb $(ZCE_BUILD)/final.gds &: $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/8_swap.odb $(SDC_FILES)
 	$(OPENROAD) -no_init -exit -threads $(ZCE_THREADS) -log $(ZCE_BUILD)/9_finish.log $<
