@@ -135,6 +135,7 @@ set eco_split_buffer BUFx6f_ASAP7_75t_L
 # Setup touch-up on the routed database by threshold-voltage swaps, which
 # move no wire; the margin covers the timer's estimate of the swapped nets
 set vtswap_setup_margin 5
+set vtswap_max_swaps 200
 
 # Stop detailed routing after some iterations
 # The first detailed route stops after its first iteration, since the

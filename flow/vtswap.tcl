@@ -76,15 +76,70 @@ foreach inst [$block getInsts] {
 }
 
 # Swap threshold voltages on the failing paths
-# The resizer tells the global router of every swapped cell, and crashed
-# without an incremental session open. Ending it routes no net again,
-# since no pin moves.
-global_route -start_incremental
-repair_timing -setup -sequence vt_swap -setup_margin $vtswap_setup_margin \
-  -skip_last_gasp -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
-  -skip_size_down -skip_buffering -match_cell_footprint
-
-global_route -end_incremental -allow_congestion
+# repair_timing crashed on its first swap (in the global router's callback)
+# unless an incremental global route was open, and closing that route tore
+# up the detailed wires of 35 nets. The swaps are therefore made here: on
+# the worst path, the combinational cell with the longest stage that has a
+# faster flavour allowed in placement takes it, and the path is timed
+# again, until setup reaches the margin. Flops and clock cells stay.
+proc faster_flavour {master} {
+  global place_dont_use
+  if {![regexp {^(.*)_L$} $master -> base]} {
+    return ""
+  }
+  set twin ${base}_SL
+  foreach pattern $place_dont_use {
+    if {[string match $pattern $twin]} {
+      return ""
+    }
+  }
+  if {[llength [get_lib_cells -quiet */$twin]] == 0} {
+    return ""
+  }
+  return $twin
+}
+# Slacks read by get_property are in the timer's display unit (ps here).
+set margin [expr {$vtswap_setup_margin * 1e-12}]
+set swapped [dict create]
+while {[dict size $swapped] < $vtswap_max_swaps} {
+  # One path comes for each path group; the worst of them is taken.
+  set path ""
+  foreach candidate [find_timing_paths -path_delay max -group_path_count 1] {
+    if {$path eq "" || [get_property $candidate slack] < [get_property $path slack]} {
+      set path $candidate
+    }
+  }
+  if {$path eq "" || [sta::time_ui_sta [get_property $path slack]] >= $margin} {
+    break
+  }
+  set best ""
+  set best_delay -1
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output"} {
+      set inst [get_cells -of_objects $pin]
+      set master [get_property $inst ref_name]
+      set delay [expr {$arrival - $previous}]
+      if {![regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} $master]
+          && ![dict exists $swapped [get_full_name $inst]]
+          && [faster_flavour $master] ne "" && $delay > $best_delay} {
+        set best $inst
+        set best_delay $delay
+      }
+    }
+    set previous $arrival
+  }
+  if {$best eq ""} {
+    puts "No cell left to swap on the path to [get_full_name [get_property $path endpoint]]"
+    break
+  }
+  set name [get_full_name $best]
+  set twin [faster_flavour [get_property $best ref_name]]
+  replace_cell $name $twin
+  dict set swapped $name $twin
+}
 
 # Check that only threshold voltages changed
 # An ASAP7 master ends in _L, _R or _SL for its flavour; the rest of the
@@ -112,6 +167,17 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $before] != [llength [$block getInsts]]} {
   error "the swap removed instances"
+}
+# Check that every connected signal net still has its wires
+set unwired {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && [$net getWire] eq "NULL"} {
+    lappend unwired [$net getName]
+  }
+}
+if {[llength $unwired]} {
+  error "[llength $unwired] connected nets have no wires after the swaps, among them [lrange $unwired 0 4]"
 }
 set swap_file [open $report_dir/8_swap_cells.txt w]
 puts $swap_file [join $swaps \n]
