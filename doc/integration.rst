@@ -353,114 +353,114 @@ The table gives run 17 (commit ed15a6d), which is run 16's route after the post-
      - Return hold SS (ps)
      - Return hold FF (ps)
    * - 0
-     - 152.8
-     - 28.5
-     - 7.2
-     - 139.1
-     - 60.4
-     - 12.2
+     - 155.4
+     - 30.6
+     - 9.7
+     - 143.3
+     - 58.2
+     - 10.8
    * - 1
-     - 224.1
-     - 27.0
-     - 7.9
-     - 130.2
-     - 42.4
-     - 12.2
-   * - 2
-     - 139.8
-     - 30.0
-     - 8.4*
-     - 135.2
-     - 42.3
-     - 12.2
-   * - 3
-     - 140.4
-     - 30.1
-     - 2.7
-     - 132.1
-     - 42.3
-     - 12.2
-   * - 4
-     - 256.6
-     - 29.6
-     - 8.1
-     - 204.2
-     - 41.1
-     - 9.4
-   * - 5
-     - 200.7
-     - 29.8
-     - 6.5
-     - 303.1
-     - 38.0
-     - 9.4
-   * - 6
-     - 171.2
-     - 29.7
-     - 8.8
-     - 295.4
-     - 39.9
-     - 9.4
-   * - 7
-     - 83.5
-     - 29.2
-     - 9.2
-     - 275.8
-     - 40.8
-     - 9.4
-   * - 8
-     - 193.4
-     - 31.6
-     - 9.2
-     - 279.0
-     - 40.3
-     - 8.9
-   * - 9
-     - 193.6
-     - 30.7
-     - 4.1*
-     - 240.8
-     - 46.7
-     - 8.9
-   * - 10
-     - 215.1
-     - 28.9
-     - 8.7
-     - 156.7
-     - 32.5
-     - 8.9
-   * - 11
-     - 171.1
-     - 29.1
-     - 7.8
-     - 232.5
-     - 40.5
-     - 8.9
-   * - 12
-     - 220.2
-     - 31.8
-     - 5.2*
-     - 59.1
-     - 43.0
-     - 8.3
-   * - 13
-     - 159.3
-     - 31.6
-     - 8.7
-     - 55.9
-     - 41.1
-     - 8.3
-   * - 14
+     - 221.6
+     - 30.3
+     - 9.7*
      - 134.6
-     - 29.6
-     - 7.3*
-     - 58.0
-     - 27.6
-     - 8.3
+     - 42.9
+     - 10.8
+   * - 2
+     - 143.8
+     - 32.9
+     - 8.9*
+     - 139.3
+     - 42.9
+     - 10.8
+   * - 3
+     - 144.7
+     - 33.1
+     - 4.5
+     - 136.7
+     - 42.3
+     - 10.8
+   * - 4
+     - 255.1
+     - 32.6
+     - 10.1
+     - 210.2
+     - 41.1
+     - 9.7
+   * - 5
+     - 196.7
+     - 33.0
+     - 8.9
+     - 296.3
+     - 35.7
+     - 9.7
+   * - 6
+     - 165.3
+     - 34.1
+     - 10.3
+     - 291.8
+     - 39.9
+     - 9.7
+   * - 7
+     - 89.7
+     - 32.2
+     - 10.5
+     - 287.6
+     - 40.5
+     - 9.7
+   * - 8
+     - 190.0
+     - 33.5
+     - 10.7
+     - 284.7
+     - 40.4
+     - 9.4
+   * - 9
+     - 190.6
+     - 33.9
+     - 9.2
+     - 239.2
+     - 46.0
+     - 9.4
+   * - 10
+     - 217.0
+     - 34.4
+     - 10.1
+     - 151.3
+     - 33.5
+     - 9.4
+   * - 11
+     - 170.5
+     - 32.8
+     - 10.2
+     - 229.5
+     - 40.5
+     - 9.4
+   * - 12
+     - 215.5
+     - 34.5
+     - 6.7*
+     - 57.6
+     - 43.0
+     - 8.9
+   * - 13
+     - 155.8
+     - 34.1
+     - 9.7
+     - 51.9
+     - 40.8
+     - 8.9
+   * - 14
+     - 132.5
+     - 34.1
+     - 9.2*
+     - 55.8
+     - 27.3
+     - 8.9
    * - 15
-     - 149.9
-     - 30.2
-     - 4.8*
-     - 57.8
-     - 41.7
-     - 8.3
+     - 139.6
+     - 32.7
+     - 7.4
+     - 55.1
+     - 42.1
+     - 8.9

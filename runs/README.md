@@ -65,6 +65,15 @@ These are the runs of the Zapateado-ZCE flow, each with the record that describe
 | run 18 repair a | 6254cc8 on run 16's routes, 14 threads | post-route repair with net splits, routed 112 min, then stopped: the 91 split nets had no global route | | | | | 1 (router) | | [Net splits in the post-route repair](r13_net_splits.rst) |
 | run 18 repair | f11b9ed on run 16's routes, 14 threads | post-route repair with net splits, 53 iterations in 111.0 min | -82.1 | | -26.8 (FF) | | 1 (router) | | [Net splits in the post-route repair](r13_net_splits.rst) |
 | run 18 sign-off | d3b0e8b tree, run 18's database | extracted, all corners and modes; routing, clock and record checks not ended when recorded | -82.1 | -22,070 | -26.8 (FF) | | DRC and LVS clean, 0 slew pins | | [Net splits in the post-route repair](r13_net_splits.rst) |
+| tree trial 40 um | cfb96b9 tree stage on run 16's placement, 3 threads | clock tree | -6.6 | | +8.1 | | | | [Leaf buffers at the tree stage, the repair without clock splits, and a threshold-voltage touch-up](r14_leaf_buffers_vt_swap.rst) |
+| tree trial 40 um groute | same database | global route | -257.4 | -146,214.6 | -42.3 | 0 | | | [Leaf buffers at the tree stage, the repair without clock splits, and a threshold-voltage touch-up](r14_leaf_buffers_vt_swap.rst) |
+| tree trial 40 um grepair | same database | repair after global route; worst flop clock slew at TT 61.4 ps (estimate) | -38.5 | -94.3 | -9.3 | 0 | | | [Leaf buffers at the tree stage, the repair without clock splits, and a threshold-voltage touch-up](r14_leaf_buffers_vt_swap.rst) |
+| tree trial 30 um | cfb96b9 with a 30 um reach, run 16's placement, 3 threads | clock tree | -8.7 | | +8.1 | | | | [Leaf buffers at the tree stage, the repair without clock splits, and a threshold-voltage touch-up](r14_leaf_buffers_vt_swap.rst) |
+| tree trial 30 um groute | same database | global route | -180.8 | -49,322.9 | -9.4 | 0 | | | [Leaf buffers at the tree stage, the repair without clock splits, and a threshold-voltage touch-up](r14_leaf_buffers_vt_swap.rst) |
+| run 19 repair | 9bfcba5 on run 16's routes, 12 threads | post-route repair without clock splits, 27 iterations in 133.9 min | -4.1 | | +4.5 (FF) | | 0 (router) | | [Leaf buffers at the tree stage, the repair without clock splits, and a threshold-voltage touch-up](r14_leaf_buffers_vt_swap.rst) |
+| run 20 swap a | 7fcdd1a on run 19's database | threshold-voltage touch-up by repair_timing, 9 swaps; 35 nets lost their wires, sign-off stopped | +2.7 | | +4.5 (FF) | | | | [Leaf buffers at the tree stage, the repair without clock splits, and a threshold-voltage touch-up](r14_leaf_buffers_vt_swap.rst) |
+| run 20 swap | 21bfa84 on run 19's database | threshold-voltage touch-up, 3 swaps, every wire kept | +2.7 | | +4.5 (FF) | | | | [Leaf buffers at the tree stage, the repair without clock splits, and a threshold-voltage touch-up](r14_leaf_buffers_vt_swap.rst) |
+| run 20 sign-off | 21bfa84 tree, run 20's database | extracted, all corners and modes; routing, IR, clock, exception and record checks not ended when recorded | +2.7 | 0 | +4.5 (FF) | | DRC and LVS clean, 0 slew pins | | [Leaf buffers at the tree stage, the repair without clock splits, and a threshold-voltage touch-up](r14_leaf_buffers_vt_swap.rst) |
 | CI test 16 | c89fa07 clean clone, 6 threads, beside run 16 | `.ci/run` to global placement, 10 of 10 checks pass in 23.6 min | | | | | | | [Repair on the final routes and the first whole detailed route](r10_whole_route.rst) |
 | CI test 17 | 5633b91 clean clone, 4 threads at nice 10, beside run 16's route and sign-off | `.ci/run` to global placement, 10 of 10 checks pass in 47.2 min | | | | | | | [First whole detailed route and its sign-off](r11_whole_route_signoff.rst) |
 | CI test 19 | 7a66bfe clean clone, 6 threads, beside run 17's scripts | `.ci/run` to global placement, 10 of 10 checks pass in 25.5 min | | | | | | | [Post-route repair on run 16's routes](r12_post_route_repair.rst) |
