@@ -266,17 +266,17 @@ The timing models hold the functional mode with ``test_mode`` and ``scan_en`` at
 
 The SRAM macros have only a typical timing view, which both models use with the 10% derate of the constraints. Every path through a macro in either model is therefore an estimate.
 
-The IR report is the flow's own analysis, not the sign-off figure. It takes the macro powers of the specification (62 mW in all) and the activity of the testbench's ``workload`` test, simulated on the hand-off netlist with ``test_mode`` and ``scan_en`` held at 0 (``make workload-activity``, 11,021 cycles, 10,381.5 ns). The VCD of that run annotates every pin, but it holds only two changes of ``clk``, so the clock trees take the full rate of their SDC clocks, even behind a closed clock gate, which overstates the clock power. On run 17's database the report reads 2.08% on VDD and 2.75% on VSS of 0.63 V at 100.0 mW, against sign-off's 2.10% and 2.82% of 0.7 V at 168.0 mW on its own workload run. With the timer's default activity, as before, it read 6.25% and 4.60% at 191.0 mW. Both are estimates, and the block is held to the sign-off figure.
+The IR report is the flow's own analysis, not the sign-off figure. It takes the macro powers of the specification (62 mW in all) and the activity of the testbench's ``workload`` test, simulated on the hand-off netlist with ``test_mode`` and ``scan_en`` held at 0 (``make workload-activity``, 11,021 cycles, 10,381.5 ns). The VCD of that run annotates every pin, but it holds only two changes of ``clk``, so the clock trees take the full rate of their SDC clocks, even behind a closed clock gate, which overstates the clock power. On run 20's database the report reads 2.09% on VDD and 2.75% on VSS of 0.63 V at 100.0 mW (run 17: 2.08% and 2.75%), against sign-off's 2.10% and 2.82% of 0.7 V at 168.0 mW on its own workload run in run 17. With the timer's default activity, as before, it read 6.25% and 4.60% at 191.0 mW. Both are estimates, and the block is held to the sign-off figure.
 
-Results of runs 16 and 17
--------------------------
+Results of run 20
+-----------------
 
-These two tables hold the figures of runs 16 and 17. Run 16 is the first whole route, and run 17 is its route after the post-route repair. The design is not signed off, so they are not yet the final figures. The runs are recorded in *First whole detailed route and its sign-off* and *Post-route repair on run 16's routes*.
+These two tables hold the figures of run 20. That run is run 16's route (the first whole route) after the post-route repair and the threshold-voltage touch-up, in the tree of commit 21bfa84. The design is not signed off, so they are not yet the final figures. The run is recorded in *Leaf buffers at the tree stage, the repair without clock splits, and a threshold-voltage touch-up*.
 
 Drain latency per bank
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make drain-latency`` runs the latency test of the testbench on the RTL and on the scan-inserted netlist of ``final.odb`` (test controls held off). For every staging read that a drain issues, it checks that the read word is valid at the drain port exactly ``L`` cycles later, and it reports ``L`` per bank. It fails if a bank is over 8 cycles, if the banks differ, or if any word at the port in that cycle is not the one read. The table gives run 16 (commit 097ce2b), with 256 timed reads per bank in each simulation. Run 17 (commit ed15a6d, after the post-route repair) gave the same 6 cycles in every bank on the RTL and on its netlist.
+``make drain-latency`` runs the latency test of the testbench on the RTL and on the scan-inserted netlist of ``final.odb`` (test controls held off). For every staging read that a drain issues, it checks that the read word is valid at the drain port exactly ``L`` cycles later, and it reports ``L`` per bank. It fails if a bank is over 8 cycles, if the banks differ, or if any word at the port in that cycle is not the one read. The table gives run 20, with 256 timed reads per bank in each simulation. Runs 16 and 17 gave the same 6 cycles in every bank.
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +339,7 @@ Worst slack per bank
 
 ``make bank-slack`` times ``final.odb`` with ``final.spef`` in ``func`` mode, in one session at SS (setup and hold) and one at FF (hold), and reports for each staging bank the worst slack of its request and return paths in ``build/zce/reports/bank_slack.txt``. The request columns cover every path into the bank's input registers (``input_store``, ``input_read``, ``input_read_address``, ``hold_address``, ``hold_data``), the enable of its hold clock gate and its SRAM's input pins. The return columns cover the paths into ``read_owner``, from the SRAM read data and ``read_owner`` into the egress group registers, and from those registers to the drain input registers, a stage that the four banks of a group share. The hold columns include the scan inputs of these registers, which sign-off also times. A figure marked with an asterisk ends at an SRAM pin, whose view is typical only, so it is an estimate.
 
-The table gives run 17 (commit ed15a6d), which is run 16's route after the post-route repair. Its database lost the router's patches and fails the routing and DRC checks for that reason. Extraction leaves the patches out in either case, so these timing figures do not depend on them. Setup and hold are met on every path. The worst request hold at FF is +2.7 ps (bank 3), and the worst return hold at FF is +8.3 ps (banks 12 to 15). In run 16, before the repair, hold at FF missed in eleven banks, down to -17.7 ps at bank 9's SRAM write data.
+The table gives run 20. Setup and hold are met on every path. The worst request hold at FF is +4.5 ps (bank 3), and the worst return hold at FF is +8.9 ps (banks 12 to 15). The return paths of banks 12 to 15 have the least setup slack, down to +51.9 ps at bank 13. In run 16, before the repair, hold at FF missed in eleven banks, down to -17.7 ps at bank 9's SRAM write data.
 
 .. list-table::
    :header-rows: 1

@@ -10,27 +10,25 @@ The picture shows the routed GDS of run 16 (commit 097ce2b), drawn by `make layo
 
 ## Status
 
-The design is not signed off. Two routed databases stand.
+The design is not signed off. The best routed database is run 20's.
 
-Run 16 builds commit 097ce2b from synthesis on a clean build folder, routes every iteration of detailed routing and runs the whole `signoff run` in both modes at the slow, typical and fast corners. Its routing, DRC and LVS are clean, with misses in timing, slew and clock slew. It is recorded in [*First whole detailed route and its sign-off*](runs/r11_whole_route_signoff.rst).
+Run 16 builds commit 097ce2b from synthesis on a clean build folder, routes every iteration of detailed routing and runs the whole `signoff run` in both modes at the slow, typical and fast corners. It is recorded in [*First whole detailed route and its sign-off*](runs/r11_whole_route_signoff.rst). Runs 17 to 20 add the post-route repair to run 16's routed database. Run 17 is recorded in [*Post-route repair on run 16's routes*](runs/r12_post_route_repair.rst) and run 18 in [*Net splits in the post-route repair*](runs/r13_net_splits.rst).
 
-Run 17 adds the post-route repair (`make eco`, commit ed15a6d) to run 16's routed database and signs that off. The repair times SS and FF together on the extracted routes, repairs slew, setup and hold, and routes every net again. It meets hold at every corner in both modes and leaves setup at -2.7 ps on 2 endpoints. It wrote its database after extraction, which dropped the router's patches, so the routing, DRC and LVS checks of run 17 fail. Commit 7a66bfe writes the database before extraction, and no run has used it yet. Run 17 is recorded in [*Post-route repair on run 16's routes*](runs/r12_post_route_repair.rst).
+Run 19 is the repair of commit 9bfcba5, with the net splits and without clock splits. Its detailed route ended with 0 violations and left setup at -4.1 ps on one endpoint. Run 20 adds the threshold-voltage touch-up of commit 21bfa84 (3 cells swapped to SLVT) and is signed off in that tree. In sign-off, setup, hold, slew, DRC and LVS pass at every corner and in both modes. The clock slew at TT still fails on 12 flops, because run 20 keeps run 16's clock tree. Sign-off's routing, IR, clock and record checks had not ended when run 20 was recorded. Runs 19 and 20 and the tree-stage fix for the clock slew (commit cfb96b9, judged up to the repair stage) are recorded in [*Leaf buffers at the tree stage, the repair without clock splits, and a threshold-voltage touch-up*](runs/r14_leaf_buffers_vt_swap.rst).
 
-Run 18 gives run 16's routes the repair of commit f11b9ed, which writes its database before extraction, buffers the nets that the extracted routes make too slow and repairs with 12 ps of setup and 10 ps of hold margin. Its slew, DRC and LVS checks pass, so the routing fixes of 7a66bfe and the net splits work. Its setup (-82.1 ps on 648 endpoints) and hold (-26.8 ps at FF on 6 endpoints) fail, every miss at flops behind the buffers that it also put into clock leaf nets. Commit f57a67a leaves clock nets out of the splits and has not run. Run 18's routing, clock and record checks had not ended when it was recorded. It is recorded in [*Net splits in the post-route repair*](runs/r13_net_splits.rst).
-
-| check | run 16 | run 17 |
+| check | run 16 | run 20 |
 |---|---|---|
-| detailed route | 0 violations after 29 iterations, 135.4 min | 0 violations after 17 iterations, 117.0 min, in the repair |
-| routing, LVS | 0 violations, 0 shorts, 0 open nets | 57,944 routing markers and 29 wires missing from the GDS (patches lost) |
-| DRC beyond the stock rules | none (deck on 166 of 828 windows) | 6 rule classes, 34,857 markers (patches lost) |
-| setup at SS | -7.2 ps on 5 endpoints (TNS -14.7 ps) | -2.7 ps on 2 endpoints (TNS -4.6 ps) |
-| hold at SS / TT / FF, `func` | -2.3 / -8.7 / -21.0 ps | +13.1 / +10.7 / +2.7 ps |
-| hold at SS / TT / FF, `shift` | -4.2 / -8.7 / -17.7 ps | +9.4 / +7.8 / +2.7 ps |
-| slew | 207 pins over 320 ps at SS, worst 555 ps | 12 pins at SS, worst 403 ps |
-| clock slew at TT | 118.6 ps against 60 ps on 12 pins | 117.3 ps on 12 pins |
-| static IR drop (estimates) | 2.10% on VDD, 2.64% on VSS | 2.10% on VDD, 2.82% on VSS |
+| detailed route | 0 violations after 29 iterations, 135.4 min | 0 violations after 27 iterations, 133.9 min at 12 threads, in the repair (run 19) |
+| routing, LVS | 0 violations, 0 shorts, 0 open nets | LVS clean; sign-off's routing check not ended when recorded |
+| DRC beyond the stock rules | none (deck on 166 of 828 windows) | none (deck on 166 of 828 windows) |
+| setup at SS | -7.2 ps on 5 endpoints (TNS -14.7 ps) | +2.7 ps |
+| hold at SS / TT / FF, `func` | -2.3 / -8.7 / -21.0 ps | +14.8 / +10.8 / +4.5 ps |
+| hold at SS / TT / FF, `shift` | -4.2 / -8.7 / -17.7 ps | +10.2 / +8.1 / +4.5 ps |
+| slew | 207 pins over 320 ps at SS, worst 555 ps | none over the limit at any corner |
+| clock slew at TT | 118.6 ps against 60 ps on 12 pins | 118.5 ps on the same 12 pins, from sign-off's TT timing output; the clock check had not ended |
+| static IR drop (estimates) | 2.10% on VDD, 2.64% on VSS | not ended; the hand-off's own report reads 2.09% and 2.75% of 0.63 V |
 
-The project's scripts pass on both databases, with one exception: the per-bank slack failed on run 16 (hold at FF down to -17.7 ps) and passes on run 17. They cover the floorplan check, the scan shift simulation (16 chains), the reset X-check, the SLVT share (1.70% in run 17), the port clocks, the drain latency (6 cycles from every bank on the RTL and the scan netlist), the hand-off and the self-tests. The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench, the mutation check and the coverage check under `signoff`. Each miss is listed in `signoff/pending` with its figure.
+The project's scripts pass on run 20. They cover the floorplan check, the scan shift simulation (16 chains), the reset X-check, the SLVT share (1.59%), the port clocks, the per-bank slack, the drain latency (6 cycles from every bank on the RTL and the scan netlist), the hand-off and the self-tests. The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench, the mutation check and the coverage check under `signoff`. Each miss is listed in `signoff/pending` with its figure.
 
 RTL freeze is declared at commit 19015b3. That commit gives the register access from `lite_clk` two core cycles, which the global route of run 7 called for (-320.6 ps on those paths in one cycle). From now on an RTL change needs a reason from a report, a review finding or a failing test.
 
@@ -42,38 +40,38 @@ The design is flat, so there is no timing across a hierarchy to check.
 
 | item | state |
 |---|---|
-| Routing, DRC, LVS after the repair | Run 18 (commit f11b9ed) keeps the router's patches: its DRC shows no class beyond the stock rules and its LVS is clean. Its router ended with 1 M3 spacing marker (`net23282` against VSS at 101.59, 67.47 um), and sign-off's routing check had not ended when it was recorded. |
-| Setup | Best: run 17, -2.7 ps at SS on 2 endpoints. Run 18 reads -82.1 ps on 648 endpoints, all launched by one flop behind a clock-leaf split buffer, which commit f57a67a removes. The repair's setup margin is now 12 ps, since routing every net again cost up to 8.2 ps. |
-| Slew | Met in run 18 at every corner: the repair buffers the slow loads of every signal net with a pin over 288 ps on the extracted routes (134 nets). Run 17 had 12 pins over. |
-| Clock slew | Run 17 reads 117.3 ps at TT against 60 ps on 12 clock pins, on two leaf nets of link 0's `head_clk` tree and one of bank 14's `hold_clk` tree. Buffering the slow flops of those leaves in the repair (run 18) added up to 120.8 ps of latency that the repairs did not see, and broke setup and hold, so it was taken out. A fix in the tree stage has not been tried. |
-| Record | `runs/signoff.csv` holds run 16's figures, and run 17's hold figure moved beyond its tolerance. It is to be renewed with `--record` on the next whole run. |
-| Cell count | Synthesis gives 94,548 cells against an estimate of about 50,000, and the sign-off counts 84,958 logic cells (buffers and ties aside) against the specification's limit of 100,000. Run 17 has 110,377 placed cells. |
-| Run time | The post-route repair routes every net again (127 minutes in run 17), so the first detailed route now stops after one iteration. A whole `make signoff` is estimated at about 5 hours 15 minutes from run 16's to run 18's stage times, now that sign-off runs beside the project's checks, and has not run. CI took 23.6 minutes at 6 threads in CI test 16 and 25.5 minutes in CI test 19 (beside run 17's scripts) against an aim of 20. |
+| Clock slew | Run 20 reads 118.5 ps at TT against 60 ps on 12 flops, from sign-off's TT timing output. They hang on one leaf net of link 0's `head_clk` tree and one of bank 14's `hold_clk` tree, whose buffers stand 60 to 74 um from them. Commit cfb96b9 gives such flops a copy of their leaf buffer nearby at the tree stage. On run 16's placement this took those pins from up to 130.0 ps to under 45 ps in the estimate at the repair stage. The worst flop there is at 61.4 ps, on a completion-record leaf that the change left alone and that routed at 46.9 ps in run 17. The change has not yet run through routing. |
+| Routing | Run 19's router ended with 0 violations, and run 20's DRC and LVS pass. Sign-off's routing check had not ended when run 20 was recorded. Its last result, on run 17, is in `signoff/pending`. |
+| Setup margin | Routing every net again after the repair cost 16.2 ps on one path in run 19, against 8.2 ps in run 17. The threshold-voltage touch-up took the last miss from -4.1 to +2.7 ps without moving a wire. The worst path left then has no cell with a faster flavour. |
+| Record | `runs/signoff.csv` holds run 16's figures. Run 20 ran with `--record`, but its record check had not ended when it was recorded. |
+| Cell count | Synthesis gives 94,548 cells against an estimate of about 50,000, and the sign-off counts 84,958 logic cells (buffers and ties aside) against the specification's limit of 100,000. Run 20 has 111,468 standard cells. |
+| Run time | The post-route repair routes every net again (133.9 minutes at 12 threads in run 19), so the first detailed route stops after one iteration. Sign-off took over 80 minutes in run 20. A whole `make signoff` from a clean checkout is estimated at about 6 hours from the stage times of runs 16, 19 and 20, and has not run with the repair. CI took 23.6 minutes at 6 threads in CI test 16 and 25.5 minutes in CI test 19 (beside run 17's scripts) against an aim of 20. |
+| Release | Release 1.0 has not been made. It needs a clean-checkout `make signoff` of the release commit. |
 
 ## Targets and measured results
 
-Figures from placement have ideal clocks and placement parasitics. Those that rest on the typical-only views of the SRAM macros are estimates. The figures of run 16 are recorded in *First whole detailed route and its sign-off*, and those of run 17 in *Post-route repair on run 16's routes*.
+Figures from placement have ideal clocks and placement parasitics. Those that rest on the typical-only views of the SRAM macros are estimates. The figures of run 16 are recorded in *First whole detailed route and its sign-off*, those of run 17 in *Post-route repair on run 16's routes*, and those of runs 19 and 20 in *Leaf buffers at the tree stage, the repair without clock splits, and a threshold-voltage touch-up*.
 
 | target | specification | measured | commit and run |
 |---|---|---|---|
 | Core clock | 943 ps (1.06 GHz) at SS | WNS +1.74 ps, TNS 0 at 941.6 ps after placement with port buffers (estimate) | 097ce2b, run 16 |
-| Core clock, routed and extracted | 943 ps at SS, setup and hold | Setup -2.7 ps at SS (2 endpoints, TNS -4.6 ps). Hold +13.1 / +10.7 / +2.7 ps at SS / TT / FF in `func` and +9.4 / +7.8 / +2.7 ps in `shift`, after the post-route repair, on routes that lost their patches (estimates). Run 16 without the repair: setup -7.2 ps, hold at FF -21.0 ps. | ed15a6d, run 17 |
+| Core clock, routed and extracted | 943 ps at SS, setup and hold | Setup +2.7 ps at SS. Hold +14.8 / +10.8 / +4.5 ps at SS / TT / FF in `func` and +10.2 / +8.1 / +4.5 ps in `shift`, after the post-route repair and the threshold-voltage touch-up (estimates, since paths through the SRAMs use their typical views). Run 16 without the repair: setup -7.2 ps, hold at FF -21.0 ps. | 21bfa84 tree, run 20 (repair of 9bfcba5, run 19) |
 | Core clock after the tree | 943 ps at SS, setup and hold | Setup -5.0 ps and hold +8.1 ps after the tree, with 3,165 hold buffers (estimates). Then -270.2 ps on global-route parasitics and -23.6 ps after the repair stage. | 097ce2b, run 16 |
 | Setup / hold uncertainty | 28 ps / 8 ps | in the constraints, plus 50 ps between the clocks | 6f916ce |
 | Port budgets | as in *Zapateado-ZCE integration notes*, section Timing budgets | constraints pass `signoff --early` (sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3) | 4fbefb4, early run on the run 7 placement |
 | Outline | 1.6:1, long edge south, 52% starting utilization | core 343.44 x 213.84 um (1.606:1), 52.3%, die 352.08 x 222.48 um, from the frozen RTL | 19015b3, run 8 floorplan |
 | Bank pin channels | at least 4 um | 9.456 um each, 0.27 um left east of the row | b581aec, run 6 |
 | Signal layers | M2 to M7, power to M9 | Signals on M2 to M7 in the whole route (0 nets above M7, 73,312 um of 1,710,182 um on M7). M7 also carries supply straps under the M9 straps. | 097ce2b, run 16 |
-| Routing, DRC, LVS | clean, and no DRC class beyond those of a stock ASAP7 block | Run 16: 0 router violations, 0 shorts and opens, no DRC error outside the 17 rules that stock blocks break (deck on 166 of 828 windows). Run 18, after the post-route repair: DRC with no class beyond the stock rules and LVS clean, router 1 marker, routing check not ended when recorded. | 097ce2b, run 16; f11b9ed, run 18 |
-| Slew and clock slew | 320 ps, and 60 ps on clock pins at TT | No pin over the slew limit at any corner (run 18). Clock slew 117.3 ps on 12 clock pins at TT (run 17; run 18's clock check had not ended when recorded) | f11b9ed, run 18; ed15a6d, run 17 |
-| SLVT share | at most 25% of cells | 1.70% of run 17 (1,874 of 110,377 standard cells, `scripts/check_slvt.py` on final.def) | ed15a6d, run 17 |
+| Routing, DRC, LVS | clean, and no DRC class beyond those of a stock ASAP7 block | Run 16: 0 router violations, 0 shorts and opens, no DRC error outside the 17 rules that stock blocks break (deck on 166 of 828 windows). Run 20, after the post-route repair: router 0 violations (run 19), DRC with no class beyond the stock rules and LVS clean; sign-off's routing check not ended when recorded. | 097ce2b, run 16; 21bfa84, run 20 |
+| Slew and clock slew | 320 ps, and 60 ps on clock pins at TT | No pin over the slew limit at any corner. Clock slew 118.5 ps on 12 clock pins at TT, from sign-off's TT timing output (the clock check had not ended when recorded) | 21bfa84 tree, run 20 |
+| SLVT share | at most 25% of cells | 1.59% of run 20 (1,767 of 111,468 standard cells, `scripts/check_slvt.py` on final.def) | 21bfa84 tree, run 20 |
 | Static IR drop | within 3% per rail | 2.10% on VDD and 2.82% on VSS, fed over the 16 M9 pin shapes of each net, at 168.0 mW on the workload run. These are estimates, because the macro power is the locked figure. | ed15a6d, run 17 |
-| Drain read latency | at most 8 cycles, equal for every bank | 6 cycles from every bank on the RTL and on the scan netlist of the routed run 16 (`make drain-latency`, 256 timed reads per bank), and on the testbench | 097ce2b, run 16, *Zapateado-ZCE integration notes* |
+| Drain read latency | at most 8 cycles, equal for every bank | 6 cycles from every bank on the RTL and on the scan netlist of run 20 (`make drain-latency`, 256 timed reads per bank), and on the testbench | 21bfa84 tree, run 20, *Zapateado-ZCE integration notes* |
 | Drain throughput | 257 cycles per block per port | 257.00 on the workload run, and in every phase of two_links | 6f916ce, testbench workload and two_links runs |
 | Back-to-back same-zone reservations | consecutive cycles | same_zone run passes | 6f916ce, testbench |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches | 097ce2b, run 16 sign-off |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | 097ce2b, run 16 sign-off |
-| Cells | about 50,000 (the specification's limit is 100,000) | 94,548 synthesized, 84,958 logic cells in the sign-off's count, and 110,377 placed cells in run 17, which took 3,165 hold buffers at the tree stage and 2,779 in the post-route repair | ed15a6d, run 17 |
+| Cells | about 50,000 (the specification's limit is 100,000) | 94,548 synthesized, 84,958 logic cells in the sign-off's count, and 111,468 standard cells in run 20, which took 3,165 hold buffers at the tree stage and 3,867 in the post-route repair | 21bfa84 tree, run 20 |
 
 ## Tools
 
