@@ -200,7 +200,7 @@ Power
 
 The block's supply pins are its M9 straps, VDD and VSS, which run north to south, 16 shapes of each net. One pair of straps crosses each macro. Your grid must connect to all of them.
 
-The block takes 3% of the supply on each rail as its share of the static IR-drop limit (21 mV at the typical 0.7 V), counted from its M9 straps, with 3.5 mW for each staging macro and 1.5 mW for each other macro. The drop of your grid down to those straps adds to this, so it must stay within what your chip limit leaves after the block's 3%. In run 17 the sign-off IR check read 2.10% on VDD and 2.82% on VSS, with both nets fed over their 16 M9 shapes at 168.0 mW (run 16: 2.10% and 2.64%). Those figures are estimates, because the macro power is assumed and the macros have typical views only.
+The block takes 3% of the supply on each rail as its share of the static IR-drop limit (21 mV at the typical 0.7 V), counted from its M9 straps, with 3.5 mW for each staging macro and 1.5 mW for each other macro. The drop of your grid down to those straps adds to this, so it must stay within what your chip limit leaves after the block's 3%. In run 20 the sign-off IR check read 2.11% on VDD and 2.81% on VSS, with both nets fed over their 16 M9 shapes at 168.1 mW (run 17: 2.10% and 2.82%). Those figures are estimates, because the macro power is assumed and the macros have typical views only.
 
 Hand-off views
 --------------
@@ -266,7 +266,7 @@ The timing models hold the functional mode with ``test_mode`` and ``scan_en`` at
 
 The SRAM macros have only a typical timing view, which both models use with the 10% derate of the constraints. Every path through a macro in either model is therefore an estimate.
 
-The IR report is the flow's own analysis, not the sign-off figure. It takes the macro powers of the specification (62 mW in all) and the activity of the testbench's ``workload`` test, simulated on the hand-off netlist with ``test_mode`` and ``scan_en`` held at 0 (``make workload-activity``, 11,021 cycles, 10,381.5 ns). The VCD of that run annotates every pin, but it holds only two changes of ``clk``, so the clock trees take the full rate of their SDC clocks, even behind a closed clock gate, which overstates the clock power. On run 20's database the report reads 2.09% on VDD and 2.75% on VSS of 0.63 V at 100.0 mW (run 17: 2.08% and 2.75%), against sign-off's 2.10% and 2.82% of 0.7 V at 168.0 mW on its own workload run in run 17. With the timer's default activity, as before, it read 6.25% and 4.60% at 191.0 mW. Both are estimates, and the block is held to the sign-off figure.
+The IR report is the flow's own analysis, not the sign-off figure. It takes the macro powers of the specification (62 mW in all) and the activity of the testbench's ``workload`` test, simulated on the hand-off netlist with ``test_mode`` and ``scan_en`` held at 0 (``make workload-activity``, 11,021 cycles, 10,381.5 ns). The VCD of that run annotates every pin, but it holds only two changes of ``clk``, so the clock trees take the full rate of their SDC clocks, even behind a closed clock gate, which overstates the clock power. On run 20's database the report reads 2.09% on VDD and 2.75% on VSS of 0.63 V at 100.0 mW (run 17: 2.08% and 2.75%), against sign-off's 2.11% and 2.81% of 0.7 V at 168.1 mW on its own workload run in run 20. With the timer's default activity, as before, it read 6.25% and 4.60% at 191.0 mW. Both are estimates, and the block is held to the sign-off figure.
 
 Results of run 20
 -----------------

@@ -89,7 +89,7 @@ The worst path then ended at ``gen_link[3].u_link_ingress.stored_count[2]``, wit
 Run 20: sign-off
 ----------------
 
-``scripts/signoff_all.sh`` with ``ZCE_SIGNOFF_RECORD=1`` ran ``make final`` in the tree of commit 21bfa84 on run 19's database, so it ran only the touch-up and the finish. It then ran ``signoff run`` beside the project's checks. The checks that had ended when this record was written:
+``scripts/signoff_all.sh`` with ``ZCE_SIGNOFF_RECORD=1`` ran ``make final`` in the tree of commit 21bfa84 on run 19's database, so only the touch-up and the finish ran. It then ran ``signoff run`` beside the project's checks. The whole script took 102.5 minutes, of which the sign-off command took about 93.
 
 =================================  ==========================================  ==========================================
 Check                              Run 18                                       Run 20
@@ -98,16 +98,16 @@ setup at SS, ``func``              -82.1 ps, 648 endpoints (clock split)        
 hold at SS / TT / FF, ``func``     not recorded / -11.0 / -26.8 ps              +14.8 / +10.8 / +4.5 ps
 hold at SS / TT / FF, ``shift``    not recorded / -11.0 / -26.8 ps              +10.2 / +8.1 / +4.5 ps
 slew at SS / TT / FF               none over the limit                          none over the limit (electrical 13 of 13)
+clock slew at TT                   not ended                                    118.47 ps on 12 of 23,564 pins (limit 60)
+port skew at SS                    not ended                                    29.5 ps of 47.1 on ``core_clk``, 7.5 of 94.2 on ``lite_clk``
+routing                            not ended                                    0 violations, 0 shorts, 0 of 113,312 nets open
 DRC beyond the stock rules         none (deck on 166 of 828 windows)            none (3 of 3 items)
 LVS                                clean                                        clean (7 of 7 items)
+static IR drop (estimates)         passes                                       2.11% on VDD, 2.81% on VSS (at most 3%)
 placement, grid, power, corners    pass                                         pass
 =================================  ==========================================  ==========================================
 
-The slack check fails only because its setup and hold rows in ``signoff/pending`` have nothing left under them, and those rows are removed. The setup and hold figures are the worst slacks in sign-off's timing reports (``setup.rpt`` and ``hold.rpt`` of each mode and corner).
-
-Run 20 keeps run 16's clock tree. Sign-off's timing output at TT (``sta.tsv``, read by a script outside the repository) puts the same 12 flops over the 60 ps clock-pin limit: 118.5 ps at link 0's ``head_entry[130]`` and 92.5 ps at bank 14's ``hold_address[4]``. The next flop is at 50.9 ps. The clock check itself had not ended.
-
-After 80 minutes, sign-off's routing, IR, clock, exception and record checks had not ended. One single-threaded timing audit was running, and this record does not give their results.
+The run ended with ``SIGNOFF FAIL zce (not signed off): 24 passed; failed: routing, slack, record; open: clocks``. Routing, slack and record failed only because their rows in ``signoff/pending`` had nothing left under them. The setup and hold rows, the routing row and the record row are removed. The run wrote its 18 figures to ``runs/signoff.csv``, which is committed. The one miss left is the clock slew at TT, which is pending. The 12 flops hang on the two leaf nets that run 17 named, because run 20 keeps run 16's clock tree. The next flop is at 50.9 ps.
 
 The project's scripts pass on run 20:
 
@@ -124,4 +124,4 @@ The project's scripts pass on run 20:
 Next run
 --------
 
-A clean-checkout ``make signoff`` of the current tree puts the leaf buffers of cfb96b9 through routing for the first time. Its post-route repair and the touch-up then run on new routes. The stage times of runs 16, 19 and 20 sum to about 4 h 30 min up to the GDS. Sign-off took over 80 minutes in run 20, so the whole run may take close to 6 hours.
+A clean-checkout ``make signoff`` of the current tree puts the leaf buffers of cfb96b9 through routing for the first time. Its post-route repair and the touch-up then run on new routes. The stage times of runs 16, 19 and 20 sum to about 4 h 30 min up to the GDS, and sign-off took about 93 minutes in run 20, so the whole run is estimated at about 6 hours.

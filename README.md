@@ -14,19 +14,19 @@ The design is not signed off. The best routed database is run 20's.
 
 Run 16 builds commit 097ce2b from synthesis on a clean build folder, routes every iteration of detailed routing and runs the whole `signoff run` in both modes at the slow, typical and fast corners. It is recorded in [*First whole detailed route and its sign-off*](runs/r11_whole_route_signoff.rst). Runs 17 to 20 add the post-route repair to run 16's routed database. Run 17 is recorded in [*Post-route repair on run 16's routes*](runs/r12_post_route_repair.rst) and run 18 in [*Net splits in the post-route repair*](runs/r13_net_splits.rst).
 
-Run 19 is the repair of commit 9bfcba5, with the net splits and without clock splits. Its detailed route ended with 0 violations and left setup at -4.1 ps on one endpoint. Run 20 adds the threshold-voltage touch-up of commit 21bfa84 (3 cells swapped to SLVT) and is signed off in that tree. In sign-off, setup, hold, slew, DRC and LVS pass at every corner and in both modes. The clock slew at TT still fails on 12 flops, because run 20 keeps run 16's clock tree. Sign-off's routing, IR, clock and record checks had not ended when run 20 was recorded. Runs 19 and 20 and the tree-stage fix for the clock slew (commit cfb96b9, judged up to the repair stage) are recorded in [*Leaf buffers at the tree stage, the repair without clock splits, and a threshold-voltage touch-up*](runs/r14_leaf_buffers_vt_swap.rst).
+Run 19 is the repair of commit 9bfcba5, with the net splits and without clock splits. Its detailed route ended with 0 violations and left setup at -4.1 ps on one endpoint. Run 20 adds the threshold-voltage touch-up of commit 21bfa84 (3 cells swapped to SLVT) and is signed off in that tree. In its sign-off every check passes except the clock slew at TT, which fails on 12 flops because run 20 keeps run 16's clock tree. That includes setup, hold, slew, routing, DRC, LVS and IR drop at every corner and in both modes. The run's verdict was SIGNOFF FAIL, because routing, slack and record also failed on pending rows with nothing left under them. Those rows are now removed, and its figures are in `runs/signoff.csv`. Runs 19 and 20 and the tree-stage fix for the clock slew (commit cfb96b9, judged up to the repair stage) are recorded in [*Leaf buffers at the tree stage, the repair without clock splits, and a threshold-voltage touch-up*](runs/r14_leaf_buffers_vt_swap.rst).
 
 | check | run 16 | run 20 |
 |---|---|---|
 | detailed route | 0 violations after 29 iterations, 135.4 min | 0 violations after 27 iterations, 133.9 min at 12 threads, in the repair (run 19) |
-| routing, LVS | 0 violations, 0 shorts, 0 open nets | LVS clean; sign-off's routing check not ended when recorded |
+| routing, LVS | 0 violations, 0 shorts, 0 open nets | 0 violations, 0 shorts, 0 open nets; LVS clean |
 | DRC beyond the stock rules | none (deck on 166 of 828 windows) | none (deck on 166 of 828 windows) |
 | setup at SS | -7.2 ps on 5 endpoints (TNS -14.7 ps) | +2.7 ps |
 | hold at SS / TT / FF, `func` | -2.3 / -8.7 / -21.0 ps | +14.8 / +10.8 / +4.5 ps |
 | hold at SS / TT / FF, `shift` | -4.2 / -8.7 / -17.7 ps | +10.2 / +8.1 / +4.5 ps |
 | slew | 207 pins over 320 ps at SS, worst 555 ps | none over the limit at any corner |
-| clock slew at TT | 118.6 ps against 60 ps on 12 pins | 118.5 ps on the same 12 pins, from sign-off's TT timing output; the clock check had not ended |
-| static IR drop (estimates) | 2.10% on VDD, 2.64% on VSS | not ended; the hand-off's own report reads 2.09% and 2.75% of 0.63 V |
+| clock slew at TT | 118.6 ps against 60 ps on 12 pins | 118.5 ps on the same 12 pins |
+| static IR drop (estimates) | 2.10% on VDD, 2.64% on VSS | 2.11% on VDD, 2.81% on VSS |
 
 The project's scripts pass on run 20. They cover the floorplan check, the scan shift simulation (16 chains), the reset X-check, the SLVT share (1.59%), the port clocks, the per-bank slack, the drain latency (6 cycles from every bank on the RTL and the scan netlist), the hand-off and the self-tests. The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench, the mutation check and the coverage check under `signoff`. Each miss is listed in `signoff/pending` with its figure.
 
@@ -40,12 +40,10 @@ The design is flat, so there is no timing across a hierarchy to check.
 
 | item | state |
 |---|---|
-| Clock slew | Run 20 reads 118.5 ps at TT against 60 ps on 12 flops, from sign-off's TT timing output. They hang on one leaf net of link 0's `head_clk` tree and one of bank 14's `hold_clk` tree, whose buffers stand 60 to 74 um from them. Commit cfb96b9 gives such flops a copy of their leaf buffer nearby at the tree stage. On run 16's placement this took those pins from up to 130.0 ps to under 45 ps in the estimate at the repair stage. The worst flop there is at 61.4 ps, on a completion-record leaf that the change left alone and that routed at 46.9 ps in run 17. The change has not yet run through routing. |
-| Routing | Run 19's router ended with 0 violations, and run 20's DRC and LVS pass. Sign-off's routing check had not ended when run 20 was recorded. Its last result, on run 17, is in `signoff/pending`. |
+| Clock slew | Run 20 reads 118.5 ps at TT against 60 ps on 12 flops, the only check that fails. They hang on one leaf net of link 0's `head_clk` tree and one of bank 14's `hold_clk` tree, whose buffers stand 60 to 74 um from them. Commit cfb96b9 gives such flops a copy of their leaf buffer nearby at the tree stage. On run 16's placement this took those pins from up to 130.0 ps to under 45 ps in the estimate at the repair stage. The worst flop there is at 61.4 ps, on a completion-record leaf that the change left alone and that routed at 46.9 ps in run 17. The change has not yet run through routing. |
 | Setup margin | Routing every net again after the repair cost 16.2 ps on one path in run 19, against 8.2 ps in run 17. The threshold-voltage touch-up took the last miss from -4.1 to +2.7 ps without moving a wire. The worst path left then has no cell with a faster flavour. |
-| Record | `runs/signoff.csv` holds run 16's figures. Run 20 ran with `--record`, but its record check had not ended when it was recorded. |
 | Cell count | Synthesis gives 94,548 cells against an estimate of about 50,000, and the sign-off counts 84,958 logic cells (buffers and ties aside) against the specification's limit of 100,000. Run 20 has 111,468 standard cells. |
-| Run time | The post-route repair routes every net again (133.9 minutes at 12 threads in run 19), so the first detailed route stops after one iteration. Sign-off took over 80 minutes in run 20. A whole `make signoff` from a clean checkout is estimated at about 6 hours from the stage times of runs 16, 19 and 20, and has not run with the repair. CI took 23.6 minutes at 6 threads in CI test 16 and 25.5 minutes in CI test 19 (beside run 17's scripts) against an aim of 20. |
+| Run time | The post-route repair routes every net again (133.9 minutes at 12 threads in run 19), so the first detailed route stops after one iteration. Sign-off took about 93 minutes in run 20. A whole `make signoff` from a clean checkout is estimated at about 6 hours from the stage times of runs 16, 19 and 20, and has not run with the repair. CI took 23.6 minutes at 6 threads in CI test 16 and 25.5 minutes in CI test 19 (beside run 17's scripts) against an aim of 20. |
 | Release | Release 1.0 has not been made. It needs a clean-checkout `make signoff` of the release commit. |
 
 ## Targets and measured results
@@ -62,10 +60,10 @@ Figures from placement have ideal clocks and placement parasitics. Those that re
 | Outline | 1.6:1, long edge south, 52% starting utilization | core 343.44 x 213.84 um (1.606:1), 52.3%, die 352.08 x 222.48 um, from the frozen RTL | 19015b3, run 8 floorplan |
 | Bank pin channels | at least 4 um | 9.456 um each, 0.27 um left east of the row | b581aec, run 6 |
 | Signal layers | M2 to M7, power to M9 | Signals on M2 to M7 in the whole route (0 nets above M7, 73,312 um of 1,710,182 um on M7). M7 also carries supply straps under the M9 straps. | 097ce2b, run 16 |
-| Routing, DRC, LVS | clean, and no DRC class beyond those of a stock ASAP7 block | Run 16: 0 router violations, 0 shorts and opens, no DRC error outside the 17 rules that stock blocks break (deck on 166 of 828 windows). Run 20, after the post-route repair: router 0 violations (run 19), DRC with no class beyond the stock rules and LVS clean; sign-off's routing check not ended when recorded. | 097ce2b, run 16; 21bfa84, run 20 |
-| Slew and clock slew | 320 ps, and 60 ps on clock pins at TT | No pin over the slew limit at any corner. Clock slew 118.5 ps on 12 clock pins at TT, from sign-off's TT timing output (the clock check had not ended when recorded) | 21bfa84 tree, run 20 |
+| Routing, DRC, LVS | clean, and no DRC class beyond those of a stock ASAP7 block | Run 16: 0 router violations, 0 shorts and opens, no DRC error outside the 17 rules that stock blocks break (deck on 166 of 828 windows). Run 20, after the post-route repair: 0 router violations, 0 shorts and opens, DRC with no class beyond the stock rules and LVS clean. | 097ce2b, run 16; 21bfa84, run 20 |
+| Slew and clock slew | 320 ps, and 60 ps on clock pins at TT | No pin over the slew limit at any corner. Clock slew 118.5 ps on 12 of 23,564 clock pins at TT | 21bfa84 tree, run 20 |
 | SLVT share | at most 25% of cells | 1.59% of run 20 (1,767 of 111,468 standard cells, `scripts/check_slvt.py` on final.def) | 21bfa84 tree, run 20 |
-| Static IR drop | within 3% per rail | 2.10% on VDD and 2.82% on VSS, fed over the 16 M9 pin shapes of each net, at 168.0 mW on the workload run. These are estimates, because the macro power is the locked figure. | ed15a6d, run 17 |
+| Static IR drop | within 3% per rail | 2.11% on VDD and 2.81% on VSS, fed over the 16 M9 pin shapes of each net, at 168.1 mW on the workload run. These are estimates, because the macro power is the locked figure. | 21bfa84 tree, run 20 |
 | Drain read latency | at most 8 cycles, equal for every bank | 6 cycles from every bank on the RTL and on the scan netlist of run 20 (`make drain-latency`, 256 timed reads per bank), and on the testbench | 21bfa84 tree, run 20, *Zapateado-ZCE integration notes* |
 | Drain throughput | 257 cycles per block per port | 257.00 on the workload run, and in every phase of two_links | 6f916ce, testbench workload and two_links runs |
 | Back-to-back same-zone reservations | consecutive cycles | same_zone run passes | 6f916ce, testbench |

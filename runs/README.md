@@ -73,7 +73,7 @@ These are the runs of the Zapateado-ZCE flow, each with the record that describe
 | run 19 repair | 9bfcba5 on run 16's routes, 12 threads | post-route repair without clock splits, 27 iterations in 133.9 min | -4.1 | | +4.5 (FF) | | 0 (router) | | [Leaf buffers at the tree stage, the repair without clock splits, and a threshold-voltage touch-up](r14_leaf_buffers_vt_swap.rst) |
 | run 20 swap a | 7fcdd1a on run 19's database | threshold-voltage touch-up by repair_timing, 9 swaps; 35 nets lost their wires, sign-off stopped | +2.7 | | +4.5 (FF) | | | | [Leaf buffers at the tree stage, the repair without clock splits, and a threshold-voltage touch-up](r14_leaf_buffers_vt_swap.rst) |
 | run 20 swap | 21bfa84 on run 19's database | threshold-voltage touch-up, 3 swaps, every wire kept | +2.7 | | +4.5 (FF) | | | | [Leaf buffers at the tree stage, the repair without clock splits, and a threshold-voltage touch-up](r14_leaf_buffers_vt_swap.rst) |
-| run 20 sign-off | 21bfa84 tree, run 20's database | extracted, all corners and modes; routing, IR, clock, exception and record checks not ended when recorded | +2.7 | 0 | +4.5 (FF) | | DRC and LVS clean, 0 slew pins | | [Leaf buffers at the tree stage, the repair without clock splits, and a threshold-voltage touch-up](r14_leaf_buffers_vt_swap.rst) |
+| run 20 sign-off | 21bfa84 tree, run 20's database | extracted, all corners and modes; only the clock slew at TT fails (118.5 ps on 12 pins) | +2.7 | 0 | +4.5 (FF) | | routing, DRC and LVS clean, 0 slew pins | | [Leaf buffers at the tree stage, the repair without clock splits, and a threshold-voltage touch-up](r14_leaf_buffers_vt_swap.rst) |
 | CI test 16 | c89fa07 clean clone, 6 threads, beside run 16 | `.ci/run` to global placement, 10 of 10 checks pass in 23.6 min | | | | | | | [Repair on the final routes and the first whole detailed route](r10_whole_route.rst) |
 | CI test 17 | 5633b91 clean clone, 4 threads at nice 10, beside run 16's route and sign-off | `.ci/run` to global placement, 10 of 10 checks pass in 47.2 min | | | | | | | [First whole detailed route and its sign-off](r11_whole_route_signoff.rst) |
 | CI test 19 | 7a66bfe clean clone, 6 threads, beside run 17's scripts | `.ci/run` to global placement, 10 of 10 checks pass in 25.5 min | | | | | | | [Post-route repair on run 16's routes](r12_post_route_repair.rst) |
