@@ -77,3 +77,4 @@ These are the runs of the Zapateado-ZCE flow, each with the record that describe
 | CI test 16 | c89fa07 clean clone, 6 threads, beside run 16 | `.ci/run` to global placement, 10 of 10 checks pass in 23.6 min | | | | | | | [Repair on the final routes and the first whole detailed route](r10_whole_route.rst) |
 | CI test 17 | 5633b91 clean clone, 4 threads at nice 10, beside run 16's route and sign-off | `.ci/run` to global placement, 10 of 10 checks pass in 47.2 min | | | | | | | [First whole detailed route and its sign-off](r11_whole_route_signoff.rst) |
 | CI test 19 | 7a66bfe clean clone, 6 threads, beside run 17's scripts | `.ci/run` to global placement, 10 of 10 checks pass in 25.5 min | | | | | | | [Post-route repair on run 16's routes](r12_post_route_repair.rst) |
+| CI test 20 | 567ddd7 clean clone, 6 threads, beside run 20's sign-off | `.ci/run` to global placement, 10 of 10 checks pass in 22.6 min | | | | | | | [Leaf buffers at the tree stage, the repair without clock splits, and a threshold-voltage touch-up](r14_leaf_buffers_vt_swap.rst) |
