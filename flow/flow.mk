@@ -93,6 +93,34 @@ $(ZCE_BUILD)/8_eco.odb: $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/split_nets.tcl $(FLOW_DI
 $(ZCE_BUILD)/8_swap.odb: $(FLOW_DIR)/vtswap.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/8_eco.odb $(SDC_FILES) $(LIB_COPIES) $(FAST_LIB_COPIES)
 	$(OPENROAD) -no_init -exit -threads $(ZCE_THREADS) -log $(ZCE_BUILD)/8_swap.log $<
 
+# Run the touch-up once for each fault that its checks must catch
+# Each case runs in a scratch folder with links to the repaired database,
+# its parasitics and the Liberty copies, and must stop with its message.
+SWAP_SELF_TEST := $(ZCE_BUILD)/swap_selftest
+.PHONY: swap-selftest
+swap-selftest: $(ZCE_BUILD)/8_eco.odb $(LIB_COPIES) $(FAST_LIB_COPIES)
+	@failed=0; \
+	for case in "flavour:which is not a flavour of the same cell" \
+	            "instance:the swap removed instances" \
+	            "wire:connected nets have no wires after the swaps"; do \
+	    fault=$${case%%:*}; expect=$${case#*:}; dir=$(SWAP_SELF_TEST)/$$fault; \
+	    rm -rf $$dir; mkdir -p $$dir; \
+	    ln -s $(abspath $(ZCE_BUILD))/8_eco.odb $(abspath $(ZCE_BUILD))/8_eco.spef $(abspath $(ZCE_BUILD))/lib $$dir/; \
+	    echo "=== $$fault (must fail)"; \
+	    if ZCE_BUILD=$$dir ZCE_SWAP_FAULT=$$fault $(OPENROAD) -no_init -exit -threads $(ZCE_THREADS) \
+	        -log $$dir/8_swap.log scripts/vtswap_selftest.tcl > $$dir/run.log 2>&1; then \
+	        echo "FAIL  $$fault: the touch-up passed its bad input, log $$dir/run.log"; failed=1; \
+	    elif grep -q -- "$$expect" $$dir/run.log; then \
+	        echo "PASS  $$fault: $$(grep -m 1 'self-test:' $$dir/run.log); stopped with: $$(grep -m 1 -- "$$expect" $$dir/run.log)"; \
+	    else \
+	        tail -n 5 $$dir/run.log; \
+	        echo "FAIL  $$fault: the touch-up stopped without '$$expect', log $$dir/run.log"; failed=1; \
+	    fi; \
+	    test ! -e $$dir/8_swap.odb || { echo "FAIL  $$fault: the touch-up wrote a database"; failed=1; }; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "FAIL  swap self-test"; exit 1; fi; \
+	echo "PASS  swap self-test: each check stops the touch-up on its fault"
+
 # finish.tcl writes the database, the DEF and the GDS in one run
 $(ZCE_BUILD)/final.odb $(ZCE_BUILD)/final.gds &: $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/8_swap.odb $(SDC_FILES)
 	$(OPENROAD) -no_init -exit -threads $(ZCE_THREADS) -log $(ZCE_BUILD)/9_finish.log $<

@@ -48,6 +48,7 @@ check slvt make slvt
 check port-clocks make port-clocks
 check bank-slack make bank-slack
 check figures-self-test make figures-self-test
+check swap-self-test make swap-selftest
 
 # Measure the drain read latency from every bank
 check drain-latency make drain-latency
