@@ -3,6 +3,12 @@
 
 set -u
 cd "$(dirname "$0")/.."
+# The sign-off command compares a release with the recorded figures, so
+# the record is written in a run of its own
+if [ -n "${ZCE_SIGNOFF_RECORD:-}" ] && [ -n "${ZCE_SIGNOFF_RELEASE:-}" ]; then
+    echo "ZCE_SIGNOFF_RECORD and ZCE_SIGNOFF_RELEASE go in separate runs: record first, then release"
+    exit 2
+fi
 mkdir -p build/signoff-all
 verdicts=()
 
@@ -26,7 +32,8 @@ check flow make final
 # It runs beside the project's checks below, which take one or two threads
 # each, so that they do not add half an hour to the run.
 # ZCE_SIGNOFF_RECORD=1 also writes the run's figures to runs/signoff.csv,
-# and ZCE_SIGNOFF_RELEASE=1 applies the release bars.
+# and ZCE_SIGNOFF_RELEASE=1 applies the release bars and compares the
+# figures with that file.
 echo "=== signoff: started in the background"
 rm -f build/signoff-all/signoff.status
 ( signoff run signoff/zce.toml -j 12 ${ZCE_SIGNOFF_RECORD:+--record} ${ZCE_SIGNOFF_RELEASE:+--release} \
