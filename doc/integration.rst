@@ -200,7 +200,7 @@ Power
 
 The block's supply pins are its M9 straps, VDD and VSS, which run north to south, 16 shapes of each net. One pair of straps crosses each macro. Your grid must connect to all of them.
 
-The block takes 3% of the supply on each rail as its share of the static IR-drop limit (21 mV at the typical 0.7 V), counted from its M9 straps, with 3.5 mW for each staging macro and 1.5 mW for each other macro. The drop of your grid down to those straps adds to this, so it must stay within what your chip limit leaves after the block's 3%. In run 20 the sign-off IR check read 2.11% on VDD and 2.81% on VSS, with both nets fed over their 16 M9 shapes at 168.1 mW (run 17: 2.10% and 2.82%). Those figures are estimates, because the macro power is assumed and the macros have typical views only.
+The block takes 3% of the supply on each rail as its share of the static IR-drop limit (21 mV at the typical 0.7 V), counted from its M9 straps, with 3.5 mW for each staging macro and 1.5 mW for each other macro. The drop of your grid down to those straps adds to this, so it must stay within what your chip limit leaves after the block's 3%. In run 21 the sign-off IR check read 2.22% on VDD and 2.88% on VSS, with both nets fed over their 16 M9 shapes at 168.4 mW (run 20: 2.11% and 2.81%). Those figures are estimates, because the macro power is assumed and the macros have typical views only.
 
 Hand-off views
 --------------
@@ -266,17 +266,17 @@ The timing models hold the functional mode with ``test_mode`` and ``scan_en`` at
 
 The SRAM macros have only a typical timing view, which both models use with the 10% derate of the constraints. Every path through a macro in either model is therefore an estimate.
 
-The IR report is the flow's own analysis, not the sign-off figure. It takes the macro powers of the specification (62 mW in all) and the activity of the testbench's ``workload`` test, simulated on the hand-off netlist with ``test_mode`` and ``scan_en`` held at 0 (``make workload-activity``, 11,021 cycles, 10,381.5 ns). The VCD of that run annotates every pin, but it holds only two changes of ``clk``, so the clock trees take the full rate of their SDC clocks, even behind a closed clock gate, which overstates the clock power. On run 20's database the report reads 2.09% on VDD and 2.75% on VSS of 0.63 V at 100.0 mW (run 17: 2.08% and 2.75%), against sign-off's 2.11% and 2.81% of 0.7 V at 168.1 mW on its own workload run in run 20. With the timer's default activity, as before, it read 6.25% and 4.60% at 191.0 mW. Both are estimates, and the block is held to the sign-off figure.
+The IR report is the flow's own analysis, not the sign-off figure. It takes the macro powers of the specification (62 mW in all) and the activity of the testbench's ``workload`` test, simulated on the hand-off netlist with ``test_mode`` and ``scan_en`` held at 0 (``make workload-activity``, 11,021 cycles, 10,381.5 ns). The VCD of that run annotates every pin, but it holds only two changes of ``clk``, so the clock trees take the full rate of their SDC clocks, even behind a closed clock gate, which overstates the clock power. On run 21's database the report reads 2.19% on VDD and 2.81% on VSS of 0.63 V at 101.0 mW (run 20: 2.09% and 2.75%), against sign-off's 2.22% and 2.88% of 0.7 V at 168.4 mW on its own workload run in run 21. With the timer's default activity, as before, it read 6.25% and 4.60% at 191.0 mW. Both are estimates, and the block is held to the sign-off figure.
 
-Results of run 20
+Results of run 21
 -----------------
 
-These two tables hold the figures of run 20. That run is run 16's route (the first whole route) after the post-route repair and the threshold-voltage touch-up, in the tree of commit 21bfa84. The design is not signed off, so they are not yet the final figures. The run is recorded in *Leaf buffers at the tree stage, the repair without clock splits, and a threshold-voltage touch-up*.
+These two tables hold the figures of run 21, the release run: the whole flow from a clean checkout of commit 39f4f5b, with the leaf buffers of the tree stage, the post-route repair and the threshold-voltage touch-up. The run is recorded in *Release run from a clean checkout*.
 
 Drain latency per bank
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make drain-latency`` runs the latency test of the testbench on the RTL and on the scan-inserted netlist of ``final.odb`` (test controls held off). For every staging read that a drain issues, it checks that the read word is valid at the drain port exactly ``L`` cycles later, and it reports ``L`` per bank. It fails if a bank is over 8 cycles, if the banks differ, or if any word at the port in that cycle is not the one read. The table gives run 20, with 256 timed reads per bank in each simulation. Runs 16 and 17 gave the same 6 cycles in every bank.
+``make drain-latency`` runs the latency test of the testbench on the RTL and on the scan-inserted netlist of ``final.odb`` (test controls held off). For every staging read that a drain issues, it checks that the read word is valid at the drain port exactly ``L`` cycles later, and it reports ``L`` per bank. It fails if a bank is over 8 cycles, if the banks differ, or if any word at the port in that cycle is not the one read. The table gives run 21, with 256 timed reads per bank in each simulation. Runs 16, 17 and 20 gave the same 6 cycles in every bank.
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +339,7 @@ Worst slack per bank
 
 ``make bank-slack`` times ``final.odb`` with ``final.spef`` in ``func`` mode, in one session at SS (setup and hold) and one at FF (hold), and reports for each staging bank the worst slack of its request and return paths in ``build/zce/reports/bank_slack.txt``. The request columns cover every path into the bank's input registers (``input_store``, ``input_read``, ``input_read_address``, ``hold_address``, ``hold_data``), the enable of its hold clock gate and its SRAM's input pins. The return columns cover the paths into ``read_owner``, from the SRAM read data and ``read_owner`` into the egress group registers, and from those registers to the drain input registers, a stage that the four banks of a group share. The hold columns include the scan inputs of these registers, which sign-off also times. A figure marked with an asterisk ends at an SRAM pin, whose view is typical only, so it is an estimate.
 
-The table gives run 20. Setup and hold are met on every path. The worst request hold at FF is +4.5 ps (bank 3), and the worst return hold at FF is +8.9 ps (banks 12 to 15). The return paths of banks 12 to 15 have the least setup slack, down to +51.9 ps at bank 13. In run 16, before the repair, hold at FF missed in eleven banks, down to -17.7 ps at bank 9's SRAM write data.
+The table gives run 21, the release run. Setup and hold are met on every path. The worst request hold at FF is +4.4 ps at bank 14's SRAM pins, an estimate. The worst return hold at FF is +9.0 ps (bank 14). The least setup slack is +84.2 ps on bank 14's return paths and +87.4 ps on bank 15's request paths. In run 20 the worst request hold at FF was +4.5 ps (bank 3) and the worst return setup +51.9 ps (bank 13). In run 16, before the post-route repair, hold at FF missed in eleven banks, down to -17.7 ps at bank 9's SRAM write data.
 
 .. list-table::
    :header-rows: 1
@@ -353,114 +353,114 @@ The table gives run 20. Setup and hold are met on every path. The worst request 
      - Return hold SS (ps)
      - Return hold FF (ps)
    * - 0
-     - 155.4
-     - 30.6
-     - 9.7
-     - 143.3
-     - 58.2
-     - 10.8
+     - 118.1
+     - 32.0
+     - 9.1
+     - 101.3
+     - 66.0
+     - 14.6
    * - 1
-     - 221.6
-     - 30.3
-     - 9.7*
-     - 134.6
-     - 42.9
-     - 10.8
-   * - 2
-     - 143.8
-     - 32.9
-     - 8.9*
-     - 139.3
-     - 42.9
-     - 10.8
-   * - 3
-     - 144.7
-     - 33.1
-     - 4.5
-     - 136.7
-     - 42.3
-     - 10.8
-   * - 4
-     - 255.1
-     - 32.6
-     - 10.1
-     - 210.2
-     - 41.1
-     - 9.7
-   * - 5
-     - 196.7
-     - 33.0
-     - 8.9
-     - 296.3
-     - 35.7
-     - 9.7
-   * - 6
-     - 165.3
-     - 34.1
-     - 10.3
-     - 291.8
-     - 39.9
-     - 9.7
-   * - 7
-     - 89.7
-     - 32.2
-     - 10.5
-     - 287.6
-     - 40.5
-     - 9.7
-   * - 8
-     - 190.0
-     - 33.5
-     - 10.7
-     - 284.7
-     - 40.4
-     - 9.4
-   * - 9
-     - 190.6
-     - 33.9
-     - 9.2
-     - 239.2
-     - 46.0
-     - 9.4
-   * - 10
-     - 217.0
-     - 34.4
-     - 10.1
-     - 151.3
-     - 33.5
-     - 9.4
-   * - 11
-     - 170.5
-     - 32.8
-     - 10.2
-     - 229.5
-     - 40.5
-     - 9.4
-   * - 12
-     - 215.5
-     - 34.5
-     - 6.7*
-     - 57.6
-     - 43.0
-     - 8.9
-   * - 13
-     - 155.8
-     - 34.1
-     - 9.7
-     - 51.9
-     - 40.8
-     - 8.9
-   * - 14
-     - 132.5
-     - 34.1
-     - 9.2*
-     - 55.8
-     - 27.3
-     - 8.9
-   * - 15
-     - 139.6
-     - 32.7
-     - 7.4
-     - 55.1
+     - 222.9
+     - 31.6
+     - 8.4*
+     - 92.6
      - 42.1
+     - 14.6
+   * - 2
+     - 101.9
+     - 32.4
+     - 8.4*
+     - 98.2
+     - 42.7
+     - 14.6
+   * - 3
+     - 103.2
+     - 30.7
      - 8.9
+     - 93.8
+     - 43.6
+     - 14.6
+   * - 4
+     - 268.2
+     - 34.1
+     - 10.2
+     - 225.3
+     - 41.3
+     - 11.2
+   * - 5
+     - 143.6
+     - 33.6
+     - 10.4
+     - 304.5
+     - 38.6
+     - 11.2
+   * - 6
+     - 170.2
+     - 30.6
+     - 10.3
+     - 295.9
+     - 40.3
+     - 11.2
+   * - 7
+     - 101.9
+     - 27.6
+     - 8.3
+     - 271.5
+     - 41.4
+     - 11.2
+   * - 8
+     - 223.3
+     - 33.4
+     - 10.7
+     - 281.4
+     - 40.3
+     - 12.0
+   * - 9
+     - 214.2
+     - 33.4
+     - 10.9
+     - 249.3
+     - 49.2
+     - 12.0
+   * - 10
+     - 200.1
+     - 33.1
+     - 9.6
+     - 172.1
+     - 33.3
+     - 12.0
+   * - 11
+     - 185.2
+     - 31.9
+     - 9.7
+     - 225.6
+     - 40.6
+     - 12.0
+   * - 12
+     - 217.5
+     - 31.2
+     - 7.4*
+     - 90.6
+     - 42.6
+     - 11.7
+   * - 13
+     - 196.0
+     - 32.9
+     - 8.4
+     - 85.8
+     - 40.9
+     - 11.7
+   * - 14
+     - 126.2
+     - 33.9
+     - 4.4*
+     - 84.2
+     - 26.7
+     - 9.0
+   * - 15
+     - 87.4
+     - 32.9
+     - 6.9*
+     - 86.6
+     - 42.9
+     - 11.7

@@ -4,31 +4,29 @@ Zapateado-ZCE is the zone copy engine of a ZNS NVMe SSD controller. It executes 
 
 The interface is specified in [*Zapateado-ZCE interface*](doc/interface.rst), the design in [*Zapateado-ZCE specification*](doc/specification.rst) and the integration in [*Zapateado-ZCE integration notes*](doc/integration.rst). [*Runs*](runs/README.md) lists the runs of the flow and their records.
 
-![Routed layout of run 16](runs/final_layout.png)
+![Routed layout of run 21](runs/final_layout.png)
 
-The picture shows the routed GDS of run 16 (commit 097ce2b), drawn by `make layout-picture`. The 16 staging bank SRAMs (B0 to B15) are placed along the north edge, and the zone tables and the extent queue halves in the middle. The routed logic shows as a pale tint.
+The picture shows the routed GDS of run 21, the release run (commit 39f4f5b from a clean checkout), drawn by `make layout-picture`. The 16 staging bank SRAMs (B0 to B15) are placed along the north edge, and the zone tables and the extent queue halves in the middle. The routed logic shows as a pale tint.
 
 ## Status
 
-The design is not signed off. The best routed database is run 20's.
+The design is not signed off, and release 1.0 has not been made. The best routed database is run 21's, the release run.
 
-Run 16 builds commit 097ce2b from synthesis on a clean build folder, routes every iteration of detailed routing and runs the whole `signoff run` in both modes at the slow, typical and fast corners. It is recorded in [*First whole detailed route and its sign-off*](runs/r11_whole_route_signoff.rst). Runs 17 to 20 add the post-route repair to run 16's routed database. Run 17 is recorded in [*Post-route repair on run 16's routes*](runs/r12_post_route_repair.rst) and run 18 in [*Net splits in the post-route repair*](runs/r13_net_splits.rst).
+Run 21 builds commit 39f4f5b from synthesis on an empty build folder, at the pinned thread counts, and takes the leaf buffers of the tree stage (commit cfb96b9) through routing for the first time. Its post-route repair ended with 0 router violations, and the touch-up left setup at +2.9 ps on the flow's own timing. Its sign-off (`signoff run --record`, commit 4d7043e) ended SIGNOFF FAIL: 26 groups pass, and slack and electrical fail on four slack items and one slew pin. The clock slew at TT now passes at 57.2 ps. The run is recorded in [*Release run from a clean checkout*](runs/r15_release_run.rst), and its figures are in `runs/signoff.csv`.
 
-Run 19 is the repair of commit 9bfcba5, with the net splits and without clock splits. Its detailed route ended with 0 violations and left setup at -4.1 ps on one endpoint. Run 20 adds the threshold-voltage touch-up of commit 21bfa84 (3 cells swapped to SLVT) and is signed off in that tree. In its sign-off every check passes except the clock slew at TT, which fails on 12 flops because run 20 keeps run 16's clock tree. That includes setup, hold, slew, routing, DRC, LVS and IR drop at every corner and in both modes. The run's verdict was SIGNOFF FAIL, because routing, slack and record also failed on pending rows with nothing left under them. Those rows are now removed, and its figures are in `runs/signoff.csv`. Runs 19 and 20 and the tree-stage fix for the clock slew (commit cfb96b9, judged up to the repair stage) are recorded in [*Leaf buffers at the tree stage, the repair without clock splits, and a threshold-voltage touch-up*](runs/r14_leaf_buffers_vt_swap.rst).
-
-| check | run 16 | run 20 |
+| check | run 20 | run 21 |
 |---|---|---|
-| detailed route | 0 violations after 29 iterations, 135.4 min | 0 violations after 27 iterations, 133.9 min at 12 threads, in the repair (run 19) |
-| routing, LVS | 0 violations, 0 shorts, 0 open nets | 0 violations, 0 shorts, 0 open nets; LVS clean |
-| DRC beyond the stock rules | none (deck on 166 of 828 windows) | none (deck on 166 of 828 windows) |
-| setup at SS | -7.2 ps on 5 endpoints (TNS -14.7 ps) | +2.7 ps |
-| hold at SS / TT / FF, `func` | -2.3 / -8.7 / -21.0 ps | +14.8 / +10.8 / +4.5 ps |
-| hold at SS / TT / FF, `shift` | -4.2 / -8.7 / -17.7 ps | +10.2 / +8.1 / +4.5 ps |
-| slew | 207 pins over 320 ps at SS, worst 555 ps | none over the limit at any corner |
-| clock slew at TT | 118.6 ps against 60 ps on 12 pins | 118.5 ps on the same 12 pins |
-| static IR drop (estimates) | 2.10% on VDD, 2.64% on VSS | 2.11% on VDD, 2.81% on VSS |
+| post-route detailed route | 0 violations after 27 iterations, 133.9 min at 12 threads (run 19) | 0 violations after 51 iterations, 102.1 min at 14 threads |
+| routing, LVS | 0 violations, 0 shorts, 0 open nets; LVS clean | 0 violations, 0 shorts, 0 of 113,777 nets open; LVS clean |
+| DRC beyond the stock rules | none (deck on 166 of 828 windows) | none (3 of 3 items) |
+| setup at SS, `func` | +2.7 ps | -15.4 ps on 10 endpoints, from the input port `desc_tvalid` |
+| hold at SS / TT / FF, `func` | +14.8 / +10.8 / +4.5 ps | +14.9 / +12.1 / +3.6 ps |
+| hold at SS / TT / FF, `shift` | +10.2 / +8.1 / +4.5 ps | -12.1 / -3.3 / -1.3 ps, from `s_axil_wdata` |
+| slew | none over the limit at any corner | 339.4 ps against 320 ps on one pin at SS (`_101974_/Y`) |
+| clock slew at TT | 118.5 ps against 60 ps on 12 pins | 57.2 ps, 0 of 23,564 pins over |
+| static IR drop (estimates) | 2.11% on VDD, 2.81% on VSS | 2.22% on VDD, 2.88% on VSS |
 
-The project's scripts pass on run 20. They cover the floorplan check, the scan shift simulation (16 chains), the reset X-check, the SLVT share (1.59%), the port clocks, the per-bank slack, the drain latency (6 cycles from every bank on the RTL and the scan netlist), the hand-off and the self-tests. The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench, the mutation check and the coverage check under `signoff`. Each miss is listed in `signoff/pending` with its figure.
+The project's scripts pass on run 21. They cover the floorplan check, the scan shift simulation (16 chains), the reset X-check, the SLVT share (1.92%), the port clocks, the per-bank slack, the drain latency (6 cycles from every bank on the RTL and the scan netlist), the hand-off and the self-tests, the touch-up's among them. The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench, the mutation check and the coverage check under `signoff`. Each miss is listed in `signoff/pending` with its figure.
 
 RTL freeze is declared at commit 19015b3. That commit gives the register access from `lite_clk` two core cycles, which the global route of run 7 called for (-320.6 ps on those paths in one cycle). From now on an RTL change needs a reason from a report, a review finding or a failing test.
 
@@ -40,36 +38,39 @@ The design is flat, so there is no timing across a hierarchy to check.
 
 | item | state |
 |---|---|
-| Clock slew | Run 20 reads 118.5 ps at TT against 60 ps on 12 flops, the only check that fails. They hang on one leaf net of link 0's `head_clk` tree and one of bank 14's `hold_clk` tree, whose buffers stand 60 to 74 um from them. Commit cfb96b9 gives such flops a copy of their leaf buffer nearby at the tree stage. On run 16's placement this took those pins from up to 130.0 ps to under 45 ps in the estimate at the repair stage. The worst flop there is at 61.4 ps, on a completion-record leaf that the change left alone and that routed at 46.9 ps in run 17. The change has not yet run through routing. |
-| Setup margin | Routing every net again after the repair cost 16.2 ps on one path in run 19, against 8.2 ps in run 17. The threshold-voltage touch-up took the last miss from -4.1 to +2.7 ps without moving a wire. The worst path left then has no cell with a faster flavour. |
-| Cell count | Synthesis gives 94,548 cells against an estimate of about 50,000, and the sign-off counts 84,958 logic cells (buffers and ties aside) against the specification's limit of 100,000. Run 20 has 111,468 standard cells. |
-| Run time | The post-route repair routes every net again (133.9 minutes at 12 threads in run 19), so the first detailed route stops after one iteration. Sign-off took about 93 minutes in run 20. A whole `make signoff` from a clean checkout is estimated at about 6 hours from the stage times of runs 16, 19 and 20, and has not run with the repair. CI took 23.6 minutes at 6 threads in CI test 16 and 25.5 minutes in CI test 19 (beside run 17's scripts) against an aim of 20. |
-| Release | Release 1.0 has not been made. It needs a clean-checkout `make signoff` of the release commit. |
+| Setup at SS on input ports | -15.4 ps on 10 endpoints from `desc_tvalid` in run 21's sign-off, where the flow read +2.9 ps. The post-route repair and the touch-up read the constraints before the parasitics and with two corners loaded, so `at_mean_arrival` gives them another reference register for the input ports than the sign-off's session at SS. The touch-up is to time the ports as the sign-off does, and then swap the LVT cells of the shared front of these paths. |
+| Hold in `shift` | -12.1 / -3.3 / -1.3 ps at SS / TT / FF from `s_axil_wdata` to `u_regs.access_write_data` in run 21. In `shift` the lite registers take `core_clk` through the lite delay buffers, and a leaf buffer copy of the tree stage adds 28.7 ps to their capture clock. No stage repairs hold in `shift`. |
+| Slew | 339.4 ps against 320 ps at `_101974_/Y` (an INVx1 into bank 8's SRAM) in run 21. The post-route repair meets slew before it routes again, and no later stage repairs slew. |
+| Clock gate clock pins | A study script outside the repository reads clock-gate clock pins over 60 ps at TT in runs 20 and 21, up to 153.2 ps at `gen_drain[1].u_drain.u_input_gate`. The sign-off's clock-slew figure counts register clock pins only (23,564), so these pins are in no check. The leaf buffer copies of the tree stage group flops only. |
+| Setup margin | Routing every net again after the repair cost 16.2 ps on one path in run 19. The touch-up took run 21 from +1.1 to +2.9 ps with one swap on the flow's timing. |
+| Cell count | Synthesis gives 94,548 cells against an estimate of about 50,000, and the sign-off counts 84,958 logic cells (buffers and ties aside) against the specification's limit of 100,000. Run 21 has 111,933 standard cells. |
+| Run time | Run 21 took 214.4 minutes from synthesis to the GDS at the pinned thread counts. Its sign-off command took 85.2 minutes, so a whole `make signoff` comes to about 5.0 hours. The post-route repair still routes every net again (102.1 minutes). CI took 19.6 minutes in CI test 21. |
+| Release | Release 1.0 has not been made. The release run (`ZCE_SIGNOFF_RELEASE=1 make signoff`) compares the figures with `runs/signoff.csv`, so it follows a recorded run with no miss open. |
 
 ## Targets and measured results
 
-Figures from placement have ideal clocks and placement parasitics. Those that rest on the typical-only views of the SRAM macros are estimates. The figures of run 16 are recorded in *First whole detailed route and its sign-off*, those of run 17 in *Post-route repair on run 16's routes*, and those of runs 19 and 20 in *Leaf buffers at the tree stage, the repair without clock splits, and a threshold-voltage touch-up*.
+Figures from placement have ideal clocks and placement parasitics. Those that rest on the typical-only views of the SRAM macros are estimates. The figures of run 16 are recorded in *First whole detailed route and its sign-off*, those of run 17 in *Post-route repair on run 16's routes*, and those of runs 19 and 20 in *Leaf buffers at the tree stage, the repair without clock splits, and a threshold-voltage touch-up*, and those of run 21 in *Release run from a clean checkout*.
 
 | target | specification | measured | commit and run |
 |---|---|---|---|
 | Core clock | 943 ps (1.06 GHz) at SS | WNS +1.74 ps, TNS 0 at 941.6 ps after placement with port buffers (estimate) | 097ce2b, run 16 |
-| Core clock, routed and extracted | 943 ps at SS, setup and hold | Setup +2.7 ps at SS. Hold +14.8 / +10.8 / +4.5 ps at SS / TT / FF in `func` and +10.2 / +8.1 / +4.5 ps in `shift`, after the post-route repair and the threshold-voltage touch-up (estimates, since paths through the SRAMs use their typical views). Run 16 without the repair: setup -7.2 ps, hold at FF -21.0 ps. | 21bfa84 tree, run 20 (repair of 9bfcba5, run 19) |
+| Core clock, routed and extracted | 943 ps at SS, setup and hold | Run 21: setup -15.4 ps at SS on 10 endpoints from `desc_tvalid`. Hold +14.9 / +12.1 / +3.6 ps at SS / TT / FF in `func`, and -12.1 / -3.3 / -1.3 ps in `shift` from `s_axil_wdata`. Run 20: setup +2.7 ps, hold +4.5 ps at FF in both modes. These are estimates, since paths through the SRAMs use their typical views. | 4d7043e sign-off of run 21 (39f4f5b build); 21bfa84 tree, run 20 |
 | Core clock after the tree | 943 ps at SS, setup and hold | Setup -5.0 ps and hold +8.1 ps after the tree, with 3,165 hold buffers (estimates). Then -270.2 ps on global-route parasitics and -23.6 ps after the repair stage. | 097ce2b, run 16 |
 | Setup / hold uncertainty | 28 ps / 8 ps | in the constraints, plus 50 ps between the clocks | 6f916ce |
 | Port budgets | as in *Zapateado-ZCE integration notes*, section Timing budgets | constraints pass `signoff --early` (sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3) | 4fbefb4, early run on the run 7 placement |
 | Outline | 1.6:1, long edge south, 52% starting utilization | core 343.44 x 213.84 um (1.606:1), 52.3%, die 352.08 x 222.48 um, from the frozen RTL | 19015b3, run 8 floorplan |
 | Bank pin channels | at least 4 um | 9.456 um each, 0.27 um left east of the row | b581aec, run 6 |
 | Signal layers | M2 to M7, power to M9 | Signals on M2 to M7 in the whole route (0 nets above M7, 73,312 um of 1,710,182 um on M7). M7 also carries supply straps under the M9 straps. | 097ce2b, run 16 |
-| Routing, DRC, LVS | clean, and no DRC class beyond those of a stock ASAP7 block | Run 16: 0 router violations, 0 shorts and opens, no DRC error outside the 17 rules that stock blocks break (deck on 166 of 828 windows). Run 20, after the post-route repair: 0 router violations, 0 shorts and opens, DRC with no class beyond the stock rules and LVS clean. | 097ce2b, run 16; 21bfa84, run 20 |
-| Slew and clock slew | 320 ps, and 60 ps on clock pins at TT | No pin over the slew limit at any corner. Clock slew 118.5 ps on 12 of 23,564 clock pins at TT | 21bfa84 tree, run 20 |
-| SLVT share | at most 25% of cells | 1.59% of run 20 (1,767 of 111,468 standard cells, `scripts/check_slvt.py` on final.def) | 21bfa84 tree, run 20 |
-| Static IR drop | within 3% per rail | 2.11% on VDD and 2.81% on VSS, fed over the 16 M9 pin shapes of each net, at 168.1 mW on the workload run. These are estimates, because the macro power is the locked figure. | 21bfa84 tree, run 20 |
-| Drain read latency | at most 8 cycles, equal for every bank | 6 cycles from every bank on the RTL and on the scan netlist of run 20 (`make drain-latency`, 256 timed reads per bank), and on the testbench | 21bfa84 tree, run 20, *Zapateado-ZCE integration notes* |
+| Routing, DRC, LVS | clean, and no DRC class beyond those of a stock ASAP7 block | Run 21: 0 router violations, 0 shorts, 0 of 113,777 nets open, DRC deck passes (258 rules), LVS clean. Run 16: no DRC error outside the 17 rules that stock blocks break (deck on 166 of 828 windows). | 39f4f5b, run 21; 097ce2b, run 16 |
+| Slew and clock slew | 320 ps, and 60 ps on clock pins at TT | Slew: one pin over at SS, `_101974_/Y` at 339.4 ps, none at TT and FF. Clock slew 57.2 ps at TT, 0 of 23,564 register clock pins over (run 20: 118.5 ps on 12 pins). | 39f4f5b, run 21 |
+| SLVT share | at most 25% of cells | 1.92% of run 21 (2,147 of 111,933 standard cells, `scripts/check_slvt.py` on final.def) | 39f4f5b, run 21 |
+| Static IR drop | within 3% per rail | 2.22% on VDD and 2.88% on VSS, fed over the 16 M9 pin shapes of each net, at 168.4 mW on the workload run. These are estimates, because the macro power is the locked figure. | 39f4f5b, run 21 |
+| Drain read latency | at most 8 cycles, equal for every bank | 6 cycles from every bank on the RTL and on the scan netlist of run 21 (`make drain-latency`, 256 timed reads per bank), and on the testbench | 39f4f5b, run 21, *Zapateado-ZCE integration notes* |
 | Drain throughput | 257 cycles per block per port | 257.00 on the workload run, and in every phase of two_links | 6f916ce, testbench workload and two_links runs |
 | Back-to-back same-zone reservations | consecutive cycles | same_zone run passes | 6f916ce, testbench |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches | 097ce2b, run 16 sign-off |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | 097ce2b, run 16 sign-off |
-| Cells | about 50,000 (the specification's limit is 100,000) | 94,548 synthesized, 84,958 logic cells in the sign-off's count, and 111,468 standard cells in run 20, which took 3,165 hold buffers at the tree stage and 3,867 in the post-route repair | 21bfa84 tree, run 20 |
+| Cells | about 50,000 (the specification's limit is 100,000) | 94,548 synthesized, 84,958 logic cells in the sign-off's count, and 111,933 standard cells in run 21, which took 3,076 hold buffers at the tree stage and 3,152 in the post-route repair | 39f4f5b, run 21 |
 
 ## Tools
 
@@ -87,7 +88,7 @@ You need the machine's `signoff` command, which is the sign-off (only SIGNOFF PA
 | `make final` | Runs the clock trees, global route, the repair stage, a first detailed route for extraction (its first iteration only), the post-route repair, the threshold-voltage touch-up, filler, extraction and the GDS into `build/zce/`. |
 | `make eco` | Runs the post-route repair on `8_route.odb` into `8_eco.odb`. It extracts the routes and times SS and FF in one session. It buffers the slow loads of every signal net with a pin over 288 ps on the extracted parasitics (`flow/split_nets.tcl`). It then repairs slew, load and setup (12 ps margin) at SS and hold (10 ps margin) at FF, legalizes the changed cells, takes the wires off every signal net and routes the whole design again from its guides. `make final` reads its result. |
 | `make swap` | Reads `8_eco.odb` with the parasitics extracted from its routes (`8_eco.spef`) and, while setup at SS is under 5 ps, swaps the combinational cell with the longest stage on the worst path to its SLVT flavour (`flow/vtswap.tcl`). The flavours share footprint and pins, so no wire moves. It stops if anything else changes or a net loses its wires, and writes `8_swap.odb`, which `make final` reads. `make swap-selftest` runs the stage three times on `8_eco.odb` with a fault that one of its checks must catch (another drive strength instead of a flavour, a deleted instance, a net without wires). Each run must stop with that check's message and write no database. |
-| `make signoff` | Builds every stage to GDS, then starts `signoff run signoff/zce.toml -j 12` and, beside it, runs the floorplan check, the scan shift simulation, the reset X-check, the three figure checks and their self-test, the touch-up's self-test, the drain latency check and the hand-off with their self-tests. It prints one summary of their verdicts. `ZCE_SIGNOFF_RECORD=1` writes the run's figures to `runs/signoff.csv`. `ZCE_SIGNOFF_RELEASE=1` applies the release bars and compares the figures with that file, so it goes in a later run than the record (the sign-off command refuses both in one run). Run 16 took 5 hours 24 minutes from synthesis to the summary, with a whole detailed route of 135 minutes and without the post-route repair. `ZCE_DROUTE_END_ITER=0` stops the detailed route of the post-route repair after its first iteration, for development only. |
+| `make signoff` | Builds every stage to GDS, then starts `signoff run signoff/zce.toml -j 12` and, beside it, runs the floorplan check, the scan shift simulation, the reset X-check, the three figure checks and their self-test, the touch-up's self-test, the drain latency check and the hand-off with their self-tests. It prints one summary of their verdicts. `ZCE_SIGNOFF_RECORD=1` writes the run's figures to `runs/signoff.csv`. `ZCE_SIGNOFF_RELEASE=1` applies the release bars and compares the figures with that file, so it goes in a later run than the record (the sign-off command refuses both in one run). Run 21 took 214.4 minutes from synthesis to the GDS, with the post-route repair, and its sign-off command 85.2 minutes, about 5 hours in all. `ZCE_DROUTE_END_ITER=0` stops the detailed route of the post-route repair after its first iteration, for development only. |
 | `make scan-sim`, `make reset-xcheck` | Run the scan shift simulation on a database and the four-state reset simulation on the synthesized netlist. |
 | `make slvt`, `make port-clocks`, `make bank-slack` | Report the SLVT share of `final.def`, the clock arrivals and skew at the port registers, and the worst setup (SS) and hold (SS and FF, one session per corner) slack of the request and return paths of each staging bank on `final.odb` with `final.spef`. The reports go to `build/zce/reports/`. `FIGURES_OPTIONS=--placement-parasitics` times a development database, and its figures are not sign-off figures. |
 | `make drain-latency` | Measures the drain read latency from every bank on the RTL and on the scan netlist of `final.odb` (`LATENCY_DB` names another database) and prints one line per bank. `make drain-latency-self-test` runs it on a late bank and on a recorded uneven log, where it must fail. |

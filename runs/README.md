@@ -78,3 +78,13 @@ These are the runs of the Zapateado-ZCE flow, each with the record that describe
 | CI test 17 | 5633b91 clean clone, 4 threads at nice 10, beside run 16's route and sign-off | `.ci/run` to global placement, 10 of 10 checks pass in 47.2 min | | | | | | | [First whole detailed route and its sign-off](r11_whole_route_signoff.rst) |
 | CI test 19 | 7a66bfe clean clone, 6 threads, beside run 17's scripts | `.ci/run` to global placement, 10 of 10 checks pass in 25.5 min | | | | | | | [Post-route repair on run 16's routes](r12_post_route_repair.rst) |
 | CI test 20 | 567ddd7 clean clone, 6 threads, beside run 20's sign-off | `.ci/run` to global placement, 10 of 10 checks pass in 22.6 min | | | | | | | [Leaf buffers at the tree stage, the repair without clock splits, and a threshold-voltage touch-up](r14_leaf_buffers_vt_swap.rst) |
+| run 21 place | 39f4f5b clean checkout, 8 threads | placement | +1.74 | 0.0 | not timed | not recorded | not run | not recorded | [Release run from a clean checkout](r15_release_run.rst) |
+| run 21 cts | same checkout | clock tree, 38 leaf buffer copies and 4 moves | -6.6 | -22.8 | +8.1 | not run | not run | not recorded | [Release run from a clean checkout](r15_release_run.rst) |
+| run 21 groute | same checkout | global route | -219.9 | -43,456.0 | -1.1 | 0 | not run | not recorded | [Release run from a clean checkout](r15_release_run.rst) |
+| run 21 grepair | same checkout | repair after global route | -25.4 | -97.9 | +8.7 | 0 | not run | not recorded | [Release run from a clean checkout](r15_release_run.rst) |
+| run 21 route | same checkout, 14 threads | first detailed route, its first iteration only | | | | | 39,422 (router) | | [Release run from a clean checkout](r15_release_run.rst) |
+| run 21 eco | same checkout, 14 threads | post-route repair, whole detailed route of 109,497 nets in 102.1 min | +1.1 | | +3.6 (FF) | | 0 (router) | | [Release run from a clean checkout](r15_release_run.rst) |
+| run 21 swap | same checkout | threshold-voltage touch-up, 1 swap | +2.9 | | +3.6 (FF) | | | | [Release run from a clean checkout](r15_release_run.rst) |
+| swap self-test | 05fec83 on run 20's database | `make swap-selftest`, each of three faults stops the touch-up | | | | | | | [Release run from a clean checkout](r15_release_run.rst) |
+| CI test 21 | 05fec83 clean clone, 6 threads, beside run 21's placement | `.ci/run` to global placement, 10 of 10 checks pass in 19.6 min | | | | | | | [Release run from a clean checkout](r15_release_run.rst) |
+| run 21 sign-off | 4d7043e on run 21's build | extracted, all corners and modes, `--record`; slack and electrical fail, clock slew at TT passes (57.2 ps) | -15.4 | -92.9 | -12.1 (shift, SS) | | routing, DRC and LVS clean, 1 slew pin | cell area 17,936 | [Release run from a clean checkout](r15_release_run.rst) |
