@@ -271,7 +271,7 @@ The IR report is the flow's own analysis, not the sign-off figure. It takes the 
 Results of run 21
 -----------------
 
-These two tables hold the figures of run 21, the release run: the whole flow from a clean checkout of commit 39f4f5b, with the leaf buffers of the tree stage, the post-route repair and the threshold-voltage touch-up. The run is recorded in *Release run from a clean checkout*.
+These two tables hold the figures of run 21: the whole flow from a clean checkout of commit 39f4f5b, with the leaf buffers of the tree stage, the post-route repair and the threshold-voltage touch-up. The run is recorded in *Release run from a clean checkout*. The design is not signed off (setup on input ports, hold in ``shift`` and one slew pin miss), so these are not yet the final figures.
 
 Drain latency per bank
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -339,7 +339,7 @@ Worst slack per bank
 
 ``make bank-slack`` times ``final.odb`` with ``final.spef`` in ``func`` mode, in one session at SS (setup and hold) and one at FF (hold), and reports for each staging bank the worst slack of its request and return paths in ``build/zce/reports/bank_slack.txt``. The request columns cover every path into the bank's input registers (``input_store``, ``input_read``, ``input_read_address``, ``hold_address``, ``hold_data``), the enable of its hold clock gate and its SRAM's input pins. The return columns cover the paths into ``read_owner``, from the SRAM read data and ``read_owner`` into the egress group registers, and from those registers to the drain input registers, a stage that the four banks of a group share. The hold columns include the scan inputs of these registers, which sign-off also times. A figure marked with an asterisk ends at an SRAM pin, whose view is typical only, so it is an estimate.
 
-The table gives run 21, the release run. Setup and hold are met on every path. The worst request hold at FF is +4.4 ps at bank 14's SRAM pins, an estimate. The worst return hold at FF is +9.0 ps (bank 14). The least setup slack is +84.2 ps on bank 14's return paths and +87.4 ps on bank 15's request paths. In run 20 the worst request hold at FF was +4.5 ps (bank 3) and the worst return setup +51.9 ps (bank 13). In run 16, before the post-route repair, hold at FF missed in eleven banks, down to -17.7 ps at bank 9's SRAM write data.
+The table gives run 21. Setup and hold are met on every path. The worst request hold at FF is +4.4 ps at bank 14's SRAM pins, an estimate. The worst return hold at FF is +9.0 ps (bank 14). The least setup slack is +84.2 ps on bank 14's return paths and +87.4 ps on bank 15's request paths. In run 20 the worst request hold at FF was +4.5 ps (bank 3) and the worst return setup +51.9 ps (bank 13). In run 16, before the post-route repair, hold at FF missed in eleven banks, down to -17.7 ps at bank 9's SRAM write data.
 
 .. list-table::
    :header-rows: 1

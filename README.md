@@ -6,11 +6,11 @@ The interface is specified in [*Zapateado-ZCE interface*](doc/interface.rst), th
 
 ![Routed layout of run 21](runs/final_layout.png)
 
-The picture shows the routed GDS of run 21, the release run (commit 39f4f5b from a clean checkout), drawn by `make layout-picture`. The 16 staging bank SRAMs (B0 to B15) are placed along the north edge, and the zone tables and the extent queue halves in the middle. The routed logic shows as a pale tint.
+The picture shows the routed GDS of run 21 (commit 39f4f5b from a clean checkout), drawn by `make layout-picture`. The 16 staging bank SRAMs (B0 to B15) are placed along the north edge, and the zone tables and the extent queue halves in the middle. The routed logic shows as a pale tint.
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made. The best routed database is run 21's, the release run.
+The design is not signed off, and release 1.0 has not been made. The best routed database is run 21's, the clean-checkout run that was to be the release run.
 
 Run 21 builds commit 39f4f5b from synthesis on an empty build folder, at the pinned thread counts, and takes the leaf buffers of the tree stage (commit cfb96b9) through routing for the first time. Its post-route repair ended with 0 router violations, and the touch-up left setup at +2.9 ps on the flow's own timing. Its sign-off (`signoff run --record`, commit 4d7043e) ended SIGNOFF FAIL: 26 groups pass, and slack and electrical fail on four slack items and one slew pin. The clock slew at TT now passes at 57.2 ps. The run is recorded in [*Release run from a clean checkout*](runs/r15_release_run.rst), and its figures are in `runs/signoff.csv`.
 
@@ -18,7 +18,7 @@ Run 21 builds commit 39f4f5b from synthesis on an empty build folder, at the pin
 |---|---|---|
 | post-route detailed route | 0 violations after 27 iterations, 133.9 min at 12 threads (run 19) | 0 violations after 51 iterations, 102.1 min at 14 threads |
 | routing, LVS | 0 violations, 0 shorts, 0 open nets; LVS clean | 0 violations, 0 shorts, 0 of 113,777 nets open; LVS clean |
-| DRC beyond the stock rules | none (deck on 166 of 828 windows) | none (3 of 3 items) |
+| DRC | none beyond the stock rules (deck on 166 of 828 windows) | the deck passes (258 rules, 3 of 3 items) |
 | setup at SS, `func` | +2.7 ps | -15.4 ps on 10 endpoints, from the input port `desc_tvalid` |
 | hold at SS / TT / FF, `func` | +14.8 / +10.8 / +4.5 ps | +14.9 / +12.1 / +3.6 ps |
 | hold at SS / TT / FF, `shift` | +10.2 / +8.1 / +4.5 ps | -12.1 / -3.3 / -1.3 ps, from `s_axil_wdata` |
