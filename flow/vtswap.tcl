@@ -3,8 +3,8 @@
 # Routing every net again after the post-route repair moves setup slack by
 # up to 16 ps (run 19 ended at -4.1 ps on one endpoint after a 12 ps
 # margin). This stage takes the repaired and routed database with the
-# parasitics extracted from it and repairs setup at SS only by swapping
-# cells to a faster threshold voltage of the same cell. The flavours of a
+# parasitics extracted from it and repairs setup and slew at SS only by
+# swapping cells to a faster threshold voltage of the same cell. The flavours of a
 # cell share their footprint and pin shapes, so no wire moves and the
 # extracted parasitics stay valid. Any other change stops the stage.
 
@@ -32,6 +32,15 @@ foreach lib $macro_libs {
 read_db $build_dir/8_eco.odb
 set block [ord::get_db_block]
 
+# Read the parasitics extracted from these routes before the constraints
+# The constraints give each input port a reference register near the mean
+# clock arrival (at_mean_arrival), measured when they are read. Read before
+# the parasitics, as in run 21, that register differed from sign-off's and
+# the stage read +2.9 ps where sign-off read -15.4 ps on desc_tvalid.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/8_eco.spef
+}
+
 # Read the functional constraints on the built tree
 set ::clock_tree_built 1
 utl::teeStringBegin
@@ -47,11 +56,6 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $cts_route_layers
 set_dont_use $place_dont_use
-
-# Read the parasitics extracted from these routes
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/8_eco.spef
-}
 
 proc report_slack {title} {
   set report [open $::report_dir/8_swap_timing.txt a]
@@ -141,6 +145,52 @@ while {[dict size $swapped] < $vtswap_max_swaps} {
   dict set swapped $name $twin
 }
 
+# Swap the drivers of the pins over the slew limit at SS
+# The post-route repair meets slew before it routes every net again, and
+# the new routes left one pin over the limit in run 21. A faster flavour
+# drives the same wire with a sharper edge.
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -corner slow
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set slew_swaps 0
+foreach pin_name [slew_violators] {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    continue
+  }
+  # The driver of the pin's net, if the pin is a load
+  if {[get_property $pin direction] ne "output"} {
+    set driver ""
+    foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set driver $other
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set pin $driver
+  }
+  set inst [get_cells -of_objects $pin]
+  set name [get_full_name $inst]
+  set twin [faster_flavour [get_property $inst ref_name]]
+  if {$twin eq "" || [dict exists $swapped $name]} {
+    puts "No faster flavour for the driver $name of $pin_name"
+    continue
+  }
+  replace_cell $name $twin
+  dict set swapped $name $twin
+  incr slew_swaps
+}
+puts "Slew swaps: $slew_swaps"
+
 # Check that only threshold voltages changed
 # An ASAP7 master ends in _L, _R or _SL for its flavour; the rest of the
 # name, the size and the place must stay.
@@ -185,6 +235,9 @@ close $swap_file
 puts "Threshold voltage swaps: [llength $swaps]"
 
 report_slack "after [llength $swaps] swaps"
+set left [slew_violators]
+puts "Pins over the slew limit at SS after the swaps: [llength $left] [lrange $left 0 4]"
+report_check_types -max_slew -max_capacitance -violators > $report_dir/8_swap_electrical_after.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap} -digits 1 > $report_dir/8_swap_setup_after.txt
 puts [exec cat $report_dir/8_swap_timing.txt]

@@ -141,7 +141,25 @@ Other checks of this session
 
 - CI test 21: ``.ci/run`` on a clean clone of 05fec83 passed 10 of 10 checks in 19.6 minutes at 6 threads, beside this run's placement.
 
+The touch-up after this run
+---------------------------
+
+``flow/vtswap.tcl`` now reads the parasitics before the constraints. After the setup swaps it swaps the driver of each pin over the slew limit at SS to its SLVT flavour, and it reports the pins left over the limit. It ran on run 21's repaired database (``8_eco.odb`` and ``8_eco.spef``) in a scratch folder at 4 threads::
+
+    before
+      slow: setup -17.1 ps, hold 14.9 ps
+      fast: setup 167.9 ps, hold 2.9 ps
+      endpoints failing at either corner: setup 10, hold 0
+    after 7 swaps
+      slow: setup 2.9 ps, hold 14.9 ps
+      fast: setup 167.9 ps, hold 2.9 ps
+      endpoints failing at either corner: setup 0, hold 0
+
+It now sees the ten ``desc_tvalid`` endpoints. It swapped six cells on those paths and the worst path after them to SLVT: ``place13264`` (BUFx2), ``_132808_``, ``_132826_``, ``_149957_``, ``_155084_`` and ``_155087_``. It also swapped ``_101974_`` (INVx1) for its slew, and 0 pins were left over the limit at SS. The worst path then ended at ``gen_link[0].u_link_ingress.u_head_gate.u_icg/ENA``, with no cell left to swap. These are the stage's own figures, with SS and FF in one session. The result has not run through the finish or sign-off. Hold in ``shift`` is not in the stage's view.
+
+One earlier try of this test stopped with "invalid command name", because the script was edited while OpenROAD read it. It was run again unchanged.
+
 Next run
 --------
 
-The touch-up is to read the parasitics before the constraints, one corner to a session as the sign-off does, and to swap cells on the input-port setup paths and the slew pin. Hold in ``shift`` needs a repair that times that mode. Then the touch-up, the finish, a recorded sign-off and the release run follow on run 21's repaired database.
+Hold in ``shift`` needs a repair that times that mode. Then the touch-up, the finish, a recorded sign-off and the release run follow on run 21's repaired database.

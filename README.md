@@ -38,9 +38,9 @@ The design is flat, so there is no timing across a hierarchy to check.
 
 | item | state |
 |---|---|
-| Setup at SS on input ports | -15.4 ps on 10 endpoints from `desc_tvalid` in run 21's sign-off, where the flow read +2.9 ps. The post-route repair and the touch-up read the constraints before the parasitics and with two corners loaded, so `at_mean_arrival` gives them another reference register for the input ports than the sign-off's session at SS. The touch-up is to time the ports as the sign-off does, and then swap the LVT cells of the shared front of these paths. |
+| Setup at SS on input ports | -15.4 ps on 10 endpoints from `desc_tvalid` in run 21's sign-off, where the flow read +2.9 ps. The post-route repair and the touch-up read the constraints before the parasitics, so `at_mean_arrival` gave them another reference register for the input ports than the sign-off's. The touch-up now reads the parasitics first. On run 21's repaired database it then reads -17.1 ps, and 6 swaps take it to +2.9 ps, with hold at FF unchanged at +2.9 ps. This has not yet run through sign-off. The post-route repair still reads the constraints first. |
 | Hold in `shift` | -12.1 / -3.3 / -1.3 ps at SS / TT / FF from `s_axil_wdata` to `u_regs.access_write_data` in run 21. In `shift` the lite registers take `core_clk` through the lite delay buffers, and a leaf buffer copy of the tree stage adds 28.7 ps to their capture clock. No stage repairs hold in `shift`. |
-| Slew | 339.4 ps against 320 ps at `_101974_/Y` (an INVx1 into bank 8's SRAM) in run 21. The post-route repair meets slew before it routes again, and no later stage repairs slew. |
+| Slew | 339.4 ps against 320 ps at `_101974_/Y` (an INVx1 into bank 8's SRAM) in run 21. The post-route repair meets slew before it routes again. The touch-up now swaps the driver of such a pin to SLVT. On run 21's repaired database it swapped `_101974_` and left no pin over the limit on its own timing. This has not yet run through sign-off. |
 | Clock gate clock pins | A study script outside the repository reads clock-gate clock pins over 60 ps at TT in runs 20 and 21, up to 153.2 ps at `gen_drain[1].u_drain.u_input_gate`. The sign-off's clock-slew figure counts register clock pins only (23,564), so these pins are in no check. The leaf buffer copies of the tree stage group flops only. |
 | Setup margin | Routing every net again after the repair cost 16.2 ps on one path in run 19. The touch-up took run 21 from +1.1 to +2.9 ps with one swap on the flow's timing. |
 | Cell count | Synthesis gives 94,548 cells against an estimate of about 50,000, and the sign-off counts 84,958 logic cells (buffers and ties aside) against the specification's limit of 100,000. Run 21 has 111,933 standard cells. |
@@ -87,7 +87,7 @@ You need the machine's `signoff` command, which is the sign-off (only SIGNOFF PA
 | `make gplace`, `make place` | Run synthesis, floorplan, scan flop swap, power grid and global placement with scan stitching and port buffers (`5_1_gplace.odb`), then timing repair, legalization and a congestion route (`5_place.odb`), into `build/zce/`. |
 | `make final` | Runs the clock trees, global route, the repair stage, a first detailed route for extraction (its first iteration only), the post-route repair, the threshold-voltage touch-up, filler, extraction and the GDS into `build/zce/`. |
 | `make eco` | Runs the post-route repair on `8_route.odb` into `8_eco.odb`. It extracts the routes and times SS and FF in one session. It buffers the slow loads of every signal net with a pin over 288 ps on the extracted parasitics (`flow/split_nets.tcl`). It then repairs slew, load and setup (12 ps margin) at SS and hold (10 ps margin) at FF, legalizes the changed cells, takes the wires off every signal net and routes the whole design again from its guides. `make final` reads its result. |
-| `make swap` | Reads `8_eco.odb` with the parasitics extracted from its routes (`8_eco.spef`) and, while setup at SS is under 5 ps, swaps the combinational cell with the longest stage on the worst path to its SLVT flavour (`flow/vtswap.tcl`). The flavours share footprint and pins, so no wire moves. It stops if anything else changes or a net loses its wires, and writes `8_swap.odb`, which `make final` reads. `make swap-selftest` runs the stage three times on `8_eco.odb` with a fault that one of its checks must catch (another drive strength instead of a flavour, a deleted instance, a net without wires). Each run must stop with that check's message and write no database. |
+| `make swap` | Reads `8_eco.odb` with the parasitics extracted from its routes (`8_eco.spef`), before the constraints, so that the input ports count from the same reference register as in sign-off. While setup at SS is under 5 ps, it swaps the combinational cell with the longest stage on the worst path to its SLVT flavour (`flow/vtswap.tcl`). It then swaps the driver of each pin over the slew limit at SS to its SLVT flavour. The flavours share footprint and pins, so no wire moves. It stops if anything else changes or a net loses its wires, and writes `8_swap.odb`, which `make final` reads. `make swap-selftest` runs the stage three times on `8_eco.odb` with a fault that one of its checks must catch (another drive strength instead of a flavour, a deleted instance, a net without wires). Each run must stop with that check's message and write no database. |
 | `make signoff` | Builds every stage to GDS, then starts `signoff run signoff/zce.toml -j 12` and, beside it, runs the floorplan check, the scan shift simulation, the reset X-check, the three figure checks and their self-test, the touch-up's self-test, the drain latency check and the hand-off with their self-tests. It prints one summary of their verdicts. `ZCE_SIGNOFF_RECORD=1` writes the run's figures to `runs/signoff.csv`. `ZCE_SIGNOFF_RELEASE=1` applies the release bars and compares the figures with that file, so it goes in a later run than the record (the sign-off command refuses both in one run). Run 21 took 214.4 minutes from synthesis to the GDS, with the post-route repair, and its sign-off command 85.2 minutes, about 5 hours in all. `ZCE_DROUTE_END_ITER=0` stops the detailed route of the post-route repair after its first iteration, for development only. |
 | `make scan-sim`, `make reset-xcheck` | Run the scan shift simulation on a database and the four-state reset simulation on the synthesized netlist. |
 | `make slvt`, `make port-clocks`, `make bank-slack` | Report the SLVT share of `final.def`, the clock arrivals and skew at the port registers, and the worst setup (SS) and hold (SS and FF, one session per corner) slack of the request and return paths of each staging bank on `final.odb` with `final.spef`. The reports go to `build/zce/reports/`. `FIGURES_OPTIONS=--placement-parasitics` times a development database, and its figures are not sign-off figures. |
