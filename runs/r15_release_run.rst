@@ -140,6 +140,8 @@ Other checks of this session
   - a net without wires (``_000000_``): stopped with "1 connected nets have no wires after the swaps".
 
 - CI test 21: ``.ci/run`` on a clean clone of 05fec83 passed 10 of 10 checks in 19.6 minutes at 6 threads, beside this run's placement.
+- CI test 22: ``.ci/run`` on a clean clone of bf60f20 passed 10 of 10 checks in 18.0 minutes at 6 threads.
+- ``make swap-selftest`` ran again with the touch-up of fcd3daa on run 21's repaired database, and each of the three faults stopped the stage with its check's message.
 
 The touch-up after this run
 ---------------------------

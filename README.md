@@ -44,7 +44,7 @@ The design is flat, so there is no timing across a hierarchy to check.
 | Clock gate clock pins | A study script outside the repository reads clock-gate clock pins over 60 ps at TT in runs 20 and 21, up to 153.2 ps at `gen_drain[1].u_drain.u_input_gate`. The sign-off's clock-slew figure counts register clock pins only (23,564), so these pins are in no check. The leaf buffer copies of the tree stage group flops only. |
 | Setup margin | Routing every net again after the repair cost 16.2 ps on one path in run 19. The touch-up took run 21 from +1.1 to +2.9 ps with one swap on the flow's timing. |
 | Cell count | Synthesis gives 94,548 cells against an estimate of about 50,000, and the sign-off counts 84,958 logic cells (buffers and ties aside) against the specification's limit of 100,000. Run 21 has 111,933 standard cells. |
-| Run time | Run 21 took 214.4 minutes from synthesis to the GDS at the pinned thread counts. Its sign-off command took 85.2 minutes, so a whole `make signoff` comes to about 5.0 hours. The post-route repair still routes every net again (102.1 minutes). CI took 19.6 minutes in CI test 21. |
+| Run time | Run 21 took 214.4 minutes from synthesis to the GDS at the pinned thread counts. Its sign-off command took 85.2 minutes, so a whole `make signoff` comes to about 5.0 hours. The post-route repair still routes every net again (102.1 minutes). CI took 19.6 minutes in CI test 21 and 18.0 minutes in CI test 22. |
 | Release | Release 1.0 has not been made. The release run (`ZCE_SIGNOFF_RELEASE=1 make signoff`) compares the figures with `runs/signoff.csv`, so it follows a recorded run with no miss open. |
 
 ## Targets and measured results

@@ -88,3 +88,5 @@ These are the runs of the Zapateado-ZCE flow, each with the record that describe
 | swap self-test | 05fec83 on run 20's database | `make swap-selftest`, each of three faults stops the touch-up | | | | | | | [Release run from a clean checkout](r15_release_run.rst) |
 | CI test 21 | 05fec83 clean clone, 6 threads, beside run 21's placement | `.ci/run` to global placement, 10 of 10 checks pass in 19.6 min | | | | | | | [Release run from a clean checkout](r15_release_run.rst) |
 | run 21 sign-off | 4d7043e on run 21's build | extracted, all corners and modes, `--record`; slack and electrical fail, clock slew at TT passes (57.2 ps) | -15.4 | -92.9 | -12.1 (shift, SS) | | routing, DRC and LVS clean, 1 slew pin | cell area 17,936 | [Release run from a clean checkout](r15_release_run.rst) |
+| run 21 swap b | fcd3daa on run 21's repaired database, scratch folder | touch-up that reads the parasitics first, 6 setup swaps and 1 slew swap; not finished or signed off | +2.9 | | +2.9 (FF) | | | | [Release run from a clean checkout](r15_release_run.rst) |
+| CI test 22 | bf60f20 clean clone, 6 threads | `.ci/run` to global placement, 10 of 10 checks pass in 18.0 min | | | | | | | [Release run from a clean checkout](r15_release_run.rst) |
