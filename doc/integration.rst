@@ -20,7 +20,7 @@ Resets
 
 ``rst_n`` resets the core and ``lite_rst_n`` the AXI4-Lite port. Both are active low. You may assert them asynchronously, and the block releases each on the second rising edge of its own clock after the pin rises. Every other flop resets synchronously at the first of those edges, so the clocks need not run while a pin is low, but they must run for the release.
 
-At power-up you must assert both resets, because the register port passes accesses to the core through a request flop that only ``lite_rst_n`` clears. After that the two are independent. Either can be asserted alone at any time, and they can be released in either order.
+At power-up you must assert both resets, because the register port passes accesses to the core through a request flop that only ``lite_rst_n`` clears. After that the two are independent. Either can be asserted alone at any time, and they can be released in either order. Hold ``rst_n`` low for at least three ``lite_clk`` cycles with both clocks running. A shorter pulse can end before the register port sees it, and a register access in flight is then applied again after the release.
 
 The stream ports follow the AXI rule that both ends of an interface share its reset. The router's ends of ``desc_``, ``app_``, ``drain0_`` and ``drain1_`` must therefore be reset with ``rst_n``, and the AXI4-Lite master with ``lite_rst_n``. A core reset marks every zone not valid, so firmware must reload the zone table after it.
 
@@ -39,7 +39,7 @@ The engine keeps ``rdreq_active`` low for 16 cycles after its own reset ends, an
 Router
 ------
 
-The drain ports hold the ``tlast`` beat of a block until the other port has sent the ``tlast`` of the older block of the same zone. The receiver must therefore accept the two drain ports independently. A router that arbitrates by packet and keeps one port's ``tready`` low until it has seen ``tlast`` on the other port can stop both ports for good. It may stall either port for a while, as long as the stall does not wait on the other port.
+The drain ports hold the ``tlast`` beat of a block until the other port has sent the ``tlast`` of the older block of the same zone. The receiver must therefore accept the two drain ports independently. A router that arbitrates by packet and keeps one port's ``tready`` low until it has seen ``tlast`` on the other port can stop both ports for good. It may stall either port for a while, as long as the stall does not wait on the other port. A port that holds a beat for the other port waits as long as the receiver stalls that port, so a long stall of one port can idle both.
 
 Pin order
 ---------

@@ -62,7 +62,7 @@ range       [59:0]         first source LBA
 range       [79:64]        block count, 1 to 65535
 ==========  =============  ==============================================
 
-Other bits are ignored. Each range becomes one extent, and the extents of a command are reserved one after another in packet order, with no other reservation between them. Blocks of the first extent take the lowest destination LBAs. A packet whose header carries ``desc_tlast`` has no range and makes no reservation. It passes the extent queue like a range, and its completion record, with status 4, is written when it reaches the zone serializer, in order with the extents ahead of it. A range with a block count of 0 is rejected with status 4 as if it failed its reservation. The extent queue holds 128 extents. ``desc_tready`` is low while the queue is full or while the completion queue has no free place for the next header (see `Completion records`_).
+Other bits are ignored. Each range becomes one extent, and the extents of a command are reserved one after another in packet order, with no other reservation between them. Blocks of the first extent take the lowest destination LBAs. A packet whose header carries ``desc_tlast`` has no range and makes no reservation. It passes the extent queue like a range, and its completion record, with status 4, is written when it reaches the zone serializer, in order with the extents ahead of it. A range with a block count of 0 is rejected with status 4 as if it failed its reservation. The extent queue holds 128 extents. ``desc_tready`` is low while the queue is full, while the completion queue has no free place for the next header (see `Completion records`_), and in cycles in which the queue reads an extent for the zone serializer (at most two cycles in three), because its macros take one access a cycle.
 
 Appends (``app_``)
 ------------------
@@ -89,9 +89,9 @@ protection  [31:16]        application tag
 protection  [63:32]        reference tag (ignored, rewritten on the drain)
 ==========  =============  ==============================================
 
-The header raises one reservation for the whole packet. ``app_tready`` stays low after the header until the reservation result is known. A rejected packet's remaining beats are accepted and discarded up to and including the beat with ``app_tlast``. A packet with a count of 0, or with ``app_tlast`` on its header, completes with status 4 and is discarded the same way.
+The header raises one reservation for the whole packet. ``app_tready`` stays low after the header until the reservation result is known. A rejected packet's remaining beats are accepted and discarded up to and including the beat with ``app_tlast``. Discarded beats are not checked for format errors. A packet with a count of 0, or with ``app_tlast`` on its header, completes with status 4 and is discarded the same way.
 
-Each block gets a slot when its first beat arrives. ``app_tready`` is low while the intake waits for that slot or while a staging write is refused by the bank scheduler. The header of the next packet is taken only after every block of the packet before it has been written into its slot, and while the completion queue has a free place.
+Each block gets a slot when its first beat arrives. The intake takes the first two beats of a block and then holds ``app_tready`` low for at least two cycles while the block gets its slot, even with every slot held, so a block takes at least 259 cycles on the port. ``app_tready`` is also low while a staging write is refused by the bank scheduler. The header of the next packet is taken only after every block of the packet before it has been written into its slot, and while the completion queue has a free place.
 
 Format errors set ``IRQ_STATUS.APPEND_FORMAT`` and increment ``FORMAT_ERRORS``:
 
@@ -138,7 +138,7 @@ rtnN_data       in    128 bits, the layout of an append's beats
 rtnN_credit     out   One credit returned when high, one per cycle
 ==============  ====  =====================================================
 
-Each link has 8 credits. The back end sends a beat only while it holds a credit, and each beat uses one. The engine returns the credit after the beat leaves its input FIFO, whether the beat was stored or dropped. The credit loop is 5 to 7 cycles while beats leave the FIFO at once, so one link can carry one beat a cycle. A beat that waits in the FIFO for a staging bank lengthens the loop by the cycles it waits. In the two_links run of the testbench (commit 5202df1), with all copy data on two links, the loop reached about 12 cycles and each link still carried one beat a cycle on average.
+Each link has 8 credits. The back end sends a beat only while it holds a credit, and each beat uses one. The engine returns the credit after the beat leaves its input FIFO, whether the beat was stored or dropped. A beat valid at the pins in cycle ``c`` that leaves the FIFO at once has its credit high on ``rtnN_credit`` in cycle ``c + 3``. With a back end that takes 2 to 4 cycles from a credit at the pins to the next beat there, the credit loop is 5 to 7 cycles, and it is 4 with one that sends in the cycle after the credit. With 8 credits one link then carries one beat a cycle. A beat that waits in the FIFO for a staging bank lengthens the loop by the cycles it waits. With the copy data spread over the four links, each drain keeps 257 cycles a block. With two links it does so only while the beats of each request stay on one link, and otherwise its rate depends on how the back end spreads the beats.
 
 A beat is stored in its slot when the slot holds a copy block waiting for data and the index is at most 256. Otherwise the beat is dropped, ``STRAY_BEATS`` is incremented and ``IRQ_STATUS.STRAY`` is set. A slot is complete after it has taken 257 beats. A duplicated or missing beat is not detected directly (see `Simultaneous requests`_). A stored beat with ``rtnN_error`` set marks its block in error.
 
@@ -162,7 +162,7 @@ The error bit is set when the block's guard does not match the CRC of its 4096 d
 Order
 ~~~~~
 
-The blocks of a zone are ordered by the grants of their reservations, and within one reservation by write pointer. This is grant order, and a block is older than every block after it in that order. A block is eligible when it is complete and no older block of its zone is still waiting to start. Each drain takes the oldest eligible block. Which port carries a block is not specified beyond the rule for two free drains in `Simultaneous requests`_, and you must not rely on it. The following orders are guaranteed:
+The blocks of a zone are ordered by the grants of their reservations, and within one reservation by write pointer. This is grant order, and a block is older than every block after it in that order. A block is eligible when it is complete and every older block of its zone has been taken by a drain. Each drain takes the oldest eligible block. Among eligible blocks of different zones, the one whose slot was given out first is the oldest. Which port carries a block is not specified beyond the rule for two free drains in `Simultaneous requests`_, and you must not rely on it. The following orders are guaranteed:
 
 * Blocks of one zone start in grant order. A drain does not raise ``tvalid`` for the first beat of a block until the other port has raised it for the first beat of the older block of the same zone.
 * Per zone, the ``tlast`` beats on the two ports together appear in grant order. A drain holds a block's ``tlast`` until the other port has sent the ``tlast`` of the older block of the same zone.
@@ -175,7 +175,7 @@ Because of the second rule, the receiver must accept the two drain ports indepen
 Throughput
 ~~~~~~~~~~
 
-Each drain port sends one block of 257 beats in 257 cycles while its ``tready`` is high and eligible blocks are waiting.
+Each drain port sends one block of 257 beats in 257 cycles while its ``tready`` is high and eligible blocks are waiting. A port that holds a first beat or a ``tlast`` beat for the other port (see `Order`_) waits as long as the receiver stalls the other port, so a long stall of one port can idle both.
 
 Latency
 ~~~~~~~
@@ -190,7 +190,7 @@ Interrupt
 Registers
 ---------
 
-The register port is AXI4-Lite with 12-bit byte addresses and 32-bit data. The slave takes one access at a time. ``awready`` and ``wready`` are raised together when both ``awvalid`` and ``wvalid`` are high. When a read and a write are both waiting, the write is taken first. ``wstrb`` is ignored and every write writes the whole register. Reads of unmapped addresses return 0 with OKAY, and writes to them or to read-only registers are ignored with OKAY. The responses during a core reset are given in `Core reset (rst_n)`_.
+The register port is AXI4-Lite with 12-bit byte addresses and 32-bit data. Address bits [1:0] are ignored. The slave takes one access at a time. ``awready`` and ``wready`` are raised together when both ``awvalid`` and ``wvalid`` are high. When a read and a write are both waiting, the write is taken first. ``wstrb`` is ignored and every write writes the whole register. Reads of unmapped addresses return 0 with OKAY, and writes to them or to read-only registers are ignored with OKAY. The responses during a core reset are given in `Core reset (rst_n)`_.
 
 =======  ==================  ======  ===========================================================
 Offset   Name                Access  Fields
@@ -270,11 +270,11 @@ Core reset (``rst_n``)
 While the core is in reset:
 
 * ``desc_tready``, ``app_tready``, ``rdreq_valid``, ``rdreq_active``, ``drain0_tvalid``, ``drain1_tvalid`` and every ``rtnN_credit`` are low.
-* Register accesses to any register other than ``ID`` complete with SLVERR (reads return 0). ``ID`` reads normally.
+* Every access except a read of ``ID`` completes with SLVERR (reads return 0). ``ID`` reads normally.
 
 The register port sees the core reset through two ``lite_clk`` flops. An access taken up to two ``lite_clk`` cycles after the core's internal release can therefore still complete with SLVERR, and so does an access that is still waiting for the core when the reset asserts.
 
-A core reset discards every command, extent, reservation, slot, queued completion record, counter and configuration register. The zone table macros keep their contents, but every zone is marked not valid and is rejected until firmware writes its entry again (see `Zone table`_). Firmware must therefore reload each zone's true write pointer after a core reset. The first transfer after release can be accepted in the first cycle after release.
+A core reset of at least three ``lite_clk`` cycles, with both clocks running (see *Zapateado-ZCE integration notes*, Resets), discards every command, extent, reservation, slot, queued completion record, counter and configuration register. The zone table macros keep their contents, but every zone is marked not valid and is rejected until firmware writes its entry again (see `Zone table`_). Firmware must therefore reload each zone's true write pointer after a core reset. The first transfer after release can be accepted in the first cycle after release.
 
 The read-return links restart later than the other ports, so that nothing from before the reset reaches the new traffic:
 
@@ -315,7 +315,7 @@ Where two requests meet on one address or resource, the outcome is as below. Whe
    * - Two copies of one beat (same slot and index), on one link or on two
      - Each copy is counted, and the bank keeps one of them. The slot is complete at its 257th counted beat, a beat of the block that arrives after that is a stray beat, and an index that never arrived holds whatever its bank held before. The block then drains with the error bit set unless that old data happens to give the stored guard. Of two protection beats for one slot, which one supplies the stored guard and application tag is free.
    * - Stray beats on several links at once
-     - ``STRAY_BEATS`` takes one stray beat a cycle, and up to 63 more wait to be counted. Stray beats beyond those 63 are dropped without being counted.
+     - Stray beats wait in a queue of 63 places, and ``STRAY_BEATS`` counts one a cycle from it, from the cycle after a beat arrives. A stray beat that finds the queue full is dropped without being counted.
    * - Both drains find a guard mismatch in one cycle
      - Both are counted, drain 1's one cycle after drain 0's.
    * - A write to a counter and an event of that counter at the same core edge
@@ -323,12 +323,12 @@ Where two requests meet on one address or resource, the outcome is as below. Whe
    * - A write to ``IRQ_STATUS`` and an event of a bit that it clears, at the same core edge
      - The bit stays set.
    * - A ``CPL_POP`` and a new record at the same core edge
-     - The pop applies to the records that were waiting before that edge, and the new record is added.
+     - The pop applies to the records that were waiting before that edge, and the new record is added. A record is added one edge before ``CPL_COUNT``, ``STATUS`` and ``IRQ_STATUS`` show it.
    * - A zone command and reservations into that zone
      - They are applied in pipeline order (see `Zone table`_). The number of cycles from a stream port to the pipeline depends on the queues in front of it and is not specified, so a reservation offered near the time of the write can fall on either side of it. Its completion record and the zone's write pointer show which.
    * - A zone write, such as a zone reset, while a copy into that zone is in flight
      - Extents taken before the write keep their ranges, and later extents reserve in the new entry, even within one command, so the copy is then not contiguous. The abort rule still applies across the write. Blocks granted before the write keep their slots and destination LBAs, drain normally and start ahead of every block of the zone granted after it. The completion record gives the first LBA of the command's first extent. To keep a copy in one piece, write the entry only while no command into the zone is outstanding.
-   * - A descriptor header and an append header for the last free completion place
-     - The two ports take turns a cycle each, the descriptor port in the first cycle after the core reset's release and in every second cycle after it. A header whose port does not have the turn waits.
+   * - A descriptor or append header for the last free completion place
+     - When one place is left, the two ports take turns at it a cycle each, the descriptor port in the first cycle after the core reset's release and in every second cycle after it, whether or not the other port has a header waiting. A header whose port does not have the turn waits.
    * - A header when the completion queue is full
      - The header waits (``desc_tready`` or ``app_tready`` low) until a record is removed. The range and data beats of packets already accepted still pass.

@@ -64,7 +64,7 @@ A drain that reads a slot in beat order moves to the next bank each cycle. Two d
 
 Each macro takes one access a cycle, and a drain read always has it. A write does not wait for a free macro. Counting cycles from its grant as in `Pipeline and latency`_, it reaches the bank's hold register in cycle 1, as a read reaches the read address register, and it is written to the macro in the first cycle from cycle 2 on in which no drain reads that bank. The scheduler grants a write to a bank only when the hold register will be free by the time the write arrives, so each bank takes at most one write a cycle and holds at most one beat. The bank itself keeps no hold state. The scheduler keeps it and sends each bank its macro access.
 
-Two writers that want the same bank in one cycle still collide, and so does a write to a bank whose held beat is still waiting. When a link's head beat is refused, the scheduler can take the data beat behind it instead, provided that its bank is free and no head beat and no earlier link asks for that bank. The beats of a link can therefore reach the banks in another order than on the link, which the interleave allows. When two links carry all copy data, each at one beat a cycle, nearly every cycle of each link writes a beat, and each drain keeps 257 cycles a block.
+Two writers that want the same bank in one cycle still collide, and so does a write to a bank whose held beat is still waiting. When a link's head beat is refused, the scheduler can take the data beat behind it instead, provided that its bank is free and no head beat and no earlier link asks for that bank. The beats of a link can therefore reach the banks in another order than on the link, which the interleave allows. With the copy data on the four links, each drain keeps 257 cycles a block. Two links that carry all copy data leave no spare input rate, so every cycle that a link loses to a bank wait is lost at the drains, and each drain keeps 257 cycles a block only while the beats of each request stay on one link.
 
 A drain never reads a beat that is still held. Each drain reads a bank at most twice in any five cycles, once at the end of a block and once at the start of the next, so the two drains read one bank in at most four cycles in a row. A held write therefore waits through at most four reads. The slot table counts a beat when it is granted, so the first read of a completed slot addresses its macro in cycle 6 at the earliest, counted from the grant of the slot's last beat. If that bank had been read in each of cycles 2 to 5, this read would be the fifth in a row. The held beat has therefore always been written first. An assertion in the scheduler checks the four-cycle bound in every testbench run.
 
@@ -73,11 +73,11 @@ Drains
 
 A drain sends a block as 256 data beats and the protection beat, so it needs 256 staging reads in 257 output cycles. The one cycle to spare in each block absorbs the phase wait or a refused read without costing an output cycle, and each port sustains one block every 257 cycles.
 
-A block is eligible when it is complete and no older block of its zone is still waiting to start. Each drain takes the oldest eligible block, and drain 0 takes it when both are free. A slow block therefore holds up only its own zone. A drain holds the ``tlast`` beat of a block until the other drain has sent the ``tlast`` of the older block of the same zone, so the ``tlast`` beats of one zone on the two ports together follow the write pointer even when one port is held off. As a consequence, the receiver must accept the two ports independently.
+A block is eligible when it is complete and every older block of its zone has been taken by a drain. Each drain takes the oldest eligible block, the one whose slot was given out first, and drain 0 takes it when both are free. A block that waits for its data therefore holds up only its own zone, but a drain that holds a beat for the other drain waits as long as the other port is stalled. A drain holds the ``tlast`` beat of a block until the other drain has sent the ``tlast`` of the older block of the same zone, so the ``tlast`` beats of one zone on the two ports together follow the write pointer even when one port is held off. As a consequence, the receiver must accept the two ports independently.
 
 In the same way, a drain holds the first beat of a block until the other drain has shown the first beat of the older block of the same zone. Both holds end two cycles after the other drain's beat. Two busy drains that take alternate blocks of one zone settle two cycles apart under the ``tlast`` rule, and at that distance neither rule costs an output cycle.
 
-The guard is CRC-16 T10-DIF (polynomial 0x8BB7) over the 4096 data bytes. It is computed on the fly, 128 bits a cycle, and compared with the stored guard when the protection beat leaves. The reference tag is replaced by bits [31:0] of the destination LBA.
+The guard is CRC-16 T10-DIF (polynomial 0x8BB7) over the 4096 data bytes. It is computed on the fly, 128 bits a cycle, and compared with the stored guard when the drain forms the protection beat. The reference tag is replaced by bits [31:0] of the destination LBA.
 
 Zone serializer
 ---------------
@@ -168,7 +168,7 @@ shift    1              free         ``clk`` at 100 MHz (10 ns) clocks all flops
 
 In ``shift`` mode ``zce_clock_mux`` clocks the ``lite_clk`` flops from ``clk``, so one scan clock serves all chains. The constraints of that mode leave ``scan_en`` free, so both the shift paths and the capture paths through the muxed clock are timed.
 
-Scan is full except for the reset synchronizers. After synthesis each ``DFFHQNx1`` flop is swapped for ``SDFHx1``, and the chains are stitched in placement order, with the flops of each clock gate kept together, so that few links of a chain change clock group (162 in run 14). There are 16 chains from ``scan_in[k]`` to ``scan_out[k]``, of balanced length, and the ``lite_clk`` flops form a chain of their own. No chain ends on the first stage of a synchronizer. The clock gates are ``ICGx*_ASAP7_75t_R`` cells behind ``zce_clock_gate``, with SE tied to ``scan_en``. Note that the ``SDFHx1`` cell has only a QN output, so the data are inverted at each stage of a chain.
+Scan is full except for the reset synchronizers. After synthesis each ``DFFHQNx1`` flop is swapped for ``SDFHx1``, and the chains are stitched in placement order, with the flops of each clock gate kept together, so that few links of a chain change clock group (162 in run 14). There are 16 chains from ``scan_in[k]`` to ``scan_out[k]``, of balanced length, and the ``lite_clk`` flops form a chain of their own. No chain ends on the first stage of a synchronizer. The clock gates are ``ICGx1_ASAP7_75t_L`` cells behind ``zce_clock_gate``, with SE tied to ``scan_en``. Note that the ``SDFHx1`` cell has only a QN output, so the data are inverted at each stage of a chain.
 
 Floorplan
 ---------
