@@ -5,42 +5,48 @@ set_thread_count $route_thread_count
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# Read both corners
+# Read both corners in both modes
 # Hold is repaired at FF while setup, slew and load are held at SS, so that
 # no hold buffer costs setup at the slow corner. The SRAMs have only their
 # typical view, which serves both corners.
+# In shift mode the lite registers take clk through the clock mux and the
+# lite delay buffers, and the input ports count from the mean core_clk
+# arrival. Run 21, repaired in func alone, missed hold in shift by 12.1 ps
+# at SS from s_axil_wdata to u_regs.access_write_data. Each mode therefore
+# has a scene at each corner, and the repairs below see all four. The
+# scenes are defined from the Liberty files: the first set_mode renames the
+# timer's default mode, and define_scene adds each scene to its mode.
 suppress_message STA 1212
-define_corners slow fast
-foreach lib [concat $slow_libs $macro_libs] {
-  read_liberty -corner slow $lib
-}
+set fast_libs {}
 foreach lib $slow_libs {
   set fast_lib [string map {_SS_nldm_ _FF_nldm_} $lib]
   if {![file exists $fast_lib]} {
     error "missing Liberty $fast_lib"
   }
-  read_liberty -corner fast $fast_lib
+  lappend fast_libs $fast_lib
 }
-foreach lib $macro_libs {
-  read_liberty -corner fast $lib
+foreach lib [concat $slow_libs $macro_libs $fast_libs] {
+  read_liberty $lib
+}
+set_mode func
+define_scene slow -mode func -liberty [concat $slow_libs $macro_libs]
+define_scene fast -mode func -liberty [concat $fast_libs $macro_libs]
+set_mode shift
+define_scene shift_slow -mode shift -liberty [concat $slow_libs $macro_libs]
+define_scene shift_fast -mode shift -liberty [concat $fast_libs $macro_libs]
+set scenes {slow fast shift_slow shift_fast}
+if {[lsort [sta::get_scenes]] ne [lsort $scenes]} {
+  error "the timer has the scenes [sta::get_scenes], not $scenes"
 }
 read_db $build_dir/8_route.odb
 set block [ord::get_db_block]
 
-# Read the functional constraints on the built tree
-set ::clock_tree_built 1
-utl::teeStringBegin
-foreach sdc $func_sdc {
-  read_sdc $sdc
-}
-set sdc_messages [utl::teeStringEnd]
-if {[regexp -line {^.*(Warning|Error|WARNING|ERROR).*$} $sdc_messages line]} {
-  error "the SDC did not read cleanly: $line"
-}
-source $flow_dir/scan_enable.tcl
-set_propagated_clock [all_clocks]
-
 # Extract the routed parasitics
+# They come before the constraints, which give each input port a reference
+# register near the mean clock arrival (at_mean_arrival) when they are read.
+# Read before the parasitics, as up to run 21, that register differed from
+# sign-off's: run 21 ended this stage at +1.1 ps of setup at SS where
+# sign-off read -15.4 ps on desc_tvalid.
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $cts_route_layers
 foreach {layer adjustment} $route_layer_adjustments {
@@ -57,25 +63,50 @@ extract_parasitics -ext_model_file $rcx_rules
 # extract_parasitics alone left the timer on pin loads only. On run 16's
 # routes it then read hold at FF 63 ps worse and setup at SS about 75 ps
 # better than sign-off, so the parasitics are written and read back, once
-# for each corner.
+# for each scene.
 proc annotate {spef} {
   write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+  foreach scene $::scenes {
+    read_spef -corner $scene $spef
   }
 }
 annotate $build_dir/8_eco_before.spef
+
+# Read the constraints of each mode on the built tree
+# A command applies to the mode of the command scene. read_sdc -mode does
+# not change it in this timer, so the scene is set before each mode's files.
+proc read_mode {scene mode files} {
+  sta::set_cmd_scene [sta::find_scene $scene]
+  utl::teeStringBegin
+  foreach sdc $files {
+    read_sdc $sdc
+  }
+  set messages [utl::teeStringEnd]
+  if {[regexp -line {^.*(Warning|Error|WARNING|ERROR).*$} $messages line]} {
+    error "the SDC did not read cleanly: $line"
+  }
+  if {[sta::cmd_mode_name] ne $mode} {
+    error "the constraints for $mode went to mode [sta::cmd_mode_name]"
+  }
+}
+set ::clock_tree_built 1
+read_mode slow func $func_sdc
+source $flow_dir/scan_enable.tcl
+set_propagated_clock [all_clocks]
+read_mode shift_slow shift {constraints/zce_shift.sdc}
+set_propagated_clock [all_clocks]
+sta::set_cmd_scene [sta::find_scene slow]
 
 # Report slack before the repairs
 proc report_slack {title} {
   set report [open $::report_dir/8_eco_timing.txt a]
   puts $report $title
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts $report [format "  %s: setup %.1f ps, hold %.1f ps" $corner \
+  foreach name $::scenes {
+    set scene [sta::find_scene $name]
+    puts $report [format "  %s: setup %.1f ps, hold %.1f ps" $name \
       [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
   }
-  puts $report "  endpoints failing at either corner: setup [sta::endpoint_violation_count max], hold [sta::endpoint_violation_count min]"
+  puts $report "  endpoints failing in any scene: setup [sta::endpoint_violation_count max], hold [sta::endpoint_violation_count min]"
   close $report
 }
 file delete $report_dir/8_eco_timing.txt
