@@ -34,8 +34,22 @@ exec $::env(PYTHON_EXE) [file dirname [info script]]/gds.py \
   --gds {*}$cell_gds --allow_empty {fakeram.*} \
   --out $build_dir/final.gds --png $report_dir/final.png >@ stdout 2>@ stderr
 
+# Extract parasitics
+source $platform_dir/setRC.tcl
+dict for {layer ohms} $cut_resistance {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+
 # Read the functional constraints on the built tree
-# scan_en is freed again as placement does.
+# scan_en is freed again as placement does. The constraints come after the
+# parasitics, which set the reference register of each input port
+# (at_mean_arrival). Read before them, as up to run 21, this report read
+# -41.0 ps of setup where sign-off read -15.4 ps; a session at SS that read
+# the parasitics of run 21 first gave sign-off's -15.4 ps.
 set ::clock_tree_built 1
 utl::teeStringBegin
 foreach sdc $func_sdc {
@@ -47,16 +61,6 @@ if {[regexp -line {^.*(Warning|Error|WARNING|ERROR).*$} $sdc_messages line]} {
 }
 source $flow_dir/scan_enable.tcl
 set_propagated_clock [all_clocks]
-
-# Extract parasitics
-source $platform_dir/setRC.tcl
-dict for {layer ohms} $cut_resistance {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
 
 # Report timing and skew at the slow corner
 set timing_report $report_dir/final_timing.txt
