@@ -86,7 +86,7 @@ You need the machine's `signoff` command, which is the sign-off (only SIGNOFF PA
 | `make model` | Runs the Murphi protocol and pipeline models (outside CI). |
 | `make gplace`, `make place` | Run synthesis, floorplan, scan flop swap, power grid and global placement with scan stitching and port buffers (`5_1_gplace.odb`), then timing repair, legalization and a congestion route (`5_place.odb`), into `build/zce/`. |
 | `make final` | Runs the clock trees, global route, the repair stage, a first detailed route for extraction (its first iteration only), the post-route repair, the threshold-voltage touch-up, filler, extraction and the GDS into `build/zce/`. |
-| `make eco` | Runs the post-route repair on `8_route.odb` into `8_eco.odb`. It extracts the routes and times SS and FF in one session. It buffers the slow loads of every signal net with a pin over 288 ps on the extracted parasitics (`flow/split_nets.tcl`). It then repairs slew, load and setup (12 ps margin) at SS and hold (10 ps margin) at FF, legalizes the changed cells, takes the wires off every signal net and routes the whole design again from its guides. `make final` reads its result. |
+| `make eco` | Runs the post-route repair on `8_route.odb` into `8_eco.odb`. It extracts the routes and times `func` and `shift` at SS and FF in one session, with each mode's constraints read after the parasitics, so that the input ports count from a reference register near the mean clock arrival as in sign-off. It buffers the slow loads of every signal net with a pin over 288 ps on the extracted parasitics (`flow/split_nets.tcl`). It then repairs slew, load and setup (12 ps margin) at SS and hold (10 ps margin) at SS and FF in both modes, legalizes the changed cells, takes the wires off every signal net and routes the whole design again from its guides. `make final` reads its result. |
 | `make swap` | Reads `8_eco.odb` with the parasitics extracted from its routes (`8_eco.spef`), before the constraints, so that the input ports count from the same reference register as in sign-off. While setup at SS is under 5 ps, it swaps the combinational cell with the longest stage on the worst path to its SLVT flavour (`flow/vtswap.tcl`). It then swaps the driver of each pin over the slew limit at SS to its SLVT flavour. The flavours share footprint and pins, so no wire moves. It stops if anything else changes or a net loses its wires, and writes `8_swap.odb`, which `make final` reads. `make swap-selftest` runs the stage three times on `8_eco.odb` with a fault that one of its checks must catch (another drive strength instead of a flavour, a deleted instance, a net without wires). Each run must stop with that check's message and write no database. |
 | `make signoff` | Builds every stage to GDS, then starts `signoff run signoff/zce.toml -j 12` and, beside it, runs the floorplan check, the scan shift simulation, the reset X-check, the three figure checks and their self-test, the touch-up's self-test, the drain latency check and the hand-off with their self-tests. It prints one summary of their verdicts. `ZCE_SIGNOFF_RECORD=1` writes the run's figures to `runs/signoff.csv`. `ZCE_SIGNOFF_RELEASE=1` applies the release bars and compares the figures with that file, so it goes in a later run than the record (the sign-off command refuses both in one run). Run 21 took 214.4 minutes from synthesis to the GDS, with the post-route repair, and its sign-off command 85.2 minutes, about 5 hours in all. `ZCE_DROUTE_END_ITER=0` stops the detailed route of the post-route repair after its first iteration, for development only. |
 | `make scan-sim`, `make reset-xcheck` | Run the scan shift simulation on a database and the four-state reset simulation on the synthesized netlist. |
