@@ -75,8 +75,17 @@ annotate $build_dir/8_eco_before.spef
 # Read the constraints of each mode on the built tree
 # A command applies to the mode of the command scene. read_sdc -mode does
 # not change it in this timer, so the scene is set before each mode's files.
+# Shift comes first: at_mean_arrival looks up the clock of every path at a
+# register clock pin in the mode being read, and with func read first it
+# stopped on lite_clk, which shift does not have. The sign-off helper keeps
+# one list of the ports that have an input delay with a reference pin, to
+# refuse a second one in the same constraints. Each mode has constraints of
+# its own, so the list starts empty for each.
 proc read_mode {scene mode files} {
   sta::set_cmd_scene [sta::find_scene $scene]
+  if {[info exists ::clock_arrival::referenced]} {
+    set ::clock_arrival::referenced {}
+  }
   utl::teeStringBegin
   foreach sdc $files {
     read_sdc $sdc
@@ -90,12 +99,11 @@ proc read_mode {scene mode files} {
   }
 }
 set ::clock_tree_built 1
+read_mode shift_slow shift {constraints/zce_shift.sdc}
+set_propagated_clock [all_clocks]
 read_mode slow func $func_sdc
 source $flow_dir/scan_enable.tcl
 set_propagated_clock [all_clocks]
-read_mode shift_slow shift {constraints/zce_shift.sdc}
-set_propagated_clock [all_clocks]
-sta::set_cmd_scene [sta::find_scene slow]
 
 # Report slack before the repairs
 proc report_slack {title} {
