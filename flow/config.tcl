@@ -102,7 +102,10 @@ set cts_balance_tolerance 20
 # Derating M2 and M3 harder moved setup at global route from -538 to -251 ps
 # with no overflow.
 set route_layer_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
-set route_congestion_iterations 10
+# Run 22 ended the global route's ten congestion iterations with 68 gcell
+# overflows on M6 (at most one track over, in three gcells under the bank
+# row), where run 21 had none on the same tree.
+set route_congestion_iterations 50
 set route_antenna_iterations 3
 # Detailed routing is the longest stage and runs alone, so it takes all but
 # one of the machine's 15 cores.
