@@ -1,0 +1,55 @@
+Both modes in the post-route repair
+===================================
+
+This record covers run 22, a new build from synthesis on an empty build folder, and the changes to the flow that it carries. Timing is in ps.
+
+Why
+---
+
+Run 21's sign-off (*Release run from a clean checkout*) failed on three items:
+
+- setup at SS on 10 endpoints from ``desc_tvalid`` (-15.4), where the flow read +1.1 after the post-route repair;
+- hold in ``shift`` from ``s_axil_wdata`` to ``u_regs.access_write_data`` (-12.1 / -3.3 / -1.3 at SS / TT / FF), which no stage timed;
+- one slew pin at SS (``_101974_/Y``, 339.4 ps against 320 ps).
+
+The first two have one cause each in the post-route repair:
+
+- it read the constraints before the parasitics, so ``at_mean_arrival`` chose the input ports' reference register on pin loads alone, and it differed from sign-off's;
+- it timed ``func`` only. In ``shift`` the lite registers take ``clk`` through the clock mux and the lite delay buffers, and their input ports count from a register near the mean ``core_clk`` arrival.
+
+Changes to the flow
+-------------------
+
+- **Post-route repair in both modes** (``flow/eco.tcl``, commits 371e45a and 589a7d9). The stage reads the Liberty files once and defines four scenes: ``slow`` and ``fast`` in mode ``func``, and ``shift_slow`` and ``shift_fast`` in mode ``shift``. It extracts the routes, reads the parasitics into each scene, and only then reads each mode's constraints. The repairs see all four scenes.
+
+  Three properties of the timer shaped this:
+
+  - ``read_sdc -mode`` did not change the mode that commands apply to, so the stage sets the command scene before each mode's files and checks the mode afterwards.
+  - ``set_mode`` on a timer with only its default mode renames that mode, so the corners cannot be defined with ``define_corners`` and then moved. Defined that way, the func scenes had no constraints.
+  - With ``func`` read first, ``at_mean_arrival`` stopped in ``shift`` on a path of clock ``lite_clk``, which ``shift`` does not have. ``shift`` is therefore read first. The sign-off helper keeps one list of the ports that have an input delay with a reference pin, to refuse a second one within one set of constraints. The stage empties that list before each mode.
+- **Finish report** (``flow/finish.tcl``, commit 402616b). The timing report now reads the constraints after the parasitics. Up to run 21 it read -41.0 where sign-off read -15.4. The layout outputs do not change.
+- **Congestion iterations** (``flow/config.tcl``, commit eb71124). The global route and the repair stage now get 50 congestion iterations in place of 10 (see below).
+
+Mechanics tests
+---------------
+
+These ran outside the repository, at 4 threads, on this build's databases.
+
+- On ``5_1_gplace.odb`` with placement parasitics, four scenes defined from the Liberty files read the func slacks exactly as ``define_corners`` does: -179.2 / -27.2 (setup / hold) at SS and +50.0 / -42.4 at FF. With a minimum delay of 120 ps added in ``shift`` only, into ``u_regs.access_write_data``, the shift scenes read -86.6 / -108.1 of hold on 43 endpoints. One ``repair_timing -hold`` then inserted 442 buffers, and hold read +11.4 / +0.1 in both modes. The repair therefore sees the shift scenes.
+- The stage's own set-up, run on ``6_cts.odb`` up to its first slack report with placement parasitics in place of the extraction, read all four scenes and stopped nowhere.
+
+Run 22
+------
+
+The run cloned commit 4626854 into a new folder, with its ``build`` link pointing at an empty folder, and ran ``make route`` at the pinned thread counts.
+
+- Placement read +1.74 and the tree stage -6.6 / +8.1 with 3,076 hold buffers, as in run 21.
+- The global route then ended its ten congestion iterations with 68 overflows on M6, in three gcells at y = 108 um under the bank row, at most one track over. Run 21, from the same tree figures, had none. The stage stopped as it should, and wrote ``7_groute_failed.odb`` for inspection.
+- Commit eb71124 raises the iterations to 50. Only the global route and the repair stage read the setting. The checkout was fast-forwarded to it, and its ``flow/config.tcl`` was dated before the build so that the stages before the global route were kept. Their outputs are those that a clean build of eb71124 gives, since they do not read the setting.
+- The global route then ended without overflow after 30 extra iterations (14.1 minutes). Its timing was worse than run 21's: -291.6 (TNS -133,490.2), hold -57.4, against -219.9 and -1.1. The worst hold path is a scan input of drain 1's input register behind the clock gate ``gen_drain[1].u_drain.u_input_gate``.
+- The repair stage inserted 2,076 buffers on 1,042 slew violations and 2,035 hold buffers in its first window. After its full route it read -264.8.
+
+CI test 23
+----------
+
+``.ci/run`` on a clean clone of eb71124, at 6 threads and nice 5 beside the repair stage, with an empty home folder, passed 10 of 10 checks in 27.8 minutes.

@@ -90,3 +90,8 @@ These are the runs of the Zapateado-ZCE flow, each with the record that describe
 | run 21 sign-off | 4d7043e on run 21's build | extracted, all corners and modes, `--record`; slack and electrical fail, clock slew at TT passes (57.2 ps) | -15.4 | -92.9 | -12.1 (shift, SS) | | routing, DRC and LVS clean, 1 slew pin | cell area 17,936 | [Release run from a clean checkout](r15_release_run.rst) |
 | run 21 swap b | fcd3daa on run 21's repaired database, scratch folder | touch-up that reads the parasitics first, 6 setup swaps and 1 slew swap; not finished or signed off | +2.9 | | +2.9 (FF) | | | | [Release run from a clean checkout](r15_release_run.rst) |
 | CI test 22 | bf60f20 clean clone, 6 threads | `.ci/run` to global placement, 10 of 10 checks pass in 18.0 min | | | | | | | [Release run from a clean checkout](r15_release_run.rst) |
+| run 22 place | 4626854 clean checkout, 8 threads | placement | +1.74 | 0.0 | not timed | not recorded | not run | not recorded | [Both modes in the post-route repair](r16_two_mode_repair.rst) |
+| run 22 cts | same checkout | clock tree, 3,076 hold buffers | -6.6 | -22.3 | +8.1 | not run | not run | not recorded | [Both modes in the post-route repair](r16_two_mode_repair.rst) |
+| run 22 groute a | same checkout | global route, stopped after 10 congestion iterations | | | | 68 (M6) | not run | not recorded | [Both modes in the post-route repair](r16_two_mode_repair.rst) |
+| run 22 groute | eb71124 fast-forward of the same build | global route, no overflow after 30 of 50 iterations | -291.6 | -133,490.2 | -57.4 | 0 | not run | not recorded | [Both modes in the post-route repair](r16_two_mode_repair.rst) |
+| CI test 23 | eb71124 clean clone, 6 threads at nice 5, beside run 22's repair stage | `.ci/run` to global placement, 10 of 10 checks pass in 27.8 min | | | | | | | [Both modes in the post-route repair](r16_two_mode_repair.rst) |
