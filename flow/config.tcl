@@ -101,10 +101,15 @@ set cts_balance_tolerance 20
 # detailed routing iteration ended with 85,191 violations, most on M2 and M3.
 # Derating M2 and M3 harder moved setup at global route from -538 to -251 ps
 # with no overflow.
-set route_layer_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
-# Run 22 ended the global route's ten congestion iterations with 68 gcell
-# overflows on M6 (at most one track over, in three gcells under the bank
-# row), where run 21 had none on the same tree.
+# M6 is derated by 0.10. Run 22 ended the global route's ten congestion
+# iterations at 0.15 with 68 gcell overflows on M6 (at most one track over,
+# in three gcells under the bank row), where run 21 had none from the same
+# tree figures. With 50 iterations it took 30 of them and 14.1 minutes, and
+# the repair stage then buffered 1,042 slew nets and added 2,035 hold
+# buffers in its first window. At 0.10 the same tree routed in 18
+# iterations and 7.1 minutes, and that window buffered 441 slew nets and
+# added 463 hold buffers (setup -35.2 ps after it, against -111.4 ps).
+set route_layer_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.10 M7 0.15}
 set route_congestion_iterations 50
 set route_antenna_iterations 3
 # Detailed routing is the longest stage and runs alone, so it takes all but

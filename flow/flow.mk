@@ -77,7 +77,12 @@ $(ZCE_BUILD)/6_cts.odb: $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_D
 $(ZCE_BUILD)/7_groute.odb: $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/6_cts.odb $(SDC_FILES)
 	$(OPENROAD) -no_init -exit -threads $(ZCE_THREADS) -log $(ZCE_BUILD)/7_groute.log $<
 
-$(ZCE_BUILD)/7_repair.odb: $(FLOW_DIR)/grepair.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/7_groute.odb $(SDC_FILES)
+# The repair stage runs in two sessions: the first repair window and the
+# full route, then the final rounds
+$(ZCE_BUILD)/7_repair_route.odb: $(FLOW_DIR)/grepair.tcl $(FLOW_DIR)/grepair_setup.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/7_groute.odb $(SDC_FILES)
+	$(OPENROAD) -no_init -exit -threads $(ZCE_THREADS) -log $(ZCE_BUILD)/7_repair_route.log $<
+
+$(ZCE_BUILD)/7_repair.odb: $(FLOW_DIR)/grepair_final.tcl $(FLOW_DIR)/grepair_setup.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/7_repair_route.odb $(SDC_FILES)
 	$(OPENROAD) -no_init -exit -threads $(ZCE_THREADS) -log $(ZCE_BUILD)/7_repair.log $<
 
 $(ZCE_BUILD)/8_route.odb: $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/config.tcl $(ZCE_BUILD)/7_repair.odb

@@ -5,34 +5,9 @@ set_thread_count $thread_count
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# Read the design
-suppress_message STA 1212
-foreach lib [concat $slow_libs $macro_libs] {
-  read_liberty $lib
-}
-read_db $build_dir/7_groute.odb
+set grepair_input 7_groute.odb
+source $flow_dir/grepair_setup.tcl
 
-# Read the functional constraints on the built tree
-set ::clock_tree_built 1
-utl::teeStringBegin
-foreach sdc $func_sdc {
-  read_sdc $sdc
-}
-set sdc_messages [utl::teeStringEnd]
-if {[regexp -line {^.*(Warning|Error|WARNING|ERROR).*$} $sdc_messages line]} {
-  error "the SDC did not read cleanly: $line"
-}
-source $flow_dir/scan_enable.tcl
-set_propagated_clock [all_clocks]
-
-# Set wire models and layers
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $cts_route_layers
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set_dont_use $place_dont_use
-pad_cells
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
@@ -71,41 +46,11 @@ if {[catch {global_route -congestion_report_file $report_dir/7_repair_congestion
 }
 puts [format "global_route %.1f min, no overflow" [expr {([clock seconds] - $start) / 60.0}]]
 
-# Repair again on the routes that detailed routing gets
-# The full route moves long nets off the routes that the repairs saw: run 13
-# went from -1.0 ps after setup repair to -167.9 ps after it. Each round
-# repairs on the current routes and reroutes only the nets it touched.
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-for {set round 1} {$round <= $grepair_final_rounds} {incr round} {
-  set start [clock seconds]
-  global_route -start_incremental
-  estimate_parasitics -global_routing
-  repair_design -slew_margin $grepair_slew_margin -cap_margin $grepair_cap_margin
-  repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100
-  repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
-  detailed_placement
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $report_dir/7_repair_round${round}_congestion.rpt
-  estimate_parasitics -global_routing
-  puts [format "final repair round %d %.1f min" $round [expr {([clock seconds] - $start) / 60.0}]]
-  report_worst_slack -max -digits 1
-}
-
-# Report timing and skew at the slow corner
-estimate_parasitics -global_routing
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/7_repair_electrical.txt
-set timing_report $report_dir/7_repair_timing.txt
-report_worst_slack -max -digits 1 > $timing_report
-report_tns -max -digits 1 >> $timing_report
-report_worst_slack -min -digits 1 >> $timing_report
-report_tns -min -digits 1 >> $timing_report
-puts [exec cat $timing_report]
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $report_dir/7_repair_setup_paths.txt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $report_dir/7_repair_hold_paths.txt
-check_placement -verbose
-
-write_db $build_dir/7_repair.odb
-puts "Wrote $build_dir/7_repair.odb"
+# Save the full route
+# The final rounds run in a session of their own (grepair_final.tcl). In run
+# 22 the full route above needed 30 and more congestion iterations, and in
+# the same session each repeater of the next repair_design then waited for
+# the incremental router to redo its congestion history over the whole
+# grid: that repair_design had not ended its first pass after 50 minutes.
+write_db $build_dir/7_repair_route.odb
+puts "Wrote $build_dir/7_repair_route.odb"
