@@ -47,7 +47,36 @@ The run cloned commit 4626854 into a new folder, with its ``build`` link pointin
 - The global route then ended its ten congestion iterations with 68 overflows on M6, in three gcells at y = 108 um under the bank row, at most one track over. Run 21, from the same tree figures, had none. The stage stopped as it should, and wrote ``7_groute_failed.odb`` for inspection.
 - Commit eb71124 raises the iterations to 50. Only the global route and the repair stage read the setting. The checkout was fast-forwarded to it, and its ``flow/config.tcl`` was dated before the build so that the stages before the global route were kept. Their outputs are those that a clean build of eb71124 gives, since they do not read the setting.
 - The global route then ended without overflow after 30 extra iterations (14.1 minutes). Its timing was worse than run 21's: -291.6 (TNS -133,490.2), hold -57.4, against -219.9 and -1.1. The worst hold path is a scan input of drain 1's input register behind the clock gate ``gen_drain[1].u_drain.u_input_gate``.
-- The repair stage inserted 2,076 buffers on 1,042 slew violations and 2,035 hold buffers in its first window. After its full route it read -264.8.
+- The repair stage inserted 2,076 buffers on 1,042 slew violations (11.6 minutes) and 2,035 hold buffers (19.7 minutes) in its first window. Its full route then needed congestion iterations again, and read -264.8 after it.
+- The stage's final round then spent over 50 minutes in ``repair_design`` without finishing its first pass over the 113,505 nets. A stack trace of the process showed each new repeater waiting for the incremental global route (``updateDirtyRoutes``, FastRoute's congestion history) to route the nets it touched. The whole stage had taken 29.8 minutes in run 21. The run was stopped there, after 111 minutes in the repair stage, since it could not reach the GDS and a sign-off within the session.
+
+Global route with less M6 derating, and the final rounds in a session of their own
+------------------------------------------------------------------------------------
+
+The overflow lay on M6, which carries 22% of its capacity overall, in gcells under the bank row. The global route and the repair stage were run again outside the repository on run 22's tree database, with the M6 adjustment at 0.10 in place of 0.15:
+
+- **Global route**, at 6 threads (the pinned count is 8) and with ten iterations: no overflow after 18 extra iterations, in 7.1 minutes, against 30 iterations and 14.1 minutes at 0.15. It read -382.4 (TNS -164,431.5) and hold -1.7. The worst setup path runs through a NAND2x2 with 298.8 ps of delay at a 160 ps slew, behind a BUFx10 with 46.8 fF of load. That is the kind of wire that the repair stage buffers, so the slack at this point does not decide between the settings.
+- **Repair stage, first window**, at 8 threads:
+
+  ========================  =============================================  ===========================================
+  Step                      M6 at 0.15                                     M6 at 0.10
+  ========================  =============================================  ===========================================
+  ``repair_design``         1,042 nets, 2,076 buffers, 11.6 min            441 nets, 811 buffers, 1.4 min
+  ``repair_timing -setup``  -200.2 to -111.4, 893 endpoints left, 9.1 min  -137.2 to -35.2, 24 endpoints left, 8.2 min
+  ``repair_timing -hold``   2,035 buffers, 19.7 min                        463 buffers, 1.9 min
+  ========================  =============================================  ===========================================
+
+- **Full route of the repair stage**: 32 congestion iterations even at 0.10, 9.4 minutes, -218.9 after it.
+- **Final round in the same session**: its ``repair_design`` again sat in the incremental router's congestion history. After 37 minutes it had not ended its first pass, and it was stopped.
+- **Final round in a new session**: the same database, written after the full route and read again, as the flow now does, was used. ``repair_design`` buffered 463 slew nets (805 buffers) in about 3 minutes, and the round took 9.0 minutes.
+- **End of the stage**: -53.8 (TNS -2,009.8), hold -4.8. Run 21 ended it at -25.4, -97.9 and +8.7.
+
+Commit d9c94a0 makes both changes:
+
+- it sets M6 to 0.10;
+- it splits the repair stage into ``grepair.tcl`` (the first window and the full route, into ``7_repair_route.odb``) and ``grepair_final.tcl`` (the final rounds, into ``7_repair.odb``), with their common set-up in ``grepair_setup.tcl``.
+
+The repair-stage sessions above are these scripts, with the M6 setting given on top of the previous configuration. Their databases were put into run 22's build as ``7_groute.odb``, ``7_repair_route.odb`` and ``7_repair.odb``, and the checkout was fast-forwarded to d9c94a0. The global route of that build ran at 6 threads and with ten congestion iterations, not at the pinned 8 threads and the committed 50 iterations, so a clean build of d9c94a0 can route differently from it.
 
 CI test 23
 ----------

@@ -10,7 +10,7 @@ The picture shows the routed GDS of run 21 (commit 39f4f5b from a clean checkout
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made. The best routed database is run 21's, the clean-checkout run that was to be the release run.
+The design is not signed off, and release 1.0 has not been made. The latest sign-off is run 21's, the clean-checkout run that was to be the release run. Run 22, a new build that carries the two-mode post-route repair, has not reached the GDS (see below).
 
 Run 21 builds commit 39f4f5b from synthesis on an empty build folder, at the pinned thread counts, and takes the leaf buffers of the tree stage (commit cfb96b9) through routing for the first time. Its post-route repair ended with 0 router violations, and the touch-up left setup at +2.9 ps on the flow's own timing. Its sign-off (`signoff run --record`, commit 4d7043e) ended SIGNOFF FAIL: 26 groups pass, and slack and electrical fail on four slack items and one slew pin. The clock slew at TT now passes at 57.2 ps. The run is recorded in [*Release run from a clean checkout*](runs/r15_release_run.rst), and its figures are in `runs/signoff.csv`.
 
@@ -26,6 +26,15 @@ Run 21 builds commit 39f4f5b from synthesis on an empty build folder, at the pin
 | clock slew at TT | 118.5 ps against 60 ps on 12 pins | 57.2 ps, 0 of 23,564 pins over |
 | static IR drop (estimates) | 2.11% on VDD, 2.81% on VSS | 2.22% on VDD, 2.88% on VSS |
 
+Since run 21 the flow has changed in four places, recorded in [*Both modes in the post-route repair*](runs/r16_two_mode_repair.rst):
+
+- the post-route repair times `func` and `shift` at SS and FF in one session, and reads each mode's constraints after the extracted parasitics (371e45a, 589a7d9);
+- the finish stage's timing report reads the constraints after the parasitics (402616b);
+- the global route and the repair stage get 50 congestion iterations, and M6 is derated by 0.10 in place of 0.15 (eb71124, d9c94a0);
+- the repair stage's final rounds run in a session of their own (d9c94a0).
+
+Run 22 built from synthesis on a new machine and did not repeat run 21 from the global route on: with the same placement and tree figures, its global route overflowed on M6. Its repair stage then stalled in one session, and it was rebuilt from the tree with the settings of d9c94a0. None of these changes has been through sign-off yet.
+
 The project's scripts pass on run 21. They cover the floorplan check, the scan shift simulation (16 chains), the reset X-check, the SLVT share (1.92%), the port clocks, the per-bank slack, the drain latency (6 cycles from every bank on the RTL and the scan netlist), the hand-off and the self-tests, the touch-up's among them. The full-size RTL (16 staging banks, 20 SRAM macros) passes every run of the top-level testbench, the mutation check and the coverage check under `signoff`. Each miss is listed in `signoff/pending` with its figure.
 
 RTL freeze is declared at commit 19015b3. That commit gives the register access from `lite_clk` two core cycles, which the global route of run 7 called for (-320.6 ps on those paths in one cycle). From now on an RTL change needs a reason from a report, a review finding or a failing test.
@@ -38,13 +47,14 @@ The design is flat, so there is no timing across a hierarchy to check.
 
 | item | state |
 |---|---|
-| Setup at SS on input ports | -15.4 ps on 10 endpoints from `desc_tvalid` in run 21's sign-off, where the flow read +2.9 ps. The post-route repair and the touch-up read the constraints before the parasitics, so `at_mean_arrival` gave them another reference register for the input ports than the sign-off's. The touch-up now reads the parasitics first. On run 21's repaired database it then reads -17.1 ps, and 6 swaps take it to +2.9 ps, with hold at FF unchanged at +2.9 ps. This has not yet run through sign-off. The post-route repair still reads the constraints first. |
-| Hold in `shift` | -12.1 / -3.3 / -1.3 ps at SS / TT / FF from `s_axil_wdata` to `u_regs.access_write_data` in run 21. In `shift` the lite registers take `core_clk` through the lite delay buffers, and a leaf buffer copy of the tree stage adds 28.7 ps to their capture clock. No stage repairs hold in `shift`. |
+| Setup at SS on input ports | -15.4 ps on 10 endpoints from `desc_tvalid` in run 21's sign-off, where the flow read +2.9 ps. The post-route repair and the touch-up read the constraints before the parasitics, so `at_mean_arrival` gave them another reference register for the input ports than the sign-off's. Both now read the parasitics first. On run 21's repaired database the touch-up then read -17.1 ps, and 6 swaps took it to +2.9 ps, with hold at FF unchanged at +2.9 ps. Neither change has run through sign-off. |
+| Hold in `shift` | -12.1 / -3.3 / -1.3 ps at SS / TT / FF from `s_axil_wdata` to `u_regs.access_write_data` in run 21. In `shift` the lite registers take `core_clk` through the lite delay buffers, and a leaf buffer copy of the tree stage adds 28.7 ps to their capture clock. The post-route repair now repairs hold in `shift` beside `func`. Its mechanics were tested on run 22's placed database, where one hold repair fixed a shift-only fault, but it has not yet run on a routed database or through sign-off. The touch-up times `func` only, so a swap could take hold in `shift` down without its report showing it. |
 | Slew | 339.4 ps against 320 ps at `_101974_/Y` (an INVx1 into bank 8's SRAM) in run 21. The post-route repair meets slew before it routes again. The touch-up now swaps the driver of such a pin to SLVT. On run 21's repaired database it swapped `_101974_` and left no pin over the limit on its own timing. This has not yet run through sign-off. |
 | Clock gate clock pins | A study script outside the repository reads clock-gate clock pins over 60 ps at TT in runs 20 and 21, up to 153.2 ps at `gen_drain[1].u_drain.u_input_gate`. The sign-off's clock-slew figure counts register clock pins only (23,564), so these pins are in no check. The leaf buffer copies of the tree stage group flops only. |
 | Setup margin | Routing every net again after the repair cost 16.2 ps on one path in run 19. The touch-up took run 21 from +1.1 to +2.9 ps with one swap on the flow's timing. |
 | Cell count | Synthesis gives 94,548 cells against an estimate of about 50,000, and the sign-off counts 84,958 logic cells (buffers and ties aside) against the specification's limit of 100,000. Run 21 has 111,933 standard cells. |
 | Run time | Run 21 took 214.4 minutes from synthesis to the GDS at the pinned thread counts. Its sign-off command took 85.2 minutes, so a whole `make signoff` comes to about 5.0 hours. The post-route repair still routes every net again (102.1 minutes). CI took 19.6 minutes in CI test 21 and 18.0 minutes in CI test 22. |
+| Run-to-run variation | Run 22 repeated run 21's placement (+1.74 ps) and tree (-6.6 ps, 3,076 hold buffers, TNS -22.3 against -22.8 ps) on a new machine at the same thread counts, but its global route overflowed where run 21's had none. The repair stage's full route still needs about 30 congestion iterations at the new M6 setting, and the repair stage ended at -53.8 ps against run 21's -25.4 ps. |
 | Release | Release 1.0 has not been made. The release run (`ZCE_SIGNOFF_RELEASE=1 make signoff`) compares the figures with `runs/signoff.csv`, so it follows a recorded run with no miss open. |
 
 ## Targets and measured results

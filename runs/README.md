@@ -93,5 +93,8 @@ These are the runs of the Zapateado-ZCE flow, each with the record that describe
 | run 22 place | 4626854 clean checkout, 8 threads | placement | +1.74 | 0.0 | not timed | not recorded | not run | not recorded | [Both modes in the post-route repair](r16_two_mode_repair.rst) |
 | run 22 cts | same checkout | clock tree, 3,076 hold buffers | -6.6 | -22.3 | +8.1 | not run | not run | not recorded | [Both modes in the post-route repair](r16_two_mode_repair.rst) |
 | run 22 groute a | same checkout | global route, stopped after 10 congestion iterations | | | | 68 (M6) | not run | not recorded | [Both modes in the post-route repair](r16_two_mode_repair.rst) |
-| run 22 groute | eb71124 fast-forward of the same build | global route, no overflow after 30 of 50 iterations | -291.6 | -133,490.2 | -57.4 | 0 | not run | not recorded | [Both modes in the post-route repair](r16_two_mode_repair.rst) |
+| run 22 groute b | eb71124 fast-forward of the same build, M6 at 0.15 | global route, no overflow after 30 of 50 iterations | -291.6 | -133,490.2 | -57.4 | 0 | not run | not recorded | [Both modes in the post-route repair](r16_two_mode_repair.rst) |
+| run 22 grepair a | eb71124, same build | repair stage in one session; stopped after 111 min, its final round's repair_design not through its first pass after 50 min | -264.8 (after its full route) | | | 0 | not run | not recorded | [Both modes in the post-route repair](r16_two_mode_repair.rst) |
+| run 22 groute | d9c94a0 settings (M6 at 0.10) with 10 iterations, 6 threads, on run 22's tree | global route, no overflow after 18 iterations in 7.1 min | -382.4 | -164,431.5 | -1.7 | 0 | not run | not recorded | [Both modes in the post-route repair](r16_two_mode_repair.rst) |
+| run 22 grepair | d9c94a0, two sessions, 8 threads | repair stage: first window and full route (32 iterations), then the final round in a new session (9.0 min) | -53.8 | -2,009.8 | -4.8 | 0 | not run | not recorded | [Both modes in the post-route repair](r16_two_mode_repair.rst) |
 | CI test 23 | eb71124 clean clone, 6 threads at nice 5, beside run 22's repair stage | `.ci/run` to global placement, 10 of 10 checks pass in 27.8 min | | | | | | | [Both modes in the post-route repair](r16_two_mode_repair.rst) |
