@@ -78,6 +78,32 @@ Commit d9c94a0 makes both changes:
 
 The repair-stage sessions above are these scripts, with the M6 setting given on top of the previous configuration. Their databases were put into run 22's build as ``7_groute.odb``, ``7_repair_route.odb`` and ``7_repair.odb``, and the checkout was fast-forwarded to d9c94a0. The global route of that build ran at 6 threads and with ten congestion iterations, not at the pinned 8 threads and the committed 50 iterations, so a clean build of d9c94a0 can route differently from it.
 
+Run 22's first detailed route and post-route repair
+---------------------------------------------------
+
+``make final`` then ran in the same checkout.
+
+- **First detailed route**, at 14 threads beside CI test 24: 40,935 router violations after its one iteration, 27.0 minutes (run 21: 39,422 in 19.9).
+- **Post-route repair**, at 14 threads: the first run of the two-mode stage on a routed database. Its own report before the repairs:
+
+  ::
+
+      before
+        slow: setup -52.3 ps, hold -12.0 ps
+        fast: setup 143.3 ps, hold -34.3 ps
+        shift_slow: setup 6476.2 ps, hold -10.0 ps
+        shift_fast: setup 6671.7 ps, hold -34.3 ps
+        endpoints failing in any scene: setup 52, hold 2372
+
+  Its repairs took 12.2 minutes:
+
+  - 84 net splits;
+  - ``repair_design`` inserted 24 buffers on 18 nets;
+  - ``repair_timing -setup`` took the worst path from -52.3 to -4.3, with 3 endpoints left under the 12 ps margin;
+  - ``repair_timing -hold`` found 5,233 endpoints under the 10 ps margin in some scene, inserted 5,244 hold buffers and ended at +10.0.
+
+  Legalization counted 5,517 cells new, moved or resized. The detailed route of all 110,165 nets then started. The session ended during that route, so the stage wrote no database and no slack after routing. The stage's set-up, the SDC order, the parasitics in four scenes and the repairs in both modes ran without a stop on this routed database.
+
 CI test 23
 ----------
 

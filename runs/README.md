@@ -97,4 +97,6 @@ These are the runs of the Zapateado-ZCE flow, each with the record that describe
 | run 22 grepair a | eb71124, same build | repair stage in one session; stopped after 111 min, its final round's repair_design not through its first pass after 50 min | -264.8 (after its full route) | | | 0 | not run | not recorded | [Both modes in the post-route repair](r16_two_mode_repair.rst) |
 | run 22 groute | d9c94a0 settings (M6 at 0.10) with 10 iterations, 6 threads, on run 22's tree | global route, no overflow after 18 iterations in 7.1 min | -382.4 | -164,431.5 | -1.7 | 0 | not run | not recorded | [Both modes in the post-route repair](r16_two_mode_repair.rst) |
 | run 22 grepair | d9c94a0, two sessions, 8 threads | repair stage: first window and full route (32 iterations), then the final round in a new session (9.0 min) | -53.8 | -2,009.8 | -4.8 | 0 | not run | not recorded | [Both modes in the post-route repair](r16_two_mode_repair.rst) |
+| run 22 route | d9c94a0, same build, 14 threads | first detailed route, its first iteration only | | | | | 40,935 (router) | | [Both modes in the post-route repair](r16_two_mode_repair.rst) |
+| run 22 eco | d9c94a0, same build, 14 threads | post-route repair in func and shift: repairs done (setup -4.3 at SS, hold +10.0 in every scene, 5,244 hold buffers); the detailed route did not end within the session | -4.3 (before the route) | | +10.0 (before the route) | | | | [Both modes in the post-route repair](r16_two_mode_repair.rst) |
 | CI test 23 | eb71124 clean clone, 6 threads at nice 5, beside run 22's repair stage | `.ci/run` to global placement, 10 of 10 checks pass in 27.8 min | | | | | | | [Both modes in the post-route repair](r16_two_mode_repair.rst) |
