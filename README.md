@@ -48,12 +48,12 @@ The design is flat, so there is no timing across a hierarchy to check.
 | item | state |
 |---|---|
 | Setup at SS on input ports | -15.4 ps on 10 endpoints from `desc_tvalid` in run 21's sign-off, where the flow read +2.9 ps. The post-route repair and the touch-up read the constraints before the parasitics, so `at_mean_arrival` gave them another reference register for the input ports than the sign-off's. Both now read the parasitics first. On run 21's repaired database the touch-up then read -17.1 ps, and 6 swaps took it to +2.9 ps, with hold at FF unchanged at +2.9 ps. Neither change has run through sign-off. |
-| Hold in `shift` | -12.1 / -3.3 / -1.3 ps at SS / TT / FF from `s_axil_wdata` to `u_regs.access_write_data` in run 21. In `shift` the lite registers take `core_clk` through the lite delay buffers, and a leaf buffer copy of the tree stage adds 28.7 ps to their capture clock. The post-route repair now repairs hold in `shift` beside `func`. Its mechanics were tested on run 22's placed database, where one hold repair fixed a shift-only fault, but it has not yet run on a routed database or through sign-off. The touch-up times `func` only, so a swap could take hold in `shift` down without its report showing it. |
+| Hold in `shift` | -12.1 / -3.3 / -1.3 ps at SS / TT / FF from `s_axil_wdata` to `u_regs.access_write_data` in run 21. In `shift` the lite registers take `core_clk` through the lite delay buffers, and a leaf buffer copy of the tree stage adds 28.7 ps to their capture clock. The post-route repair now repairs hold in `shift` beside `func`. On run 22's routed database it read -10.0 / -34.3 ps of hold in `shift` at SS / FF before its repairs and +10.0 ps in every scene after them. The detailed route after those repairs did not end within the session, so nothing of it has been through sign-off. The touch-up times `func` only, so a swap could take hold in `shift` down without its report showing it. |
 | Slew | 339.4 ps against 320 ps at `_101974_/Y` (an INVx1 into bank 8's SRAM) in run 21. The post-route repair meets slew before it routes again. The touch-up now swaps the driver of such a pin to SLVT. On run 21's repaired database it swapped `_101974_` and left no pin over the limit on its own timing. This has not yet run through sign-off. |
 | Clock gate clock pins | A study script outside the repository reads clock-gate clock pins over 60 ps at TT in runs 20 and 21, up to 153.2 ps at `gen_drain[1].u_drain.u_input_gate`. The sign-off's clock-slew figure counts register clock pins only (23,564), so these pins are in no check. The leaf buffer copies of the tree stage group flops only. |
 | Setup margin | Routing every net again after the repair cost 16.2 ps on one path in run 19. The touch-up took run 21 from +1.1 to +2.9 ps with one swap on the flow's timing. |
 | Cell count | Synthesis gives 94,548 cells against an estimate of about 50,000, and the sign-off counts 84,958 logic cells (buffers and ties aside) against the specification's limit of 100,000. Run 21 has 111,933 standard cells. |
-| Run time | Run 21 took 214.4 minutes from synthesis to the GDS at the pinned thread counts. Its sign-off command took 85.2 minutes, so a whole `make signoff` comes to about 5.0 hours. The post-route repair still routes every net again (102.1 minutes). CI took 19.6 minutes in CI test 21 and 18.0 minutes in CI test 22. |
+| Run time | Run 21 took 214.4 minutes from synthesis to the GDS at the pinned thread counts. Its sign-off command took 85.2 minutes, so a whole `make signoff` comes to about 5.0 hours. The post-route repair still routes every net again (102.1 minutes). CI took 19.6 minutes in CI test 21, 18.0 minutes in CI test 22 and 27.8 minutes in CI test 23 (beside the repair stage). |
 | Run-to-run variation | Run 22 repeated run 21's placement (+1.74 ps) and tree (-6.6 ps, 3,076 hold buffers, TNS -22.3 against -22.8 ps) on a new machine at the same thread counts, but its global route overflowed where run 21's had none. The repair stage's full route still needs about 30 congestion iterations at the new M6 setting, and the repair stage ended at -53.8 ps against run 21's -25.4 ps. |
 | Release | Release 1.0 has not been made. The release run (`ZCE_SIGNOFF_RELEASE=1 make signoff`) compares the figures with `runs/signoff.csv`, so it follows a recorded run with no miss open. |
 
