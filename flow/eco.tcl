@@ -77,9 +77,9 @@ annotate $build_dir/8_eco_before.spef
 # not change it in this timer, so the scene is set before each mode's files.
 # Shift comes first: at_mean_arrival looks up the clock of every path at a
 # register clock pin in the mode being read, and with func read first it
-# stopped on lite_clk, which shift does not have. The sign-off helper keeps
-# one list of the ports that have an input delay with a reference pin, to
-# refuse a second one in the same constraints. Each mode has constraints of
+# stopped on lite_clk, which shift does not have. The sign-off's SDC
+# procedures keep one list of the ports that have an input delay with a
+# reference pin, to refuse a second one in the same constraints. Each mode has constraints of
 # its own, so the list starts empty for each.
 proc read_mode {scene mode files} {
   sta::set_cmd_scene [sta::find_scene $scene]

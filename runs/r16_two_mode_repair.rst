@@ -26,7 +26,7 @@ Changes to the flow
 
   - ``read_sdc -mode`` did not change the mode that commands apply to, so the stage sets the command scene before each mode's files and checks the mode afterwards.
   - ``set_mode`` on a timer with only its default mode renames that mode, so the corners cannot be defined with ``define_corners`` and then moved. Defined that way, the func scenes had no constraints.
-  - With ``func`` read first, ``at_mean_arrival`` stopped in ``shift`` on a path of clock ``lite_clk``, which ``shift`` does not have. ``shift`` is therefore read first. The sign-off helper keeps one list of the ports that have an input delay with a reference pin, to refuse a second one within one set of constraints. The stage empties that list before each mode.
+  - With ``func`` read first, ``at_mean_arrival`` stopped in ``shift`` on a path of clock ``lite_clk``, which ``shift`` does not have. ``shift`` is therefore read first. The sign-off's SDC procedures keep one list of the ports that have an input delay with a reference pin, to refuse a second one within one set of constraints. The stage empties that list before each mode.
 - **Finish report** (``flow/finish.tcl``, commit 402616b). The timing report now reads the constraints after the parasitics. Up to run 21 it read -41.0 where sign-off read -15.4. The layout outputs do not change.
 - **Congestion iterations** (``flow/config.tcl``, commit eb71124). The global route and the repair stage now get 50 congestion iterations in place of 10 (see below).
 
@@ -102,7 +102,7 @@ Run 22's first detailed route and post-route repair
   - ``repair_timing -setup`` took the worst path from -52.3 to -4.3, with 3 endpoints left under the 12 ps margin;
   - ``repair_timing -hold`` found 5,233 endpoints under the 10 ps margin in some scene, inserted 5,244 hold buffers and ended at +10.0.
 
-  Legalization counted 5,517 cells new, moved or resized. The detailed route of all 110,165 nets then started. The session ended during that route, so the stage wrote no database and no slack after routing. The stage's set-up, the SDC order, the parasitics in four scenes and the repairs in both modes ran without a stop on this routed database.
+  Legalization counted 5,517 cells new, moved or resized. The detailed route of all 110,165 nets then started. The run was stopped during that route, so the stage wrote no database and no slack after routing. The stage's set-up, the SDC order, the parasitics in four scenes and the repairs in both modes ran without a stop on this routed database.
 
 CI test 23
 ----------
