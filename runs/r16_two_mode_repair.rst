@@ -108,3 +108,8 @@ CI test 23
 ----------
 
 ``.ci/run`` on a clean clone of eb71124, at 6 threads and nice 5 beside the repair stage, with an empty home folder, passed 10 of 10 checks in 27.8 minutes.
+
+CI test 24
+----------
+
+``.ci/run`` on a clean clone of 62889d6, which carries the split repair stage and the M6 setting, at 4 threads and nice 19 beside the first detailed route and the post-route repair, with an empty home folder, passed 10 of 10 checks in 61 minutes.

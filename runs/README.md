@@ -100,3 +100,4 @@ These are the runs of the Zapateado-ZCE flow, each with the record that describe
 | run 22 route | d9c94a0, same build, 14 threads | first detailed route, its first iteration only | | | | | 40,935 (router) | | [Both modes in the post-route repair](r16_two_mode_repair.rst) |
 | run 22 eco | d9c94a0, same build, 14 threads | post-route repair in func and shift: repairs done (setup -4.3 at SS, hold +10.0 in every scene, 5,244 hold buffers); the detailed route did not end within the session | -4.3 (before the route) | | +10.0 (before the route) | | | | [Both modes in the post-route repair](r16_two_mode_repair.rst) |
 | CI test 23 | eb71124 clean clone, 6 threads at nice 5, beside run 22's repair stage | `.ci/run` to global placement, 10 of 10 checks pass in 27.8 min | | | | | | | [Both modes in the post-route repair](r16_two_mode_repair.rst) |
+| CI test 24 | 62889d6 clean clone, 4 threads at nice 19, beside run 22's first detailed route and post-route repair | `.ci/run` to global placement, 10 of 10 checks pass in 61 min | | | | | | | [Both modes in the post-route repair](r16_two_mode_repair.rst) |
